@@ -1,0 +1,758 @@
+================
+Cheget-L1D plan
+================
+
+Cheget-L1D is the L1 data cache of our automotive application core, one per
+core. It holds 32 KB in four ways of 128 sets with 64-byte lines, is
+physically indexed and tagged with a 40-bit address, and takes one load or
+store a cycle. Every 64-bit data word carries a (72,64) odd-weight-column
+SECDED code and every tag carries parity. A second copy of the logic runs two
+cycles behind the first and is compared with it, so a fault in either copy
+reaches the safety island within 4 cycles. The block is built in ASAP7 at
+850 MHz from 22 SRAM macros and about 48,000 cells, and is signed off as one
+flat level, ``cheget_l1d``, with the two copies in separate placement
+regions.
+
+What is seen at the pins and registers (ports, protocols, latencies, the
+replay rule, the code, the register map, resets and collisions) is specified
+in Cheget-L1D interface, and this plan does not repeat it.
+
+
+Units
+=====
+
+One copy, ``cheget_core``, holds all the units of the cache. The top
+instantiates it twice, as ``u_main`` and ``u_checker``, with the same
+``SB_DEPTH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Module
+     - Work
+   * - lookup pipeline
+     - ``cheget_lookup``
+     - request register, macro arbitration, tag compare, bank and way
+       select, aligner, replay buffer
+   * - check and replay
+     - ``cheget_check``, ``cheget_secded_encode``,
+       ``cheget_secded_decode``
+     - syndrome and correction, tag parity, replay and fault decisions,
+       correction register
+   * - store buffer
+     - ``cheget_store_buffer``
+     - ``SB_DEPTH`` merging entries, forwarding, drains by read-modify-write
+   * - fill and eviction
+     - ``cheget_fill``, ``cheget_plru``
+     - one outstanding miss, victim choice by tree pseudo-LRU, eviction
+       buffer, 128-bit beats
+   * - registers
+     - ``cheget_regs``
+     - error counters, error address, error injection
+
+Around the two copies the top holds the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Module
+     - Work
+   * - lag
+     - ``cheget_lag``
+     - every input of the checker, delayed by two cycles
+   * - compare
+     - ``cheget_compare``
+     - main outputs and macro signals delayed by two cycles, compared with
+       the checker's, ``fault_lockstep``
+   * - APB bridge
+     - ``cheget_apb_bridge``
+     - APB on ``pclk``, four-phase crossing into ``clk``
+   * - read injection
+     - ``cheget_read_flip``
+     - flips one bit of one macro's read data, before it divides between
+       the copies
+   * - macro wrappers
+     - ``cheget_sram_data``, ``cheget_sram_check``, ``cheget_sram_tag``
+     - one per macro, enables held low in shift mode
+   * - cells
+     - ``cheget_clock_gate``, ``cheget_sync``, ``cheget_reset_sync``
+     - clock gates, two-flop synchronizers, reset synchronizers
+
+Every output of a copy that is not valid is driven to zero (macro addresses
+and write data when the macro is idle, ``resp_data`` without ``resp_valid``,
+L2 addresses and data without their valid, register data without its
+acknowledge). The compare then never meets an undefined value.
+
+
+Pipeline
+========
+
+A request passes four stages, one cycle each. Edge 0 is the clock edge that
+accepts it into the request register.
+
+=====  ==============  ================================================================
+Stage  Cycle           Work
+=====  ==============  ================================================================
+Q      edge 0 to 1     request register, arbitration, macro address and enables
+R      edge 1 to 2     macro read, bank mux, tag compare, way select, tag parity, into
+                       registers
+D      edge 2 to 3     store-buffer and pipeline forwarding, aligner, syndrome, response
+                       register
+C      edge 3 to 4     syndrome decode, parity decision, replay and fault decisions,
+                       retire
+=====  ==============  ================================================================
+
+A load reads bank b (``addr[4:3]``) of all four ways, the four check macros
+and both tag macros, ten macros in all, at row ``addr[12:5]`` (tags at
+``addr[12:6]``). In R the bank mux picks the check byte of bank b in each
+way, the four tags are compared with ``addr[39:13]``, and the hit way selects
+one data word and one check byte. The parity of each of the four tag halves
+is computed here too. In D the load merges, byte by byte, the older store in
+C and then the store-buffer entries over the array word, applies the mask and
+the shift of the aligner, and loads the response register. The syndrome of
+the array word is computed in parallel. In C the syndrome is decoded and the
+tag parity judged. A clean load retires, and the core samples its response
+at edge 4. A load with an error or a miss is cancelled, as described under
+`Replay`_.
+
+A store reads only the two tag macros. It finds its way in R, looks for a
+matching or free store-buffer entry in D, and retires into the store buffer
+at edge 4, the end of C.
+
+The example below shows a store S to word W accepted at edge 0, followed by a
+load L of the same word at edge 1. L takes S's bytes from stage C without a
+stall.
+
+============  ==========================  ================================================
+Cycle         S (store to W)              L (load of W)
+============  ==========================  ================================================
+edge 0 to 1   Q, tag rows addressed       
+edge 1 to 2   R, tags read, hit way 2     Q, ten macros addressed
+edge 2 to 3   D, entry lookup             R, tags and bank read, hit way 2
+edge 3 to 4   C, checks pass              D, bytes from S in C, then the store buffer,
+                                          then the array word, response register loaded
+edge 4        retires into the buffer     
+edge 4 to 5                               C, checks pass, ``resp_valid`` at the pins
+edge 5                                    response sampled by the core, L retires
+edge 6                                    ``resp_replay`` low, so the response stands
+============  ==========================  ================================================
+
+A hit load therefore has a latency of 4 edges (the limit is 5) and its
+replay flag a latency of 5 (the limit is 6). Responses leave a register and
+reach the west pins within the 530 ps output budget.
+
+
+Memories
+========
+
+All 22 macros are single-ported with a registered read and no write mask.
+Their pins are all on the west edge, on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 22 12 41
+
+   * - Macro
+     - Count
+     - Instances
+     - Row
+     - Row contents
+   * - ``fakeram_256x64``
+     - 16
+     - ``u_data_w<w>_b<b>``
+     - ``addr[12:5]``
+     - the 64-bit word of way w in bank ``addr[4:3]`` = b
+   * - ``fakeram7_256x32``
+     - 4
+     - ``u_check_w<w>``
+     - ``addr[12:5]``
+     - byte b is the check byte of the word of bank b
+   * - ``fakeram7_128x64``
+     - 2
+     - ``u_tag_w01``, ``u_tag_w23``
+     - ``addr[12:6]``
+     - bits ``[31:0]`` way 2p, ``[63:32]`` way 2p+1
+
+Within a tag half, bits ``[26:0]`` hold ``addr[39:13]``, bits 27 and 28 the two
+copies of valid, 29 and 30 the two copies of dirty, and 31 the parity bit
+that makes the half even. The two copies let a flip of one dirty bit be seen
+as a parity error without the line looking clean.
+
+For example, the word at address ``0x12_3456_78A8`` (tag ``0x091A2B3``, set
+``0x62``, word 5) lies in bank 1 at data row ``0xC5``, and its check byte is
+byte 1 of row ``0xC5`` of the check macro of its way.
+
+Operations on the macros
+------------------------
+
+Each cycle one operation owns each macro. When several want the same macro,
+the order of priority is:
+
+#. the write of a read-modify-write already started,
+#. a correction write-back,
+#. an eviction read,
+#. a fill beat,
+#. a store-buffer drain,
+#. a new request in Q.
+
+A request that loses stays in Q, and ``req_ready`` falls until it wins.
+Because a load reads every check macro and both tag macros, any drain write
+or tag write holds up the load in Q for that cycle.
+
+The macros cannot write part of a row, so every partial write is a
+read-modify-write (RMW). Drains, correction write-backs and tag updates share
+one RMW path, and at most one RMW is in flight. An RMW reads its rows at
+edge k, checks and corrects what it read in its own register stage by edge
+k+1, merges and encodes, and writes at edge k+2. Its write is never delayed,
+and no other operation writes its rows between its read and its write, so no
+write carries a stale copy. A fill beat that would write a row under an RMW
+waits. Tag-row writes copy the half of the other way unchanged from their own
+read.
+
+Fills need no read. A fill beat writes two data words of the victim way (beat
+i holds words 2i and 2i+1, banks 0 and 1 or 2 and 3). Their two check bytes
+are held for one beat, and the whole check row is written with the second
+beat of each pair, so beats 1 and 3 write the check rows ``{set, 0}`` and
+``{set, 1}``. The tag of the filled way is written last, by an RMW of its
+row.
+
+
+Store buffer
+============
+
+The store buffer has ``SB_DEPTH`` entries, 8 by default and 4 to 12 allowed.
+An entry holds a word address ``[39:3]``, the way, 64 bits of data, an 8-bit
+byte mask, and a draining flag. A store that retires merges its bytes into
+the entry of its word, or takes a free entry. Only one entry of a word
+accepts merges at a time.
+
+Entries drain one at a time, in cycles that no request uses. A drain reads the
+data word, the check row and the tag row of its way, checks the old word,
+corrects a single-bit error, merges the entry's bytes, encodes, and writes all
+three rows with the dirty bits set and the parity updated. A double-bit error
+or a tag parity error on the drain's read stops the write. The entry is then
+freed and ``fault_uncorrected`` raised. The bad tag parity is left in place,
+so the line can never be evicted and its error is seen again.
+
+Draining entries need care, because lookups in flight may have read the array
+before the drain's write.
+
+* An entry stops accepting merges when its drain starts. A store to its word
+  takes a new entry, which is younger and wins for forwarding.
+* The entry stays visible to forwarding until every lookup that read the
+  array before its write has taken its forwarded bytes in D. The last such
+  lookup reads at edge k+1, one edge before the write at k+2, and passes D at
+  edge k+3, so the entry is freed four cycles after its drain was granted.
+
+A store that finds neither a matching entry nor a free one at retirement is
+cancelled with every younger request, one entry is drained by force, and the
+store is reissued. Stores that merge never force a drain. The
+sustained workload (stores and loads to at most ``SB_DEPTH`` words) therefore
+runs at one request a cycle without a drain, and the buffer empties in the
+first idle cycles after it.
+
+Store-buffer entries of a victim line drain before the victim is read. An
+entry names its way, so a tag parity error on a way that an entry names is
+never taken as a clean line.
+
+
+Replay
+======
+
+Every accepted request stays in a replay buffer until it retires. The buffer
+holds four requests, those in Q to C, because ``req_ready`` falls in the
+cycle in which a cancel is decided. When C cancels a request, every younger one is cancelled
+too, the response register load of the request in D is suppressed, and the
+cancelled requests are issued again from the replay buffer in order, with
+``req_ready`` low until the last one has re-entered Q. A reissued request may
+be cancelled again.
+
+``resp_replay`` is raised only when the cancelled request in C is a load that
+presented a response, that is, for a single-bit data error or a tag parity
+error on a load. It is registered with the decision, so it is high at edge 5
+and ``resp_valid`` is low in that cycle. Misses and stores present no
+response and raise no flag.
+
+On a single-bit data error the corrected word, merged with the forwarded
+bytes, is kept in a correction register, and the replay-buffer entry of the
+load is marked to take it. The reissued load returns the kept word and is not
+checked again, so a stuck bit costs one replay per load. The correction
+write-back is an RMW of its own. It rereads the rows and corrects what they
+hold then, which may already include a drain's write. With the reissue at
+edge 5 the corrected word is sampled at edge 9, within the limit of 10.
+
+A check-byte error (syndrome of weight 1) does not cancel the load, since the
+response is right. Its write-back rewrites the check row. A double-bit error
+does not cancel the load either. It raises ``fault_uncorrected``, and nothing
+is written.
+
+A tag parity error cancels the request that found it. A clean way that no
+entry names is invalidated by an RMW of its tag row, and counted as
+corrected. Otherwise the error is uncorrected and the half is left. When the
+reissued request finds the same way failing again (a stuck bit, or the half
+that was left), it ignores that way until it retires, so the error costs one
+replay and one report per request.
+
+
+Misses
+======
+
+One miss is handled at a time. A miss is known at the end of R and decided in
+C, where the missing request and every younger one are cancelled and
+``req_ready`` is held low. The fill unit then works through these steps.
+
+#. It chooses the victim from the pseudo-LRU bits and the valid bits of the
+   missing request's own tag read.
+#. It drains every store-buffer entry of the victim line, then rereads the
+   victim's tag row. The dirty bits of this read decide the eviction. A parity
+   error on the victim here is reported as for a lookup, and the victim is
+   chosen again from the reread row, without the failing way.
+#. It sends the read of the missing line on ``l2_rd``. For a dirty victim it
+   reads the two rows of the victim way (four words and a check row each)
+   into the eviction buffer, corrects the eight words there one a cycle, and
+   then offers the four beats on ``l2_evict`` back to back.
+#. It writes the fill beats, which wait until the victim has been read.
+#. After the fourth beat it writes the tag, valid and clean, by an RMW, and
+   updates the pseudo-LRU bits.
+#. When the last eviction beat has been accepted, it reissues the missing
+   request and the younger ones.
+
+Drains of other entries go on during a miss, because no request uses those
+cycles. The L2 must return the evicted data for a read accepted after the
+last beat of that line's eviction. The cache never reads a line during its
+own eviction, so this rule is all the ordering that the L2 must keep.
+
+Pseudo-LRU
+----------
+
+Each set has three bits in flops (384 in a copy). Bit ``p[0]`` points to the
+pair of ways 0 and 1 (value 0) or 2 and 3, ``p[1]`` to way 0 or 1, and
+``p[2]`` to way 2 or 3. A hit that retires, and the tag write of a fill, set
+the bits on the path to the way so that they point away from it. The victim
+is the lowest-numbered invalid way, or else the way the bits point to. A way
+whose tag half fails parity and was left as it was is never the victim. The
+exact rule, which the reference model copies, is in Cheget-L1D interface,
+section Victim choice.
+
+
+Lockstep
+========
+
+``cheget_lag`` delays every input of ``u_checker`` by two cycles: the request
+inputs, the L2 inputs, the ``clk``-side register request from the bridge,
+the core reset, and the read data of all 22 macros after read injection. The
+checker therefore computes what the main copy computed two cycles earlier,
+from the same values.
+
+``cheget_compare`` delays every output of ``u_main`` by two cycles and
+compares it with the checker's output. The compared set is every output of
+``cheget_core``, which includes the block outputs, the register acknowledge
+and data, the injection controls and every macro-facing signal (address,
+enable, write enable, write data). The checker's macro outputs drive nothing
+else. Both sides are registered, the differences are ORed in groups of 32
+into a second register stage, and the sticky flop that drives
+``fault_lockstep`` takes the OR of the groups. A mismatch that shows in one
+cycle therefore reaches the pin three edges later, within the limit of 4
+cycles. Counted from the edge at which the main copy registers a wrong value,
+that is five edges, because the compare first waits out the two cycles of the
+lag. The compare is enabled once the checker has left reset, two cycles
+after ``u_main``.
+
+Synthesis keeps the hierarchy of both copies and every register, so that no
+register of one copy is shared with the other. The clock tree is shared, and
+the two-cycle offset means that one clock fault hits the copies in different
+states. Lockstep injection flips one bit on the checker side of the compare
+for one cycle.
+
+The macros and the read injection are shared by the copies, so they are not
+covered by the compare. The code and the tag parity cover them.
+
+
+Registers and the APB crossing
+==============================
+
+``cheget_regs`` sits in each copy, in the ``clk`` domain, and answers a
+one-cycle register request exactly one cycle later. The bridge works as
+follows.
+
+* On ``pclk`` it captures ``apb_paddr``, ``apb_pwdata`` and ``apb_pwrite`` in
+  flops that ``presetn`` does not clear, and raises a request level one cycle
+  later, once they have settled. The flops are held until the request has
+  been withdrawn and the acknowledge has fallen, also across ``presetn``.
+* On ``clk`` the request level passes ``cheget_sync``. While no answer is
+  pending, it loads the captured fields once into a ``clk`` register and
+  sends a one-cycle request to ``u_main`` directly and to ``u_checker``
+  through the lag.
+* ``u_main``'s answer is held in a ``clk`` register and the acknowledge level
+  rises. On ``pclk`` the acknowledge passes ``cheget_sync``, and the bridge
+  raises ``apb_pready`` for one cycle with the data and error, then withdraws
+  its request.
+* While the ``clk`` domain is in reset, its side of the bridge acknowledges
+  every request at once with an error and no effect, so the APB side never
+  waits on a domain held in reset. The handshake itself is cleared only when
+  both domains are in reset. A request cut by ``presetn`` alone is therefore
+  still answered, and the answer only ends the handshake.
+
+A lone transfer ends about five ``pclk`` cycles after its access phase
+starts. One that follows another at once first waits for the previous
+acknowledge to fall and ends after about six, within the 8 that Cheget-L1D
+interface allows.
+
+
+Clocks, resets and test
+=======================
+
+=========  =====================  ==========  ==========================================
+Clock      Functional             Shift       Domain
+=========  =====================  ==========  ==========================================
+``clk``    1.176 ns (850 MHz)     10 ns       everything but the APB side of the bridge
+``pclk``   10 ns, asynchronous    10 ns       the APB side of ``cheget_apb_bridge``
+=========  =====================  ==========  ==========================================
+
+Each reset is asserted asynchronously and released through a two-flop
+``cheget_reset_sync`` in its own domain. Those are the only flops without
+scan and the only ones with an asynchronous clear, because ASAP7 has no scan
+flop with an asynchronous reset. Every other register has a synchronous reset
+or none. Every ready and valid output is ANDed with the synchronizer output
+after its register, so it falls as soon as the reset is asserted. After
+``rst_n`` the fill unit writes the 128 tag rows to zero, one a cycle, with
+``req_ready`` and ``l2_fill_ready`` low. The L2 side of the L2 channels is
+reset with ``rst_n``, so a burst cut by reset is dropped at both ends.
+
+Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``cheget_clock_gate``, with
+``SE`` on ``scan_en``. We instantiate gates for register groups that share an
+enable and are often idle: the store-buffer entries, the replay buffer, the
+eviction buffer, the correction register and the injection registers.
+Synthesis may infer gates for other enabled registers. The lag and the
+compare delay stages are never gated, because they load every cycle.
+
+Every flop but those of the reset synchronizers is a scan flop. The flow
+swaps the flops after the floorplan and stitches the chains by location after the first global
+placement.
+
+=========  ========  =====================================================  ================
+Chains     Clock     Region and contents                                    Length (est.)
+=========  ========  =====================================================  ================
+0 to 7     ``clk``   main region, ``u_main``                                about 500
+8 to 15    ``clk``   checker region, ``u_checker``, ``u_lag``,              about 1,150
+                     ``u_compare`` and the ``clk`` side of the bridge
+16         ``pclk``  checker region, the APB side of the bridge             about 100
+=========  ========  =====================================================  ================
+
+In shift mode the macro enables are held low by ``scan_en`` inside the
+wrappers, so shifting never writes a macro. Shift runs at 10 ns on both
+clocks, and every port has a 4 ns budget in that mode.
+
+
+Floorplan
+=========
+
+The floorplan follows the macro stack. Nothing in it has been placed yet,
+and every figure below is derived from the LEF sizes and the cell estimate.
+
+Outline
+-------
+
+==================================  ===============  ========  ================
+Item                                Size (um)        Count     Area (um2)
+==================================  ===============  ========  ================
+``fakeram_256x64``                  16.72 x 42.0     16        11,235.8
+``fakeram7_256x32``                 8.36 x 42.0      4         1,404.5
+``fakeram7_128x64``                 16.72 x 21.6     2         722.3
+macros                                                         13,362.6
+standard cells with scan (est.)                                7,500
+total at 56% utilization                                       37,255
+==================================  ===============  ========  ================
+
+The macro columns set the height. Four 42 um macros stacked with 4 um at
+each end need 176 um (652 rows of 0.27 um). The width at 56% is then
+37,255 / 176 = 212 um, so the first outline is 212 x 176 um, an aspect ratio
+of 1.20 against the limit of 1.5. The outline is fixed at RTL freeze from the
+synthesized cell area. Every 100 um2 more of cells widens it by about
+1.0 um.
+
+Macros
+------
+
+The macros fill the east 100.24 um in five columns, each with a 5 um pin
+channel on its west side: the check column (8.36 um) nearest the logic, then
+the data columns of ways 0 to 3 (16.72 um each) towards the east edge. The
+check and tag macros stand nearest the logic because tag compare, way select
+and the drain's check are the longest paths. Every macro faces west, since
+all its pins are on its west edge. In each data column, bank 0 is at the
+south and bank 3 at the north, so the four ways of one bank lie in one band
+of rows and share the address and write-data nets of that bank. The check
+column holds ways 0 to 3 from south to north.
+
+=================  =================  ============================================
+Column             x (um)             Contents
+=================  =================  ============================================
+logic              0 to 111.76        both regions, the tag macros at the east edge
+check              111.76 to 125.12   channel, ``u_check_w0`` to ``u_check_w3``
+way 0              125.12 to 146.84   channel, ``u_data_w0_b0`` to ``u_data_w0_b3``
+way 1              146.84 to 168.56   channel, ``u_data_w1_b0`` to ``u_data_w1_b3``
+way 2              168.56 to 190.28   channel, ``u_data_w2_b0`` to ``u_data_w2_b3``
+way 3              190.28 to 212.00   channel, ``u_data_w3_b0`` to ``u_data_w3_b3``
+=================  =================  ============================================
+
+The two tag macros, 43.2 um tall together, stand one above the other at the
+east edge of the main region, at its south end next to the channel, which is
+nearest the middle of the data stack. With a 5 um pin channel on their west
+side they take about 22 x 48 um of the main region. Between the logic and
+the check column's pin channel a strip of about 6.5 um belongs to neither
+region and takes top-level cells. The macros sit at y = 4, 46, 88 and 130 um
+in each column.
+
+Regions
+-------
+
+The logic area is about 111.76 x 176 = 19,670 um2, less the tag macros.
+Its north part is the main region, next to the request pins on the west
+edge and under the L2 pins on the north edge. Its south part is the checker
+region, next to the fault pins, and holds ``u_checker``, ``u_lag``,
+``u_compare`` and the bridge. A channel of at least 10 um between the two
+holds neither copy's cells.
+
+The checker region is the larger one, because the lag and the compare
+delay stages add about 5,100 flops to the second copy.
+
+=================  ================  ================  ==============================
+Region             Cell area (est.)  Height (um)       Holds
+=================  ================  ================  ==============================
+main               2,500 um2         about 66          ``u_main``, tag macros
+channel            none              at least 10       neither copy
+checker            4,500 um2         about 100         checker, lag, compare, bridge
+=================  ================  ================  ==============================
+
+This split gives both regions a local utilization near 40%. The heights are
+set again from the synthesized areas. Buffers made by repair or by the clock
+tree join the region of the copy whose cells they drive, by a script that
+runs before every legalization. Buffers on nets between a copy and the
+macros, and the read-injection cells on the macro outputs, may stand in the
+strip and the pin channels, which belong to neither copy. The bridge is
+placed in the checker region near the south pins, so that its ``clk`` flops
+join the checker region's chains and its ``pclk`` flops form chain 16 there.
+
+Pins
+----
+
+=========  ====================================================  ===========  =======
+Edge       Ports                                                 Layers       Pins
+=========  ====================================================  ===========  =======
+west       ``clk``, ``rst_n``, ``req_*``, ``resp_*``             M4           183
+north      ``l2_*``                                              M5           332
+south      ``pclk``, ``presetn``, ``apb_*``, ``fault_*``,        M5           121
+           ``scan_*``
+=========  ====================================================  ===========  =======
+
+The request and response pins stand on the west edge beside the main region,
+and the L2 pins on the north edge above the logic, west of the macros. The
+``clk`` pin stands at the height of the channel between the regions, so the
+tree reaches both regions over the same distance. No pin is on the east
+edge, which is all macro.
+
+
+Power grid
+==========
+
+The cells take their supply from M1 and M2 rails along the rows. Above them
+is a mesh of M8 straps (horizontal) and M9 straps (vertical), joined to the
+rails and to the macros' own M4 supply stripes by via stacks. M3 to M7 carry
+only signals and these stacks. The supply enters at the bump sites above the
+block, given to sign-off as several feed points on the M9 straps under each
+bump.
+
+Note that an M8 strap runs along the rails, so a wide one covers rails of
+both nets, and a via stack from a rail of the other net to M9 cannot pass
+it. We therefore keep each M8 strap under 0.5 um wide and centre it on a
+rail of its own net, so that it covers no rail of the other net (those lie
+0.27 um away) and reaches its own rail by stacks along its whole length. The rails that no M8 strap covers reach the M9 straps of
+their net by stacks where they cross. M3 to M7 then carry no supply wires of
+their own.
+
+The rails cost little of the drop. A VDD rail feeds about 1 uA per um of row
+at the estimated logic power, and the M1 and M2 rails together have about
+28 ohm per um, so a rail fed at both ends every 21.6 um drops about 1.6 mV.
+We start with M9 straps of each net every 10.8 um, which drops 0.4 mV, and
+leave the rest of the budget to the mesh. Its widths and pitches are set
+from the first ``ir`` check, which has not been run.
+
+
+Budgets
+=======
+
+Every figure in this section is an estimate from the Liberty views and the
+floorplan above. None has been measured, since no layout exists yet. The
+figures will come from the runs recorded in ``runs/``. The macro figures
+rest on typical-only views and stay estimates even then.
+
+Read cycle
+----------
+
+The read cycle (R) launches at the macro clock pins and captures in the R
+registers.
+
+=================================================  ==========
+Item                                               ps
+=================================================  ==========
+period                                             1,176
+setup uncertainty                                  -35
+macro access, 218 ps with the 10% typical derate   -240
+setup of the capturing flop                        -35
+on-chip variation, 5%                              -50
+macro clock offset at SS (see below)               +30
+left for logic and wire                            846
+150 um of wire, 27-bit compare, select fan-out,    -450
+two 4:1 muxes
+margin                                             about 400
+=================================================  ==========
+
+The address path into the macros (Q) loses the 30 ps offset and pays the
+macro setup of 55 ps (50 ps before the derate), which still leaves about
+950 ps for the arbitration, the address mux and the wire.
+
+Drain stage
+-----------
+
+A drain's read, check, correction, merge, encode and write take about 990 ps
+at SS before hold buffers. With uncertainty, macro setup and variation that
+exceeds the 1,176 ps period, so the check and correction end in a register
+stage of their own. The first half (access, wire, syndrome, decode and
+correction) takes about 600 ps, and the second (merge, encode, wire and macro
+setup with the offset) about 400 ps.
+
+Macro clock offset and hold
+---------------------------
+
+The macro clock pins are aimed 30 ps ahead of the mean flop arrival at SS.
+The offset is made of buffer delay, which at FF is about 0.53 of its SS
+value, so it is about 16 ps there. The macros' hold requirement is 55 ps
+(50 ps before the derate) at every corner, because their views are
+typical-only. At FF the data on a macro input changes about 41 ps after the
+macro's clock edge (16 ps of offset, then about 25 ps of clock-to-output and
+a short wire), against 55 ps of hold and 10 ps of hold uncertainty, so it is
+about 24 ps short. Two hold buffers of about 12 ps each
+at FF close it, and at SS the same net has about 15 ps of hold slack without
+them.
+
+The macro inputs are driven by ``u_main`` only. The bank's address and write
+data are shared by its four ways, so one fix serves four pins.
+
+=====================  ==========  ==========================================
+Macro inputs           Nets        Note
+=====================  ==========  ==========================================
+data                   320         address and write data per bank,
+                                   enables per macro
+check                  168         per way
+tag                    146         per macro
+total                  634         about 1,270 hold buffers, 74 um2
+=====================  ==========  ==========================================
+
+Clock tree
+----------
+
+Skew must stay within 80 ps across every ``clk`` flop and the 22 macro clock
+pins, with insertion at most 350 ps. With the macros 30 ps early the flops
+can spread by about 25 ps on either side of their mean and the macros by
+10 ps around theirs, which uses 65 ps of the 80. The longest route from the
+``clk`` pin to a sink is about 300 um, which we expect to cost about 250 ps
+of insertion at SS. The lag and compare stages and the scan chain links are
+flop-to-flop paths with no logic, so their flops must share leaf buffers to
+keep their local skew low and avoid hold buffers on thousands of paths.
+
+Hold buffers and threshold voltage
+----------------------------------
+
+Hold buffers must stay under 10% of the standard-cell area, about 750 um2 at
+7,500 um2, or about 12,800 ``HB1xp67_ASAP7_75t_R``. The macro inputs need
+about 74 um2, so the rest of the allowance covers the short flop-to-flop
+paths as long as their local skew stays low. SLVT cells must stay under 25%
+of the cells, 12,000 of 48,000. With about 400 ps of margin in the read cycle
+we expect few.
+
+IR drop
+-------
+
+The static drop must stay within 3% of the supply on each rail (VDD and VSS
+each), 21 mV at 0.7 V. Sign-off counts at least 2.5 mW for each 256x64
+macro and 1.5 mW for each other macro. The macros' Liberty views already give
+about 2.4 mW each at 850 MHz with the clock running, so the six smaller
+macros are above their figure already, and each 256x64 is about 0.1 mW
+short. Sign-off's macro power is topped up only where the workload power is
+below the figure: ``power.macro_mw`` for ``fakeram_256x64`` is the difference
+between 2.5 mW and the lowest workload power among its 16 instances, and the
+other two macros get none. The macros then count about 54 mW, and the logic
+an estimated 25 mW, about 115 mA at 0.7 V.
+
+Size
+----
+
+The block is planned at about 48,000 cells with both copies. The estimate
+below counts each copy at ``SB_DEPTH`` 8.
+
+=========================================  ==============  =================
+Part                                       Flops (est.)    Cells (est.)
+=========================================  ==============  =================
+one copy (``cheget_core``)                 4,000           15,700
+second copy                                4,000           15,700
+lag (1,573 inputs, two stages)             3,150           3,300
+compare (971 signals, two stages, XOR)     1,950           3,300
+read injection, bridge, synchronizers      200             2,300
+clock tree and hold buffers                                2,700
+total                                      13,300          about 43,000
+=========================================  ==============  =================
+
+Each store-buffer entry costs about 360 cells in a copy (116 flops, two
+address comparators, forwarding and merge muxes), so about 720 in the
+block. ``SB_DEPTH`` is the sizing parameter. From 4 to 12 it moves the
+block by about 5,800 cells, and it is set after the first synthesis to bring
+the placed design nearest 48,000 cells. The estimate lies 10% below the
+planned figure, within its accuracy. At 0.36 um2 a scan flop
+(``SDFHx1_ASAP7_75t_R``) and about 0.085 um2 an average other cell, it gives
+about 7,400 um2, close to the 7,500 um2 used for the outline.
+
+
+Verification
+============
+
+The specification (this plan and Cheget-L1D interface) and a reference model
+come before the RTL. The self-checking testbench is written from the
+specification by an engineer who did not write the RTL. Its runs are named
+by their plusargs: ``test=workload``, ``test=random`` (seeds 1 and 2),
+``test=collide``, ``test=ecc``, ``test=tag``, ``test=lockstep``,
+``test=core_reset``, ``test=apb_reset``, ``test=apb`` and ``test=replay``.
+The workload prints ``lookups_per_kcycle``, ``hit_latency_cycles``,
+``replay_latency_cycles`` and ``corrected_latency_cycles``. Each design
+review finding has its test or run, as listed in Cheget-L1D design review.
+Our own scripts run a scan shift through every chain and a four-state
+simulation in which no control output is unknown after reset.
+
+
+Protocol models
+===============
+
+The ordering and replay rules are checked by two Murphi models, one of the
+messages between core, cache and L2 and one of the pipeline cycle by cycle.
+They are described, with what they leave out and what they found, in the
+protocol models note in ``doc/``.
+
+
+What is not yet measured
+========================
+
+No synthesis, floorplan, placement, clock tree, route or sign-off run has
+been made. The outline, the region heights, the read-cycle margin, the
+offset, the hold-buffer count, the skew and insertion, the SLVT share, the
+cell count and the IR drop above are all estimates, and each will be
+replaced by the figure of its run.
+
+
+RTL freeze
+==========
+
+The RTL freeze has not been declared. At freeze the outline is fixed from
+the synthesized area and joins the locked limits.
