@@ -5,10 +5,11 @@ Cheget-L1D design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it step by step. DR-1 to DR-13
 are the faults found in the first plan, and R2-1 to R2-6 those found when the
-revised plan was reviewed in the same way. Each row gives the failing case,
-its severity, the fix now in the plan and in Cheget-L1D interface, and the
-test or run that covers it. Tests are named by the plusargs of their
-testbench runs.
+revised plan was reviewed in the same way. R2-7 was found later by the
+pipeline model described in Protocol models. Each row gives the failing case,
+its severity, the fix now in the plan and in Cheget-L1D interface, the test
+or run that covers it, and its status. Tests are named by the plusargs of
+their testbench runs.
 
 None of the covering tests and runs has been made yet, so every row is open.
 A row is closed when its test passes or when its run record in ``runs/``
@@ -20,13 +21,14 @@ First plan
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 9 30 25
+   :widths: 6 28 9 28 19 10
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - DR-1
      - A load reads word W, a drain of a store to W writes, and the load's
        single-bit correction, written back afterwards, erases the store. A
@@ -37,7 +39,8 @@ First plan
        new work. The correction is a read-modify-write of its own that
        rereads the rows.
      - ``test=collide`` and ``test=ecc`` (error on a load while its word, and
-       then its check-row neighbour, drains). Open, not yet run.
+       then its check-row neighbour, drains).
+     - Open, not yet run.
    * - DR-2
      - With a stuck bit, the reissued load sees the same error, replays
        again, and the core hangs.
@@ -45,18 +48,20 @@ First plan
      - The reissued load returns the corrected word kept from the first try,
        so a stuck bit costs one replay.
      - ``test=ecc`` (stuck bit by read injection, word back within 10 edges),
-       ``test=workload`` (corrected latency). Open, not yet run.
+       ``test=workload`` (corrected latency).
+     - Open, not yet run.
    * - DR-3
      - A drain merges into a word with a bad bit in another byte and encodes
        it, so the bad bit, or a double-bit error, gets a valid code. A flipped
        tag bit likewise gets fresh parity when the drain sets the dirty bit.
      - serious
-     - A drain reads, checks and corrects in its own register stage, then
-       merges, encodes and writes. It writes nothing on a double-bit error
+     - A drain registers the word it reads, then checks, corrects, merges and
+       encodes it in its write cycle. It writes nothing on a double-bit error
        and raises ``fault_uncorrected``. Tag parity is checked on the drain's
        read, and eviction reads are checked too.
      - ``test=ecc`` (single and double errors in drained and evicted words),
-       ``test=tag`` (tag flip on a draining line). Open, not yet run.
+       ``test=tag`` (tag flip on a draining line).
+     - Open, not yet run.
    * - DR-4
      - A flipped dirty bit makes a dirty line look clean, so its parity error
        invalidates it as corrected and its data is lost. A clean line with a
@@ -67,7 +72,8 @@ First plan
        only when both dirty copies are 0 and no store-buffer entry names it.
        Otherwise the error is uncorrected and the line is never evicted.
      - ``test=tag`` (dirty line, clean line, clean line with a pending
-       store). Open, not yet run.
+       store).
+     - Open, not yet run.
    * - DR-5
      - Nine stores to different words overflow an 8-entry buffer, because
        stores in flight retire faster than forced drains free entries.
@@ -80,7 +86,7 @@ First plan
        drain. Merging stores never force a drain.
      - ``test=collide`` (``SB_DEPTH`` + 4 words back to back),
        ``test=workload`` (``SB_DEPTH`` words at 1,000 per 1,000 cycles).
-       Open, not yet run.
+     - Open, not yet run.
    * - DR-6
      - ``rst_n`` pulses while a fill of line A is outstanding, and after the
        sweep the slow L2 answers the new miss to B with A, which is written
@@ -90,7 +96,7 @@ First plan
        channels, and a cut burst is dropped at both ends.
      - ``test=core_reset`` (reset during a fill and during an eviction, with
        the bench's L2 reset too, then a request in the first cycle after).
-       Open, not yet run.
+     - Open, not yet run.
    * - DR-7
      - ``rst_n`` falls just before an edge while a valid and its ready are
        high. The synchronously reset registers still drive ready at that
@@ -99,7 +105,7 @@ First plan
      - Every ready and valid output is forced low by the asynchronously
        asserted reset.
      - ``test=core_reset`` (reset with valid and ready high, no transfer).
-       Open, not yet run.
+     - Open, not yet run.
    * - DR-8
      - With ``l2_evict_ready`` held low, fill beats, which outranked the
        eviction reads, overwrite words of the dirty victim before they are
@@ -108,7 +114,8 @@ First plan
      - The whole victim is read into the eviction buffer before the first
        fill beat is written, and eviction reads outrank fill beats.
      - ``test=collide`` (eviction with ``l2_evict_ready`` held low while fill
-       data is offered). Open, not yet run.
+       data is offered).
+     - Open, not yet run.
    * - DR-9
      - ``presetn`` arrives while the synchronized APB request is high, and the
        master changes ``apb_paddr`` and ``apb_pwdata``. The main copy takes a
@@ -120,7 +127,8 @@ First plan
        directly and the checker through the lag. A write cut by ``presetn``
        may or may not take effect.
      - ``test=apb_reset`` (``presetn`` mid-handshake, no lockstep fault, next
-       access works). Open, not yet run.
+       access works).
+     - Open, not yet run.
    * - DR-10
      - Four data columns and the check and tag columns with 6 um channels
        need 128 um, against 120 um east of the logic in the first outline,
@@ -130,14 +138,16 @@ First plan
        tall, five macro columns with 5 um channels take about 100 um, and the
        tags stand at the east edge of the main region.
      - The first floorplan run record in ``runs/`` and the floorplan check in
-       CI. Open, the first floorplan run has not been made.
+       CI.
+     - Open, not yet run.
    * - DR-11
      - A drain's read, check, merge, encode and write in one cycle take about
        990 ps at SS before hold buffers, against 1,176 ps.
      - moderate
      - The drain has its own register stage between its read and its write.
      - The placed timing report of the drain path at SS, in the first
-       placement run record. Open, no placement run yet.
+       placement run record.
+     - Open, not yet run.
    * - DR-12
      - The macros' Liberty views already give about 2.4 mW each at 850 MHz.
        Adding the required 2.5 and 1.5 mW on top would count them twice, and
@@ -147,8 +157,8 @@ First plan
        power is below its required figure. Each bump is given as several
        feed points on its straps.
      - The ``ir`` check of the first full sign-off run, with the macro lines
-       of its ``power/instances.tsv``. Open, the first full sign-off run has
-       not been made.
+       of its ``power/instances.tsv``.
+     - Open, not yet run.
    * - DR-13
      - The 30 ps macro clock offset is built of buffer delay, so it shrinks
        to about 16 ps at FF, while the macros' 50 ps hold is the same at
@@ -157,7 +167,8 @@ First plan
      - The offset is stated at both corners, and about two hold buffers are
        budgeted on each macro input net.
      - The clock-arrival report at SS and FF for every macro and region, and
-       the hold-buffer area script. Open, no clock tree built yet.
+       the hold-buffer area script.
+     - Open, not yet run.
 
 
 Revised plan
@@ -165,13 +176,14 @@ Revised plan
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 9 30 25
+   :widths: 6 28 9 28 19 10
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R2-1
      - A tag bit flips on a line with a buffered store, and the drain sets the
        dirty bits with fresh parity over the flipped tag, so the line answers
@@ -183,7 +195,7 @@ Revised plan
        leaves the bad parity. Every tag-row write copies the other half
        unchanged from its read.
      - ``test=tag`` (drain tag check), ``test=ecc`` (errors during drains).
-       Open, not yet run.
+     - Open, not yet run.
    * - R2-2
      - A store merges into an entry whose drain has already read the word,
        and the drain writes and frees the entry without the new bytes. In a
@@ -195,7 +207,8 @@ Revised plan
        another entry or forces a drain. The draining entry stays visible to
        forwarding until every lookup issued before its write has left the
        last stage.
-     - ``test=collide`` (drain overlap). Open, not yet run.
+     - ``test=collide`` (drain overlap).
+     - Open, not yet run.
    * - R2-3
      - A way with a stuck tag bit fails parity, is invalidated and the
        request is reissued. The reissue reads the same bad parity,
@@ -204,7 +217,8 @@ Revised plan
      - A way that fails parity again on the reissue is ignored until that
        request retires. It cannot hit or be the victim, causes no further
        replay and is reported once.
-     - ``test=tag`` (stuck tag bit). Open, not yet run.
+     - ``test=tag`` (stuck tag bit).
+     - Open, not yet run.
    * - R2-4
      - A load is cancelled in C while the next load, in D, loads its response
        at the same edge and presents it after the cancel. The core then takes
@@ -216,7 +230,8 @@ Revised plan
        load of the next request, so no response of a cancelled request
        appears. A cancel of a request that gave no response raises no flag.
      - ``test=replay`` (replay rule, a store cancelled with a load behind
-       it). Open, not yet run.
+       it).
+     - Open, not yet run.
    * - R2-5
      - ``presetn`` clears the bridge's address and data flops while the
        synchronized request is still high, so the ``clk`` side captures
@@ -228,7 +243,7 @@ Revised plan
        request is withdrawn and the acknowledge has fallen, also across
        ``presetn``.
      - ``test=apb_reset`` (``presetn`` mid-handshake, then the next access).
-       Open, not yet run.
+     - Open, not yet run.
    * - R2-6
      - A dirty line is evicted and read again at once. The L2 has accepted
        the eviction but not yet written its array, returns the old line, and
@@ -237,4 +252,16 @@ Revised plan
      - A read accepted after the last beat of a line's eviction must return
        the evicted data. The bench's L2 delays its array writes and obeys
        the rule, and the rule is an integration requirement.
-     - ``test=collide`` (L2 read after eviction). Open, not yet run.
+     - ``test=collide`` (L2 read after eviction).
+     - Open, not yet run.
+   * - R2-7
+     - A store finds the buffer full and forces a drain. It is reissued while
+       the drain is still under way, reaches the last stage while the drained
+       entry is still held for forwarding, finds no free entry and is
+       cancelled again.
+     - moderate
+     - After a forced drain, the reissue, and with it ``req_ready``, waits
+       until that drain's write.
+     - The pipeline model (``tests/cases/model_forced_drain.txt``) and
+       ``test=collide``.
+     - Open, not yet run.

@@ -30,7 +30,9 @@ APB interconnect on ``pclk`` and the request, L2 and fault signals on
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer on its own clock. The two resets are independent. Either can be
-applied alone, and the block keeps working on the other side.
+applied alone, and the block keeps working on the other side. At power-up
+the chip must hold ``rst_n`` and ``presetn`` low together across at least 3
+rising edges of ``pclk``.
 
 * ``rst_n`` must stay low for at least one cycle of ``clk``, and ``clk``
   must run while it is released. The synchronizer holds the reset for at
@@ -43,7 +45,8 @@ applied alone, and the block keeps working on the other side.
 * The L2's side of the three L2 channels must be reset with ``rst_n``, so
   that a burst cut by the reset is dropped at both ends. The L2 must deliver
   no fill for a read accepted before the reset and must not write a partly
-  sent eviction into its array.
+  sent eviction into its array. It must keep an eviction whose last beat it
+  accepted before the reset (see `L2 requirements`_).
 * Loads accepted before ``rst_n`` get no response, so the core's load
   tracking must be reset with ``rst_n`` as well.
 * ``presetn`` must stay low for at least one cycle of ``pclk``, and ``pclk``
@@ -125,9 +128,10 @@ them.
 Fault lines
 ===========
 
-The three fault lines are on ``clk`` and leave registers. A safety island on
-another clock must capture them with a synchronizer that keeps a one-cycle
-pulse, or read the counters over APB.
+The three fault lines are on ``clk`` and leave registers, and all three are
+low while the block is in core reset. A safety island on another clock must
+capture them with a synchronizer that keeps a one-cycle pulse, or read the
+counters over APB.
 
 ========================  ================================================================
 Line                      Meaning for the safety island
@@ -164,7 +168,10 @@ and evictions. Three of them matter most at integration.
   evicted data, even while the L2's own array write is still pending.
 * Every accepted read gets exactly four fill beats in line order, with
   ``l2_fill_last`` on the fourth, and no fill comes without a read.
-* The L2's side of the channels is reset with ``rst_n``.
+* The L2's side of the channels is reset with ``rst_n``. The reset drops only
+  a burst that it cuts. An eviction whose last beat the L2 accepted before
+  the reset is kept, and a read after the reset returns it, because the
+  cache has already discarded its own copy.
 
 
 Hand-off views
@@ -199,10 +206,13 @@ so their macro timing is an estimate.
 Open items
 ==========
 
-The block has not been synthesized, placed or routed yet, so none of the
-hand-off views exists. The following are open until their runs are made and
-recorded in ``runs/``.
+The block has been through trial synthesis only, and has not been placed or
+routed, so none of the hand-off views exists. The following are open until
+their runs are made and recorded in ``runs/``.
 
+* The placed block will be larger than the planned 48,000 cells, mainly
+  because of the lockstep lag and compare. Cheget-L1D plan, section Size,
+  gives the synthesized counts.
 * The outline is about 212 x 176 um and is fixed at RTL freeze, which has not
   been declared.
 * The pin positions, and with them the pin order file, follow from the first

@@ -322,8 +322,13 @@ Handshake
 A request is accepted at a rising edge of ``clk`` at which ``req_valid`` and
 ``req_ready`` are both high. The cache samples ``req_write``, ``req_addr``,
 ``req_wdata`` and ``req_mask`` only at that edge. The core may raise, change
-or withdraw an offered request while ``req_ready`` is low. ``req_ready`` does
-not depend on ``req_valid`` or any other input in the same cycle.
+or withdraw an offered request while ``req_ready`` is low. ``req_ready`` comes
+from a register and does not depend on ``req_valid`` or any other input in
+the same cycle. It is low in the cycle before each write cycle of a drain, a
+correction write-back or a tag-row update, so that no request is accepted at
+the edge at which the write cycle begins, because every request reads the
+macros that such a write holds. An accepted request therefore never waits
+for the macros.
 
 Loads
 -----
@@ -396,8 +401,10 @@ full. The rule is as follows.
 
 * ``resp_replay`` is high at edge N only to cancel the response sampled at
   edge N-1. It is never high in the same cycle as ``resp_valid``.
-* When a request is cancelled, every younger request is cancelled too. No
-  response of a cancelled request is presented after the cancel is decided.
+* When a request is cancelled, every younger request is cancelled too,
+  including a request accepted at the edge at which the cancel takes
+  effect. No response of a cancelled request is presented after the cancel
+  is decided.
 * The cancel of a request that presented no response (a miss, a store) raises
   no ``resp_replay``. A younger request never presented a response, so at
   most one response is cancelled for each cancel.
@@ -453,20 +460,27 @@ aligned. ``fault_uncorrected`` pulses at edge 5 and nothing is written back.
 Store buffer
 ============
 
-Stores retire into a store buffer of ``SB_DEPTH`` entries (a parameter of
-``cheget_l1d`` passed to both copies, default 8, allowed 4 to 12). Its depth changes only timing. An entry holds a
-word address ``[39:3]``, a 64-bit word of data, a byte mask and the way of
-the line. The buffer is seen from outside only through the following rules.
+Stores retire into a store buffer of ``SB_DEPTH`` entries. ``SB_DEPTH`` is a
+parameter of ``cheget_l1d``, passed to both copies and set to 4 (4 to 12 are
+allowed). Its depth changes only timing. An entry holds a word address
+``[39:3]``, a 64-bit word of data, a byte mask and the way of the line. The
+buffer is seen from outside only through the following rules.
 
 * A store that retires into a word with an entry merges its bytes into that
   entry. Merging never needs a free entry and never forces a drain.
 * A store that finds neither a matching entry nor a free one is cancelled with
-  every younger request, one entry is drained by force, and the store is
-  reissued. A store presents no response, so no ``resp_replay`` follows, but
-  ``req_ready`` falls for the reissue.
-* Entries drain into the arrays in cycles that no request uses, by force as
-  above, and before their line is evicted. Every drain sets the line's dirty
-  bits.
+  every younger request, one entry open to merges is drained by force, and
+  the store is reissued after that drain's write. A store presents no
+  response, so no ``resp_replay`` follows, but ``req_ready`` stays low until
+  the reissue. A force that finds no open entry lapses at once, because
+  the entries already draining free themselves.
+* Entries drain into the arrays by force as above, before their line is
+  evicted, and otherwise in the background. A background drain starts only
+  in a cycle in which the request register is empty (no request was
+  accepted or reissued at the edge that began it) and no miss or reissue is
+  in progress. Each drain takes about 4 cycles. Forced drains and the
+  drains of a victim line come before a new request. Every drain sets the
+  line's dirty bits.
 * A load takes each byte from the youngest older store that wrote it: a store
   still in the pipeline, else the youngest store-buffer entry, else the
   array. It does so without a stall.
@@ -476,13 +490,19 @@ Drains
 
 A drain reads the word, its check row and the tag row of its way, checks and
 corrects the word, merges the entry's bytes, encodes and writes all three
-rows. The following rules hold for every drain.
+rows. Only one such read-modify-write (a drain, a correction write-back or a
+tag-row update) is in flight at a time. The following rules hold for every
+drain.
 
-* Drain overlap. An entry stops accepting merges when its drain starts. A
-  store to the same word then takes another entry, or forces a drain as
-  above. While two entries hold one word the younger one wins for
-  forwarding. The draining entry stays visible to forwarding for every
-  lookup that read the array before the drain's write.
+* Drain overlap. A drain takes its entry's bytes in its merge stage, after
+  the read. A store that merges into the entry at the edge at which the drain
+  starts is written by that drain, and the entry takes no merge after that
+  edge. A later store to the same word takes another entry, or forces a drain
+  as above. While two entries hold one word the younger one wins for
+  forwarding. The drained entry stays visible to forwarding for two cycles
+  after its write cycle, for the lookups that read the array before the
+  write, and is never freed at the write. These drain rules were settled
+  with the pipeline model described in Protocol models.
 * Drain tag check. Every drain checks the parity of the tag half of its way.
   On a parity error the drain writes nothing, frees the entry (the store's
   bytes are lost), raises ``fault_uncorrected`` and leaves the bad parity in
@@ -504,22 +524,26 @@ reaches the last stage, it and every younger request are cancelled,
 
 #. It chooses the victim way of the set (see `Victim choice`_).
 #. It drains every store-buffer entry of the victim line, then rereads the
-   victim's tag row. The dirty bits from this read decide the eviction. If
-   the victim's half fails parity here, the error is reported as for a lookup
-   and the victim is chosen again without that way.
+   victim's tag row. The dirty bits from this read, taken after the drains,
+   decide the eviction. If the victim's half fails parity here, the error is
+   reported as for a lookup, no L2 read is sent, and the missing request and
+   the younger ones are reissued at once. The missing request ignores that
+   way until it retires, so it misses again and another victim is chosen.
 #. It sends one read of the missing line on ``l2_rd``. If the victim is valid
    and dirty, it reads the whole victim line into an eviction buffer and
    sends it to the L2 in four beats. A clean victim is dropped without any L2
    traffic.
 #. It writes the four fill beats into the victim way, none before the whole
    victim has been read.
-#. After the fourth fill beat it writes the new tag, valid and clean.
+#. After the data of the fourth fill beat is written, it writes the new tag,
+   valid and clean.
 #. Once the last eviction beat has been accepted, it reissues the missing
    request and the younger ones in order.
 
 The read may be sent before, during or after the eviction beats. That order
 is free, because the two lines differ. The eviction always finishes (its last
-beat accepted) before the missing request is reissued.
+beat accepted) before the missing request is reissued. This order of steps
+was checked with the models described in Protocol models.
 
 L2 channels
 -----------
@@ -553,9 +577,11 @@ the eviction beats.
 
 L2 ordering rule. A read accepted after the last beat of a line's eviction
 has been accepted must return the evicted data. The L2 may delay its own array
-writes but must obey this rule. The cache never reads a line between the
-first and the last beat of its eviction, so the order of a read and an
-eviction of the same line is always decided by this rule.
+writes but must obey this rule, also across ``rst_n``. An eviction whose last
+beat the L2 accepted before the reset is kept, and a read after the reset
+returns it. The cache never reads a line between the first and the last beat
+of its eviction, so the order of a read and an eviction of the same line is
+always decided by this rule.
 
 An evicted word with a single-bit error is sent corrected and counted as
 corrected. An evicted word with a double-bit error is sent as read and counted
@@ -829,6 +855,13 @@ describe the last event. Among events of one cycle an uncorrected one wins,
 then one found by a lookup over one found by a drain, and a drain's over an
 eviction's. Among the tag halves found by one lookup, the lowest way wins.
 
+Tag parity events are counted per failing way. For example, a lookup in a
+set whose four ways all fail records 4 events. Its reissue ignores the four
+ways, so it completes without a way (a load returns zero, a store is
+dropped) and records 1 more uncorrected event, 5 in all. An eviction checks
+its eight words one a cycle in its correction pass, so its events come one
+per cycle.
+
 ===========================  ============================  ==========================
 Found by                     Corrected                     Uncorrected
 ===========================  ============================  ==========================
@@ -845,9 +878,10 @@ counted more than once when several operations read it before the write-back
 (for example a load and a drain of the same word in flight together, or two
 loads of a stuck bit). The counters count reads that found an error, not
 distinct faulty bits. For an error found by the lookup of a load or a store,
-the fault pulse is at edge 5. For drains,
-evictions and write-backs no latency is specified, and the testbench compares
-the counters once traffic has settled.
+the fault pulse is at edge 5. CORR_COUNT, UNCORR_COUNT, ERR_INFO and the
+two ERR_ADDR registers take every event one cycle after its pulse. For
+drains, evictions and write-backs no latency is specified, and the testbench
+compares the counters once traffic has settled.
 
 Error injection
 ---------------
@@ -862,16 +896,30 @@ alike, so it never raises ``fault_lockstep`` by itself.
   same cycle, the drain's word takes it. Correction write-backs do not apply
   it.
 * Read injection. While read_enable is set, every read of the target macro at
-  the target row returns the target bit inverted, for every operation (load,
-  drain, eviction, write-back, tag lookup). This is a persistent stuck bit.
-  For kind 0 the target is ``u_data_w<way>_b<bank>``, row [13:6], bit 0 to
-  63. For kind 1 it is ``u_check_w<way>``, row [13:6], bit 0 to 31 (bit 8b+j
-  is bit j of bank b's check byte, [21] ignored). For kind 2 it is
-  ``u_tag_w01`` or ``u_tag_w23`` by [3], row [12:6], bit 0 to 63.
-* Lockstep injection. Writing INJ_CTRL with [2] set flips one bit on the
-  checker side of the compare for one cycle. ``fault_lockstep`` is high no
-  later than the edge of ``pclk`` at which the write's ``apb_pready`` is
-  sampled, and stays high until ``rst_n``. Bit [2] then reads 0.
+  the target row returns the target bit inverted, whatever operation made
+  the read (load, store, drain, eviction, write-back, victim reread, fill
+  tag write). This is a persistent stuck bit. The fields of INJ_READ select
+  the target as follows.
+
+  ======  ================================  ========  ========  ============
+  Kind    Macro                             Row       Bit       Ignored
+  ======  ================================  ========  ========  ============
+  0       ``u_data_w<way>_b<bank>``         [13:6]    0 to 63
+  1       ``u_check_w<way>``                [13:6]    0 to 31   [5:4], [21]
+  2       ``u_tag_w01``, or ``u_tag_w23``   [12:6]    0 to 63   [2], [13]
+          if [3] is set
+  ======  ================================  ========  ========  ============
+
+  For kind 1, bit 8b+j is bit j of bank b's check byte. Note that a stuck bit
+  in the tag of a dirty line can leave the line in two ways once read_enable
+  is cleared without a reset, because a request to the line ignores the
+  failing way, misses and fills the line into another way. A hit then takes
+  the lowest-numbered way.
+* Lockstep injection. Writing INJ_CTRL with [2] set flips bit 0 of the
+  checker side of the compare (the checker's ``tag_we[0]``) for one cycle.
+  ``fault_lockstep`` is high no later than the edge of ``pclk`` at which the
+  write's ``apb_pready`` is sampled, and stays high until ``rst_n``. Bit [2]
+  then reads 0.
 
 
 APB
@@ -885,9 +933,13 @@ stable from the setup phase to the end of the access phase. The bridge
 captures them in ``pclk`` flops, passes the access to the ``clk`` domain with
 a four-phase request and acknowledge, and ends the access phase when the
 acknowledge returns. ``apb_pready`` is high for exactly one cycle of
-``pclk`` per transfer. A transfer ends within 8 cycles of ``pclk`` after its
-access phase starts, whether the ``clk`` domain runs or is in reset, while
-``presetn`` is high.
+``pclk`` per transfer, and ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` are zero in every other cycle. A lone transfer completes in
+the fifth cycle of its access phase. Every transfer ends within 8 cycles of
+``pclk`` after its access phase starts, whether the ``clk`` domain runs or is
+in reset, while ``presetn`` is high. The one exception is the first transfer
+after a ``presetn`` that cut a handshake, which ends within 12 cycles,
+because the cut handshake is finished first.
 
 The ``clk`` side captures address, data and direction once, into a register
 enabled by the synchronized request. The main copy reads that register
@@ -906,9 +958,11 @@ all 22 macros (after read injection). The main copy's outputs and the signals
 that it drives to the macros (address, enable, write enable, and write data
 while writing) are delayed by two cycles and compared with the checker's.
 The comparison is enabled once both copies have left reset. A mismatch sets
-``fault_lockstep`` within 4 cycles of ``clk`` of the cycle in which the
-checker's differing value appears, and it stays set until ``rst_n`` is
-asserted. The cache keeps running after a lockstep fault.
+``fault_lockstep`` at the third edge of ``clk`` after the cycle in which the
+checker's value differs, within the limit of 4 cycles. Counted from the cycle
+in which the main copy produced the value, that is the fifth edge.
+``fault_lockstep`` stays set until ``rst_n`` is asserted. The cache keeps
+running after a lockstep fault.
 
 
 Resets
@@ -916,17 +970,20 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously to its own
 clock. The two resets are independent and either can be applied alone. Every
-ready and valid output of the block is forced low while the synchronizer
-output of its domain is low, so no transfer completes at an edge that follows
-the assertion of a reset by more than the gate delay. A testbench changes the
-resets away from the clock edges, for example at a falling edge.
+ready and valid output of the block, and each of the three fault lines, is
+forced low while the synchronizer output of its domain is low, so no
+transfer completes at an edge that follows the assertion of a reset by more
+than the gate delay. A testbench changes the resets away from the clock
+edges, for example at a falling edge. At power-up, ``rst_n`` and ``presetn``
+must be held low together across at least 3 rising edges of ``pclk``.
 
 Core reset
 ----------
 
-``rst_n`` resets the whole ``clk`` domain: both copies, the lag and compare,
-the registers, the ``clk`` side of the bridge, and the cache side of the L2
-channels.
+``rst_n`` resets the whole ``clk`` domain: both copies, the compare, the
+registers, the ``clk`` side of the bridge, and the cache side of the L2
+channels. The lag and the synchronizers have no reset. The lag passes the
+reset to the checker copy two cycles late, like its other inputs.
 
 * Outputs. ``req_ready``, ``resp_valid``, ``resp_replay``, ``l2_rd_valid``,
   ``l2_fill_ready``, ``l2_evict_valid`` and the three fault lines are low while
@@ -938,29 +995,40 @@ channels.
 * L2 side. A burst cut by ``rst_n`` is dropped at both ends. The L2's side of
   the three channels must be reset with ``rst_n``: a read accepted before the
   reset gets no fill beat after it, a fill burst is not resumed, and a partly
-  sent eviction is not written into the L2.
+  sent eviction is not written into the L2. An eviction whose last beat the L2
+  accepted before the reset is kept (see `L2 channels`_).
 * Tag sweep. After the synchronizer releases, the cache writes all 128 tag
   rows to zero, one a cycle. ``req_ready`` and ``l2_fill_ready`` stay low
   until the sweep ends and STATUS.ready then reads 1. ``req_ready`` rises
   within 140 edges of ``clk`` after the first edge at which ``rst_n`` is
   sampled high. A request offered in the first cycle after the reset waits
   and is then accepted normally.
-* APB during core reset. A transfer whose access phase overlaps a time in
-  which the ``clk`` domain is in reset ends with PSLVERR, ``apb_prdata`` zero
-  and no effect, or, if the ``clk`` side acknowledged it before the reset,
-  ends normally and its effect is then cleared by the reset. A transfer that
-  meets the end of the reset either ends with PSLVERR and no effect, or is
-  carried out normally. Which of these happens at either boundary is free.
+* APB during core reset. The outcome of a transfer depends on when its
+  request reaches the ``clk`` side, as the table below shows. A request that
+  is already visible to the ``clk`` side when its reset ends is never carried
+  out. At the two boundaries the testbench accepts either neighbouring
+  outcome, since it cannot see the request.
+
+  ==============================================  =============================
+  Request                                         Outcome
+  ==============================================  =============================
+  acknowledged before the reset                   normal end, effect then
+                                                  cleared by the reset
+  reached the ``clk`` side during the reset       PSLVERR, ``apb_prdata`` zero,
+                                                  no effect
+  raised after the reset ended                    normal end with effect
+  ==============================================  =============================
 
 APB reset
 ---------
 
 ``presetn`` alone resets the APB side of the bridge. The cache, the registers
-and the fault lines keep running. While ``presetn`` is low ``apb_pready`` is
-low. A transfer cut by ``presetn`` may or may not take effect. No torn
-address or data reaches either copy, and no ``fault_lockstep`` follows. The
-first transfer after ``presetn`` rises completes normally, after the ``clk``
-side has acknowledged or dropped the cut one.
+and the fault lines keep running. While ``presetn`` is low ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are zero. A transfer cut by ``presetn``
+may or may not take effect. No torn address or data reaches either copy, and
+no ``fault_lockstep`` follows. The first transfer after ``presetn`` rises
+completes normally, after the cut handshake has finished, within the 12
+cycles given under `APB`_.
 
 
 Collisions
@@ -990,12 +1058,14 @@ Where the outcome is "free", the testbench must accept either order.
      - The load is replayed and returns the right data. The write-back rereads
        the rows after the drain's write and keeps the drained bytes and the
        neighbour's check byte.
+   * - Store merge at the edge at which its entry's drain starts
+     - The store's bytes are written by that drain.
    * - Store merge into a draining entry
      - Takes another entry or forces a drain. The word ends with the younger
        bytes.
    * - Store buffer full, store to a new word
      - The store is cancelled with the younger requests and reissued after
-       one forced drain. No ``resp_replay``.
+       the write of one forced drain. No ``resp_replay``.
    * - ``SB_DEPTH`` + 4 stores to different words back to back
      - Every store takes effect. ``req_ready`` falls for the reissues.
    * - Requests to one bank, or one set, every cycle
@@ -1004,8 +1074,8 @@ Where the outcome is "free", the testbench must accept either order.
        a correction, an eviction read, a fill beat, a drain, a new request.
    * - Two ways of one tag row written close together (drain, fill,
        invalidation)
-     - Each write copies the other half unchanged from its own read, and no
-       two read-modify-writes of one row overlap, so neither half is lost.
+     - Each write copies the other half unchanged from its own read, and only
+       one read-modify-write is in flight at a time, so neither half is lost.
    * - Miss to a line whose set has store-buffer entries in other ways
      - Those entries stay and drain later. Entries of the victim line drain
        before the victim is read.
@@ -1035,8 +1105,9 @@ Where the outcome is "free", the testbench must accept either order.
      - Nothing is written, the entry is freed, ``fault_uncorrected``, bad
        parity kept.
    * - Tag parity error on the victim after its drains
-     - Reported as for a lookup. The victim is chosen again without that way,
-       before the L2 read is sent.
+     - Reported as for a lookup. No L2 read is sent. The missing request is
+       reissued with that way ignored, misses again and chooses another
+       victim.
    * - Stuck tag bit
      - One replay and one report per request. The way is ignored on the
        reissue.
@@ -1050,7 +1121,8 @@ Where the outcome is "free", the testbench must accept either order.
      - The write may or may not take effect. No lockstep fault. The next
        transfer works.
    * - APB during core reset
-     - PSLVERR, no effect, read data zero.
+     - PSLVERR, no effect, read data zero, or a normal end, depending on when
+       the request reached the ``clk`` side (see `Core reset`_).
    * - Clearing write and a counter event in one cycle
      - The counter ends at the number of events of that cycle, usually 1.
    * - Write injection armed while no fill or drain comes

@@ -9,9 +9,9 @@ store a cycle. Every 64-bit data word carries a (72,64) odd-weight-column
 SECDED code and every tag carries parity. A second copy of the logic runs two
 cycles behind the first and is compared with it, so a fault in either copy
 reaches the safety island within 4 cycles. The block is built in ASAP7 at
-850 MHz from 22 SRAM macros and about 48,000 cells, and is signed off as one
-flat level, ``cheget_l1d``, with the two copies in separate placement
-regions.
+850 MHz from 22 SRAM macros. It was planned at about 48,000 cells and will be
+somewhat larger (see `Size`_). It is signed off as one flat level,
+``cheget_l1d``, with the two copies in separate placement regions.
 
 What is seen at the pins and registers (ports, protocols, latencies, the
 replay rule, the code, the register map, resets and collisions) is specified
@@ -23,7 +23,7 @@ Units
 
 One copy, ``cheget_core``, holds all the units of the cache. The top
 instantiates it twice, as ``u_main`` and ``u_checker``, with the same
-``SB_DEPTH``.
+``SB_DEPTH``, a parameter of ``cheget_l1d`` that is set to 4.
 
 .. list-table::
    :header-rows: 1
@@ -35,12 +35,21 @@ instantiates it twice, as ``u_main`` and ``u_checker``, with the same
    * - lookup pipeline
      - ``cheget_lookup``
      - request register, macro arbitration, tag compare, bank and way
-       select, aligner, replay buffer
+       select
    * - check and replay
      - ``cheget_check``, ``cheget_secded_encode``,
        ``cheget_secded_decode``
-     - syndrome and correction, tag parity, replay and fault decisions,
-       correction register
+     - syndrome and correction, tag parity, forwarding, aligner, response
+       register, cancel and fault decisions, correction register, the
+       read-modify-write stage
+   * - replay buffer
+     - ``cheget_core_replay``
+     - every request in flight, kept until it retires and reissued in order
+       after a cancel
+   * - recovery control
+     - ``cheget_core_control``
+     - recovery after a cancel, the correction write-back queue, background
+       drains, ``req_ready``
    * - store buffer
      - ``cheget_store_buffer``
      - ``SB_DEPTH`` merging entries, forwarding, drains by read-modify-write
@@ -98,26 +107,33 @@ accepts it into the request register.
 Stage  Cycle           Work
 =====  ==============  ================================================================
 Q      edge 0 to 1     request register, arbitration, macro address and enables
-R      edge 1 to 2     macro read, bank mux, tag compare, way select, tag parity, into
-                       registers
-D      edge 2 to 3     store-buffer and pipeline forwarding, aligner, syndrome, response
-                       register
-C      edge 3 to 4     syndrome decode, parity decision, replay and fault decisions,
-                       retire
+R      edge 1 to 2     macro read, bank mux, tag compare, way select, into registers
+D      edge 2 to 3     tag parity, syndrome and its class, store-buffer and pipeline
+                       forwarding, aligner, response register, cancel decision
+C      edge 3 to 4     kill, correction of the kept word, retire, fault pulses
 =====  ==============  ================================================================
 
 A load reads bank b (``addr[4:3]``) of all four ways, the four check macros
 and both tag macros, ten macros in all, at row ``addr[12:5]`` (tags at
 ``addr[12:6]``). In R the bank mux picks the check byte of bank b in each
 way, the four tags are compared with ``addr[39:13]``, and the hit way selects
-one data word and one check byte. The parity of each of the four tag halves
-is computed here too. In D the load merges, byte by byte, the older store in
-C and then the store-buffer entries over the array word, applies the mask and
-the shift of the aligner, and loads the response register. The syndrome of
-the array word is computed in parallel. In C the syndrome is decoded and the
-tag parity judged. A clean load retires, and the core samples its response
+one data word and one check byte. That is all that R does after the macro
+access, because it is the longest path of the block. The store-buffer entries
+compare their word addresses with the request in the same cycle, starting
+from the request register.
+
+D does the checking. It computes the parity of the four tag
+halves and the syndrome of the selected word, and classifies the error
+(clean, check byte, single data bit, double). In parallel the load merges,
+byte by byte, the older store in C and then the store-buffer entries over
+the array word, applies the mask and the shift of the aligner, and loads the
+response register. Every reason to cancel (miss, tag parity, single-bit error,
+store buffer full) is decided in D and registered. The kill in C is then a
+single gate from that register to the response register load of the request
+behind it in D. In C a clean load retires, and the core samples its response
 at edge 4. A load with an error or a miss is cancelled, as described under
-`Replay`_.
+`Replay`_. For a single-bit error, C flips the named bit to make the kept
+(corrected) word.
 
 A store reads only the two tag macros. It finds its way in R, looks for a
 matching or free store-buffer entry in D, and retires into the store buffer
@@ -199,19 +215,28 @@ the order of priority is:
 #. a store-buffer drain,
 #. a new request in Q.
 
-A request that loses stays in Q, and ``req_ready`` falls until it wins.
-Because a load reads every check macro and both tag macros, any drain write
-or tag write holds up the load in Q for that cycle.
+Because a load reads every check macro and both tag macros, every write
+cycle of a read-modify-write would hold up a request in Q. ``req_ready`` is
+registered and falls one cycle before each such write cycle, so no request is
+accepted into Q for that cycle and a request never waits in Q. A drain or a
+write-back whose check finds a double-bit or tag parity error keeps its macro
+enables and addresses in the write cycle with the write enables low, which is
+a harmless read.
 
-The macros cannot write part of a row, so every partial write is a
-read-modify-write (RMW). Drains, correction write-backs and tag updates share
-one RMW path, and at most one RMW is in flight. An RMW reads its rows at
-edge k, checks and corrects what it read in its own register stage by edge
-k+1, merges and encodes, and writes at edge k+2. Its write is never delayed,
-and no other operation writes its rows between its read and its write, so no
-write carries a stale copy. A fill beat that would write a row under an RMW
-waits. Tag-row writes copy the half of the other way unchanged from their own
-read.
+The macros cannot write part of a row, so every partial write is a read-
+modify-write (RMW). Drains, correction write-backs and tag-row updates
+(invalidation and the fill's tag) share one RMW path, and only one RMW is in
+flight at a time, because the tag row is shared by every word of its set and
+the check row by four banks. An RMW's read is clocked into the macros at edge
+k, and the raw word, check row and tag row are registered at edge k+1. In the
+next cycle the RMW checks and corrects the word, merges, encodes and drives
+the result straight onto the macro pins, and the write takes place at edge
+k+2. The check sits in the write cycle and not the read cycle because a flop
+launches far sooner than the macro delivers its data (see `Drain stage`_).
+The write is never delayed, and no other operation writes the rows between
+the read and the write, so no write carries a stale copy. A fill beat that
+would write a row under an RMW waits. Tag-row writes copy the half of the
+other way unchanged from their own read.
 
 Fills need no read. A fill beat writes two data words of the victim way (beat
 i holds words 2i and 2i+1, banks 0 and 1 or 2 and 3). Their two check bytes
@@ -224,52 +249,77 @@ row.
 Store buffer
 ============
 
-The store buffer has ``SB_DEPTH`` entries, 8 by default and 4 to 12 allowed.
-An entry holds a word address ``[39:3]``, the way, 64 bits of data, an 8-bit
-byte mask, and a draining flag. A store that retires merges its bytes into
-the entry of its word, or takes a free entry. Only one entry of a word
-accepts merges at a time.
+The store buffer has ``SB_DEPTH`` entries, 4 in this design (4 to 12 are
+allowed, and `Size`_ gives the reason for 4). An entry holds a word address
+``[39:3]``, the way, 64 bits of data, an 8-bit byte mask, and a draining
+flag. A store that retires merges its bytes into the entry of its word, or
+takes a free entry. Only one entry of a word accepts merges at a time.
 
-Entries drain one at a time, in cycles that no request uses. A drain reads the
-data word, the check row and the tag row of its way, checks the old word,
-corrects a single-bit error, merges the entry's bytes, encodes, and writes all
-three rows with the dirty bits set and the parity updated. A double-bit error
-or a tag parity error on the drain's read stops the write. The entry is then
-freed and ``fault_uncorrected`` raised. The bad tag parity is left in place,
-so the line can never be evicted and its error is seen again.
+Entries drain one at a time, as RMWs. A drain reads the data word, the check
+row and the tag row of its way, checks the old word, corrects a single-bit
+error, merges the entry's bytes, encodes, and writes all three rows with the
+dirty bits set and the parity updated. A double-bit error or a tag parity
+error on the drain's read stops the write. The entry is then freed and
+``fault_uncorrected`` raised. The bad tag parity is left in place, so the
+line can never be evicted and its error is seen again.
+
+A drain starts for one of three reasons, in this order of priority.
+
+#. A forced drain, for a store that found the buffer full (below).
+#. The drains of the victim line of a miss, before the victim is read.
+#. A background drain, which starts only in an idle cycle, with Q empty and
+   no recovery in progress (no miss, no reissue pending).
+
+The first two come before a request in Q, and the third never delays one. An
+entry takes about 4 cycles to drain, so a buffer of four entries empties in
+about 16 idle cycles.
 
 Draining entries need care, because lookups in flight may have read the array
-before the drain's write.
+before the drain's write. Take a drain granted at edge k, with its write at
+edge k+2.
 
-* An entry stops accepting merges when its drain starts. A store to its word
-  takes a new entry, which is younger and wins for forwarding.
-* The entry stays visible to forwarding until every lookup that read the
-  array before its write has taken its forwarded bytes in D. The last such
-  lookup reads at edge k+1, one edge before the write at k+2, and passes D at
-  edge k+3, so the entry is freed four cycles after its drain was granted.
+* The drain takes the entry's bytes in its merge stage, the write cycle. A
+  store that merges into the entry at edge k is therefore written by this
+  drain, and the entry takes no merge after edge k. A later store to its
+  word takes a new entry, which is younger and wins for forwarding.
+* The entry stays visible to forwarding for two cycles after its write
+  cycle, until the lookups that were in R, D and C during the write have
+  left C, and is freed at edge k+4. It is never freed at its write, because a
+  lookup that read the macros at edge k+1 still needs its bytes in D.
 
 A store that finds neither a matching entry nor a free one at retirement is
-cancelled with every younger request, one entry is drained by force, and the
-store is reissued. Stores that merge never force a drain. The
-sustained workload (stores and loads to at most ``SB_DEPTH`` words) therefore
-runs at one request a cycle without a drain, and the buffer empties in the
-first idle cycles after it.
+cancelled with every younger request, and one entry open to merges is
+drained by force. The store is reissued, and ``req_ready`` raised, only after
+that drain's write, because the entry is held for forwarding until edge k+4
+and a reissue during the drain's merge cycle reaches C while the entry is
+still held, finds no free entry and is cancelled again. A force that finds no
+open entry lapses at once, because entries already draining free themselves.
+Stores that merge never force a drain. The sustained workload (stores and
+loads to at most ``SB_DEPTH`` words) therefore runs at one request a cycle
+without a drain, and the buffer empties in the first idle cycles after it.
+These rules were settled with the pipeline model (see `Protocol models`_).
 
-Store-buffer entries of a victim line drain before the victim is read. An
-entry names its way, so a tag parity error on a way that an entry names is
-never taken as a clean line.
+An entry names its way, so a tag parity error on a way that an entry names
+is never taken as a clean line.
 
 
 Replay
 ======
 
-Every accepted request stays in a replay buffer until it retires. The buffer
-holds four requests, those in Q to C, because ``req_ready`` falls in the
-cycle in which a cancel is decided. When C cancels a request, every younger one is cancelled
-too, the response register load of the request in D is suppressed, and the
-cancelled requests are issued again from the replay buffer in order, with
-``req_ready`` low until the last one has re-entered Q. A reissued request may
-be cancelled again.
+Every accepted request stays in the replay buffer (``cheget_core_replay``)
+until it retires. When C cancels a request, every younger one is cancelled
+too, including one accepted at the edge at which C cancels, and the response
+register load of the request in D is suppressed. ``cheget_core_control`` then
+carries out the recovery that the cancel needs (a miss, a forced drain, a
+tag invalidation) and reissues the cancelled requests from the replay buffer
+in order, with ``req_ready`` low until the last one has re-entered Q. A
+reissued request may be cancelled again.
+
+The pipeline model accepts a request at the edge at which C cancels, so its
+replay buffer holds up to five requests (see `Protocol models`_). In the RTL,
+``req_ready`` is registered from the cancel decision in D and is already low
+at that edge, so no request is accepted there and the buffer has four
+entries, for the requests in Q to C.
 
 ``resp_replay`` is raised only when the cancelled request in C is a load that
 presented a response, that is, for a single-bit data error or a tag parity
@@ -284,6 +334,11 @@ checked again, so a stuck bit costs one replay per load. The correction
 write-back is an RMW of its own. It rereads the rows and corrects what they
 hold then, which may already include a drain's write. With the reissue at
 edge 5 the corrected word is sampled at edge 9, within the limit of 10.
+
+Write-backs wait in a queue of four in ``cheget_core_control``, because a
+check-byte error needs one without a cancel and several loads can find
+errors before the first write-back runs. A word already in the queue is not
+queued again.
 
 A check-byte error (syndrome of weight 1) does not cancel the load, since the
 response is right. Its write-back rewrites the check row. A double-bit error
@@ -301,30 +356,37 @@ replay and one report per request.
 Misses
 ======
 
-One miss is handled at a time. A miss is known at the end of R and decided in
-C, where the missing request and every younger one are cancelled and
-``req_ready`` is held low. The fill unit then works through these steps.
+One miss is handled at a time. A miss is known at the end of R, its cancel is
+registered in D, and in C the missing request and every younger one are
+cancelled and ``req_ready`` is held low. The fill unit and the recovery
+control then work through these steps.
 
 #. It chooses the victim from the pseudo-LRU bits and the valid bits of the
    missing request's own tag read.
 #. It drains every store-buffer entry of the victim line, then rereads the
-   victim's tag row. The dirty bits of this read decide the eviction. A parity
-   error on the victim here is reported as for a lookup, and the victim is
-   chosen again from the reread row, without the failing way.
+   victim's tag row. The dirty bit of this read, which includes the drains'
+   writes, decides the eviction. A parity error on the victim here is
+   reported as for a lookup. The miss then ends without an L2 read, and the
+   missing request and the younger ones are reissued with that way ignored,
+   so the reissue misses again and chooses another victim.
 #. It sends the read of the missing line on ``l2_rd``. For a dirty victim it
    reads the two rows of the victim way (four words and a check row each)
    into the eviction buffer, corrects the eight words there one a cycle, and
    then offers the four beats on ``l2_evict`` back to back.
-#. It writes the fill beats, which wait until the victim has been read.
-#. After the fourth beat it writes the tag, valid and clean, by an RMW, and
-   updates the pseudo-LRU bits.
+#. It writes the fill beats, which wait until the whole victim has been
+   read.
+#. After the fourth beat has written its data it writes the tag, valid and
+   clean, by an RMW, and updates the pseudo-LRU bits.
 #. When the last eviction beat has been accepted, it reissues the missing
    request and the younger ones.
 
-Drains of other entries go on during a miss, because no request uses those
-cycles. The L2 must return the evicted data for a read accepted after the
-last beat of that line's eviction. The cache never reads a line during its
-own eviction, so this rule is all the ordering that the L2 must keep.
+Background drains of other entries wait until the miss has ended, because
+they start only when no recovery is in progress. The L2 must return the
+evicted data for a read accepted after the last beat of that line's
+eviction, also when ``rst_n`` comes between the two. The cache never reads a
+line during its own eviction, so this rule is all the ordering that the L2
+must keep. The order of steps 2 to 5 was checked with both protocol models
+(see `Protocol models`_).
 
 Pseudo-LRU
 ----------
@@ -397,10 +459,11 @@ follows.
   both domains are in reset. A request cut by ``presetn`` alone is therefore
   still answered, and the answer only ends the handshake.
 
-A lone transfer ends about five ``pclk`` cycles after its access phase
-starts. One that follows another at once first waits for the previous
-acknowledge to fall and ends after about six, within the 8 that Cheget-L1D
-interface allows.
+A lone transfer completes in the fifth cycle of its access phase. One that
+follows another at once first waits for the previous acknowledge to fall and
+ends after about six, within the 8 that Cheget-L1D interface allows. The
+first transfer after a ``presetn`` that cut a handshake waits for that
+handshake to finish and can take up to 12 cycles.
 
 
 Clocks, resets and test
@@ -417,16 +480,21 @@ Each reset is asserted asynchronously and released through a two-flop
 ``cheget_reset_sync`` in its own domain. Those are the only flops without
 scan and the only ones with an asynchronous clear, because ASAP7 has no scan
 flop with an asynchronous reset. Every other register has a synchronous reset
-or none. Every ready and valid output is ANDed with the synchronizer output
-after its register, so it falls as soon as the reset is asserted. After
+or none. The lag and the ``cheget_sync`` synchronizers have no reset, and the
+lag carries the core reset to the checker like any other input. Every ready
+and valid output and the three fault lines are ANDed with the ``rst_n``
+synchronizer output after their registers, so they fall as soon as the reset
+is asserted. In the same way ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` are zero while ``presetn`` is low. After
 ``rst_n`` the fill unit writes the 128 tag rows to zero, one a cycle, with
 ``req_ready`` and ``l2_fill_ready`` low. The L2 side of the L2 channels is
 reset with ``rst_n``, so a burst cut by reset is dropped at both ends.
 
 Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``cheget_clock_gate``, with
-``SE`` on ``scan_en``. We instantiate gates for register groups that share an
-enable and are often idle: the store-buffer entries, the replay buffer, the
-eviction buffer, the correction register and the injection registers.
+``SE`` on ``scan_en``. Each copy instantiates about 20 gates, for register
+groups that share an enable and are often idle: the store-buffer entries, the
+replay-buffer entries, the two halves of the eviction buffer, the kept
+(corrected) word, the fill beat register and the injection registers.
 Synthesis may infer gates for other enabled registers. The lag and the
 compare delay stages are never gated, because they load every cycle.
 
@@ -517,8 +585,8 @@ region, next to the fault pins, and holds ``u_checker``, ``u_lag``,
 ``u_compare`` and the bridge. A channel of at least 10 um between the two
 holds neither copy's cells.
 
-The checker region is the larger one, because the lag and the compare
-delay stages add about 5,100 flops to the second copy.
+The checker region is the larger one, because the lag and the compare add
+about 7,100 flops to the second copy.
 
 =================  ================  ================  ==============================
 Region             Cell area (est.)  Height (um)       Holds
@@ -567,12 +635,12 @@ block, given to sign-off as several feed points on the M9 straps under each
 bump.
 
 Note that an M8 strap runs along the rails, so a wide one covers rails of
-both nets, and a via stack from a rail of the other net to M9 cannot pass
-it. We therefore keep each M8 strap under 0.5 um wide and centre it on a
-rail of its own net, so that it covers no rail of the other net (those lie
-0.27 um away) and reaches its own rail by stacks along its whole length. The rails that no M8 strap covers reach the M9 straps of
-their net by stacks where they cross. M3 to M7 then carry no supply wires of
-their own.
+both nets, and a via stack from a rail of the other net to M9 cannot pass it.
+We therefore keep each M8 strap under 0.5 um wide and centre it on a rail of
+its own net, so that it covers no rail of the other net (those lie 0.27 um
+away) and reaches its own rail by stacks along its whole length. The rails
+that no M8 strap covers reach the M9 straps of their net by stacks where they
+cross. M3 to M7 then carry no supply wires of their own.
 
 The rails cost little of the drop. A VDD rail feeds about 1 uA per um of row
 at the estimated logic power, and the M1 and M2 rails together have about
@@ -620,10 +688,14 @@ Drain stage
 
 A drain's read, check, correction, merge, encode and write take about 990 ps
 at SS before hold buffers. With uncertainty, macro setup and variation that
-exceeds the 1,176 ps period, so the check and correction end in a register
-stage of their own. The first half (access, wire, syndrome, decode and
-correction) takes about 600 ps, and the second (merge, encode, wire and macro
-setup with the offset) about 400 ps.
+exceeds the 1,176 ps period, so the RMW has a register stage between its read
+and its write. The register holds the raw word, check row and tag row just
+after the macro access. The read cycle then carries only the 240 ps access
+and the wire to the register. The write cycle starts from a flop, whose
+launch is far faster than the macro access, and carries the syndrome,
+decode, correction, merge, encode, the wire and the macro setup with the
+offset, about 750 ps. That leaves about 300 ps after uncertainty and
+variation.
 
 Macro clock offset and hold
 ---------------------------
@@ -671,8 +743,8 @@ Hold buffers must stay under 10% of the standard-cell area, about 750 um2 at
 7,500 um2, or about 12,800 ``HB1xp67_ASAP7_75t_R``. The macro inputs need
 about 74 um2, so the rest of the allowance covers the short flop-to-flop
 paths as long as their local skew stays low. SLVT cells must stay under 25%
-of the cells, 12,000 of 48,000. With about 400 ps of margin in the read cycle
-we expect few.
+of the cells, about 13,000 of the 52,000 expected after placement. With about
+400 ps of margin in the read cycle we expect few.
 
 IR drop
 -------
@@ -691,30 +763,39 @@ an estimated 25 mW, about 115 mA at 0.7 V.
 Size
 ----
 
-The block is planned at about 48,000 cells with both copies. The estimate
-below counts each copy at ``SB_DEPTH`` 8.
+The block was planned at about 48,000 cells with both copies. Trial
+synthesis of the RTL at three store-buffer depths gives the counts below.
+They are taken before placement, which adds 10 to 20% (repair buffers, the
+clock tree and hold buffers), so the placed figures are estimates.
 
-=========================================  ==============  =================
-Part                                       Flops (est.)    Cells (est.)
-=========================================  ==============  =================
-one copy (``cheget_core``)                 4,000           15,700
-second copy                                4,000           15,700
-lag (1,573 inputs, two stages)             3,150           3,300
-compare (971 signals, two stages, XOR)     1,950           3,300
-read injection, bridge, synchronizers      200             2,300
-clock tree and hold buffers                                2,700
-total                                      13,300          about 43,000
-=========================================  ==============  =================
+============  =======================  =====================
+``SB_DEPTH``  Cells after synthesis    Placed (est.)
+============  =======================  =====================
+4             about 47,500             52,000 to 57,000
+8             about 52,200             57,400 to 62,600
+12            about 57,000             62,700 to 68,400
+============  =======================  =====================
 
-Each store-buffer entry costs about 360 cells in a copy (116 flops, two
-address comparators, forwarding and merge muxes), so about 720 in the
-block. ``SB_DEPTH`` is the sizing parameter. From 4 to 12 it moves the
-block by about 5,800 cells, and it is set after the first synthesis to bring
-the placed design nearest 48,000 cells. The estimate lies 10% below the
-planned figure, within its accuracy. At 0.36 um2 a scan flop
-(``SDFHx1_ASAP7_75t_R``) and about 0.085 um2 an average other cell, it gives
-about 7,400 um2, close to the 7,500 um2 used for the outline.
+Each store-buffer entry costs about 590 cells in a copy, or about 1,180 in
+the block. ``SB_DEPTH`` is set to 4, the smallest depth allowed, because that
+brings the placed design nearest the 48,000-cell estimate. Even at 4 the
+placed design will be above the estimate, by about 4,000 to 9,000 cells.
 
+The estimate is exceeded because of the lockstep lag and compare, which
+together hold 7,065 flops.
+
+=======================================  ==========  ========
+Part                                     Bits        Flops
+=======================================  ==========  ========
+lag, two stages                          1,573       3,146
+compare, four registers and the groups   971         3,919
+=======================================  ==========  ========
+
+The lag is as planned. The compare delays the main side by two stages and
+then registers both sides again before the difference, so it holds its 971
+bits four times, twice the flops of the first estimate. The first outline
+took 7,500 um2 of cells from an estimate of 43,000 cells. At RTL freeze the
+synthesized area replaces it (see `Outline`_).
 
 Verification
 ============
@@ -735,20 +816,50 @@ simulation in which no control output is unknown after reset.
 Protocol models
 ===============
 
-The ordering and replay rules are checked by two Murphi models, one of the
-messages between core, cache and L2 and one of the pipeline cycle by cycle.
-They are described, with what they leave out and what they found, in the
-protocol models note in ``doc/``.
+The ordering and replay rules are checked by two Murphi models, run by
+``make model`` outside CI. The message model covers what passes between the
+core, the cache and the L2, with a core reset at any point. The pipeline
+model steps Q, R, D and C one cycle at a time, with the replay buffer, the
+store buffer, the RMW stage, the correction register and the miss. Both are
+explored in full at the smallest sizes at which requests collide.
+
+==============  ===============================================  ============
+Model           Size                                             States
+==============  ===============================================  ============
+messages        2 lines in one way, 2 words, 2 requests in       1,057,609
+                flight, 1 reset
+pipeline        2 lines in one way, 2 words of 2 lanes, 1        4,835,402
+                store-buffer entry, 3 requests in flight
+pipeline        as above, 2 store-buffer entries                 11,989,698
+==============  ===============================================  ============
+
+Every run ends without an error. The pipeline model found one case that the
+earlier rules missed: a store that forced a drain was reissued during the
+drain's merge cycle, reached C while the drained entry was still held for
+forwarding, found no free entry and was cancelled again. The reissue now
+waits for the drain's write (see `Store buffer`_). The drain's merge stage,
+the two-cycle hold after the write, the reissued load's use of the
+correction register, and the L2's keeping of a completed eviction across
+``rst_n`` were made exact in the same way. Each finding has a trace in
+``tests/cases``.
+
+The message model leaves out the store buffer, byte masks, tag parity and
+cycle timing. The pipeline model leaves out tag parity, double-bit errors,
+pseudo-LRU, the second way of a tag row, and the aligner and byte masks on
+loads. A line moves in two beats in the message model and in one in the
+pipeline model. A run with three store-buffer entries did not end within five
+minutes. The details are in Protocol models, section Findings and rules.
 
 
 What is not yet measured
 ========================
 
-No synthesis, floorplan, placement, clock tree, route or sign-off run has
-been made. The outline, the region heights, the read-cycle margin, the
-offset, the hold-buffer count, the skew and insertion, the SLVT share, the
-cell count and the IR drop above are all estimates, and each will be
-replaced by the figure of its run.
+Only trial synthesis has been run, for the cell counts in `Size`_. No
+floorplan, placement, clock tree, route or sign-off run has been made. The
+outline, the region heights, the read-cycle margin, the offset, the
+hold-buffer count, the skew and insertion, the SLVT share, the placed cell
+count and the IR drop above are all estimates, and each will be replaced by
+the figure of its run.
 
 
 RTL freeze
