@@ -1,0 +1,1318 @@
+// Test sequences of the cache testbench, included in cheget_l1d_tb
+
+//----------------------------------------------------------------------------
+// Traffic helpers
+//----------------------------------------------------------------------------
+
+typedef bit [39:0] address_list_t [$];
+
+// Line base addresses: lines_per_set distinct tags in each of the given sets
+function automatic address_list_t make_pool(bit [6:0] sets [$], int lines_per_set);
+  address_list_t pool;
+  foreach (sets[s]) begin
+    for (int t = 0; t < lines_per_set; t++) begin
+      bit [26:0] tag;
+      tag = {27'($urandom)} ^ (27'(t) << 20);
+      pool.push_back(make_addr(tag, sets[s], 3'd0, 3'd0));
+    end
+  end
+  return pool;
+endfunction
+
+function automatic void random_request(bit [39:0] line, int gap, int load_percent = 55);
+  bit [39:0] addr;
+  addr = line | {34'd0, 3'($urandom), 3'($urandom)};
+  if (($urandom % 100) < load_percent) load(addr, random_mask(), gap);
+  else store(addr, random_data(), random_mask(), gap);
+endfunction
+
+function automatic int random_gap(int busy_percent, int longest);
+  if (($urandom % 100) < busy_percent) return 0;
+  return 1 + int'($urandom % longest);
+endfunction
+
+// Load every word of every line, to check the final contents
+task automatic read_back(address_list_t pool);
+  foreach (pool[i]) begin
+    for (int w = 0; w < 8; w++) begin
+      load(pool[i] | {34'd0, w[2:0], 3'd0}, 8'hFF, 0);
+    end
+  end
+  wait_quiet(20);
+endtask
+
+// Traffic in the background, kept a few requests ahead of the driver
+bit traffic_on = 0;
+
+task automatic start_traffic(address_list_t pool, int busy_percent);
+  traffic_on = 1;
+  fork
+    begin
+      while (traffic_on) begin
+        if (requests.size() < 3) random_request(pool[$urandom % pool.size()], random_gap(busy_percent, 4));
+        @(posedge clk);
+      end
+    end
+  join_none
+endtask
+
+task automatic stop_traffic();
+  traffic_on = 0;
+  wait_quiet(20);
+endtask
+
+function automatic void l2_pressure(int ready_percent, int latency_max, int write_delay_max);
+  u_l2.rd_ready_percent = ready_percent;
+  u_l2.fill_valid_percent = ready_percent;
+  u_l2.evict_ready_percent = ready_percent;
+  u_l2.latency_min = 1;
+  u_l2.latency_max = latency_max;
+  u_l2.write_delay_min = 1;
+  u_l2.write_delay_max = write_delay_max;
+endfunction
+
+function automatic void l2_smooth();
+  l2_pressure(100, 4, 4);
+  u_l2.latency_min = 4;
+endfunction
+
+// Lines of a set made resident and dirty, with every store drained
+task automatic make_dirty(address_list_t lines);
+  foreach (lines[i]) load(lines[i], 8'hFF, 0);
+  foreach (lines[i]) store(lines[i] | 40'h8, random_data(), 8'hFF, 0);
+  wait_quiet(60);
+endtask
+
+//----------------------------------------------------------------------------
+// Cases found by the protocol models (tests/cases/model_*.txt)
+//----------------------------------------------------------------------------
+
+// Edge counts follow the case files: a request with gap g is accepted g + 1
+// edges after the one before it, while req_ready stays high.
+
+// model_drain_hold.txt: a load that reads its word before the drain writes it
+task automatic case_drain_hold();
+  bit [39:0] w0;
+  w0 = 40'h00_0000_0000;
+  load(w0);
+  wait_quiet(20);
+  store(w0, 64'h3, 8'hFF, 0);
+  load(w0, 8'hFF, 4);
+  wait_quiet(20);
+  if (last_load_latency != 4) fail($sformatf("model_drain_hold: load answered after %0d edges, not 4", last_load_latency));
+endtask
+
+// model_drain_merge.txt: a store that merges in the cycle its entry's drain
+// starts is written by that drain
+task automatic case_drain_merge();
+  bit [39:0] w0;
+  w0 = 40'h00_0000_0000;
+  load(w0);
+  wait_quiet(20);
+  store(w0, 64'h0, 8'hFF, 0);
+  store(w0, 64'h55, 8'h01, 0);
+  load(w0, 8'hFF, 8);
+  wait_quiet(20);
+  load(w0, 8'hFF, 0);
+  wait_quiet(20);
+endtask
+
+// model_forced_drain.txt: the store that forces a drain is reissued after the
+// drain's write and takes effect once
+task automatic case_forced_drain();
+  bit [39:0] a;
+  int replays_before;
+  a = 40'h00_0000_0000;
+  load(a);
+  load(a + 40'h40);
+  wait_quiet(40);
+  replays_before = replays_seen;
+  for (int w = 0; w < 8; w++) store(a + 40'(8 * w), 64'h1111 * (w + 1), 8'hFF, 0);
+  store(a + 40'h40, 64'h9999, 8'hFF, 0);
+  wait_quiet(40);
+  for (int w = 0; w < 9; w++) load(a + 40'(8 * w), 8'hFF, 0);
+  wait_quiet(20);
+  if (replays_seen != replays_before) fail("model_forced_drain: resp_replay with no error");
+endtask
+
+// model_l2_reset_queue.txt: an eviction whose last beat was accepted before
+// rst_n survives in the L2's write queue
+task automatic case_l2_reset_queue();
+  bit [39:0] a;
+  bit [6:0] sets [$];
+  address_list_t others;
+  a = 40'h00_0000_0000;
+  l2_smooth();
+  u_l2.write_delay_min = 2000;
+  u_l2.write_delay_max = 2000;
+  load(a);
+  store(a, 64'h1, 8'hFF, 0);
+  wait_quiet(40);
+  sets.push_back(7'd0);
+  others = make_pool(sets, 4);
+  foreach (others[i]) load(others[i], 8'hFF, 0);
+  wait_quiet(20);
+  if (u_l2.writes.size() == 0) fail("model_l2_reset_queue: the eviction is not waiting in the L2 write queue");
+  set_rst_n(0);
+  load(a, 8'hFF, 0);
+  wait_cycles(4);
+  set_rst_n(1);
+  first_access_pending = 1;
+  wait_ready();
+  wait_cycles(1);
+  if (first_access_pending) fail("model_l2_reset_queue: the load was not accepted in the first ready cycle");
+  wait_quiet(20);
+  l2_smooth();
+endtask
+
+// model_stuck_reissue.txt: a stuck data bit costs one replay per load
+task automatic case_stuck_reissue();
+  bit [39:0] w0;
+  int replays_before;
+  int first;
+  w0 = 40'h00_0000_0000;
+  load(w0);
+  wait_quiet(20);
+  phase_start();
+  replays_before = replays_seen;
+  first = replay_latencies.size();
+  stick_data_bit(w0, 5);
+  load(w0, 8'hFF, 0);
+  load(w0, 8'hFF, 0);
+  wait_quiet(20);
+  release_stuck_bit();
+  if (replays_seen - replays_before != 2) fail($sformatf("model_stuck_reissue: %0d replays for two loads", replays_seen - replays_before));
+  else if (replay_latencies[first] != 5 || corrected_latencies[first] > 10)
+    fail($sformatf("model_stuck_reissue: replay after %0d edges and corrected word after %0d", replay_latencies[first],
+                   corrected_latencies[first]));
+  phase_end("model_stuck_reissue", 2, 0);
+endtask
+
+//----------------------------------------------------------------------------
+// Sustained workload: throughput, hit latency, replay and correction
+//----------------------------------------------------------------------------
+
+task automatic test_workload();
+  bit [39:0] words [4];
+  bit [31:0] value;
+  int lookups;
+  longint span;
+
+  start_watchdog(50);
+  power_on_reset();
+  l2_smooth();
+
+  // Four words in two lines, so any legal store-buffer depth holds them
+  words[0] = make_addr(27'h2A5_1C3, 7'd10, 3'd0, 3'd0);
+  words[1] = make_addr(27'h2A5_1C3, 7'd10, 3'd5, 3'd0);
+  words[2] = make_addr(27'h134_0F7, 7'd11, 3'd2, 3'd0);
+  words[3] = make_addr(27'h134_0F7, 7'd11, 3'd7, 3'd0);
+  load(words[0]);
+  load(words[2]);
+  wait_quiet(10);
+
+  // Measured window of back-to-back hits
+  strict_timing = 1;
+  measure_hits = 1;
+  window_open = 1;
+  for (int i = 0; i < 2000; i++) begin
+    bit [39:0] word;
+    word = words[$urandom % 4];
+    if (($urandom % 100) < 60) load({word[39:3], 3'($urandom)}, random_mask(), 0);
+    else store(word, random_data(), random_mask(), 0);
+  end
+  while (requests.size() > 0) @(posedge clk);
+  window_open = 0;
+  wait_quiet(4);
+  strict_timing = 0;
+  measure_hits = 0;
+  span = last_accept_cycle - first_accept_cycle + 1;
+  lookups = int'((longint'(window_accepts) * 1000) / span);
+  if (window_accepts != 2000) fail($sformatf("%0d requests in the window, not 2000", window_accepts));
+  if (lookups < 1000) fail($sformatf("%0d lookups per 1000 cycles in the hit window", lookups));
+
+  // One single-bit error, written by a drain and found by a load
+  wait_quiet(100);
+  faults_allowed = 1;
+  reg_write(REG_INJ_DATA_LO, 32'h0000_0100);
+  reg_write(REG_INJ_DATA_HI, 32'h0);
+  reg_write(REG_INJ_CHECK, 32'h0);
+  reg_write(REG_INJ_CTRL, 32'h1);
+  store(words[1], random_data(), 8'hFF);
+  wait_quiet(40);
+  void'(model.drain(words[1]));
+  reg_read(REG_INJ_CTRL, value);
+  exact_faults = 1;
+  load(words[1]);
+  wait_quiet(30);
+  exact_faults = 0;
+  if (replays_seen != 1) fail($sformatf("%0d replays for one single-bit error", replays_seen));
+  if (corrected_pulses != 1) fail($sformatf("%0d fault_corrected pulses for one single-bit error", corrected_pulses));
+  reg_read(REG_ERR_INFO, value);
+  reg_read(REG_ERR_ADDR_LO, value);
+  reg_read(REG_ERR_ADDR_HI, value);
+
+  // The write-back repaired the word
+  load(words[1]);
+  wait_quiet(20);
+  if (replays_seen != 1) fail("the corrected word was not written back");
+
+  $display("FIGURE lookups_per_kcycle %0d", lookups);
+  $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
+  $display("FIGURE replay_latency_cycles %0d", worst_replay_latency);
+  $display("FIGURE corrected_latency_cycles %0d", worst_corrected_latency);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Random mixed traffic with L2 back-pressure
+//----------------------------------------------------------------------------
+
+task automatic test_random();
+  bit [6:0] sets [$];
+  address_list_t pool;
+  address_list_t hot;
+  bit [39:0] previous;
+
+  start_watchdog(250);
+  power_on_reset();
+  l2_pressure(40 + int'($urandom % 50), 5 + int'($urandom % 40), 1 + int'($urandom % 80));
+  u_l2.stall_percent = 1;
+  fickle_requests = 1;
+
+  // Two crowded sets, one that fits, and a neighbour of set 0
+  sets.push_back(7'($urandom));
+  sets.push_back(sets[0] + 7'd1);
+  sets.push_back(sets[0] + 7'd64);
+  pool = make_pool(sets[0:1], 6);
+  hot = make_pool(sets[2:2], 3);
+  foreach (hot[i]) pool.push_back(hot[i]);
+
+  previous = pool[0];
+  for (int i = 0; i < 2500; i++) begin
+    int choice;
+    choice = int'($urandom % 100);
+    if (choice < 10) begin
+      if (($urandom % 2) == 0) load(previous, random_mask(), 0);
+      else store(previous, random_data(), random_mask(), 0);
+    end else begin
+      bit [39:0] line;
+      line = pool[$urandom % pool.size()];
+      previous = line | {34'd0, 3'($urandom), 3'($urandom)};
+      if (($urandom % 100) < 55) load(previous, random_mask(), random_gap(70, 6));
+      else store(previous, random_data(), random_mask(), random_gap(70, 6));
+    end
+    if (i % 500 == 499) begin
+      wait_quiet(0);
+      l2_pressure(40 + int'($urandom % 50), 5 + int'($urandom % 40), 1 + int'($urandom % 80));
+      wait_cycles(int'($urandom % 40));
+    end
+  end
+  wait_quiet(40);
+  fickle_requests = 0;
+  u_l2.stall_percent = 0;
+  read_back(pool);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Collisions on one word, one set and one bank
+//----------------------------------------------------------------------------
+
+task automatic test_collide();
+  bit [6:0] sets [$];
+  address_list_t lines;
+  address_list_t row;
+  bit [39:0] word;
+
+  start_watchdog(100);
+  power_on_reset();
+  l2_pressure(70, 12, 40);
+
+  // One word: forwarding from D, C and the store buffer
+  word = make_addr(27'h05C_AFE, 7'd33, 3'd3, 3'd0);
+  for (int i = 0; i < 300; i++) begin
+    int gap;
+    gap = random_gap(75, 4);
+    if (($urandom % 2) == 0) load({word[39:3], 3'($urandom)}, random_mask(), gap);
+    else store(word, random_data(), random_mask(), gap);
+  end
+  wait_quiet(20);
+
+  // One set: six lines on four ways
+  sets.delete();
+  sets.push_back(7'd34);
+  lines = make_pool(sets, 6);
+  for (int i = 0; i < 400; i++) random_request(lines[$urandom % 6], random_gap(70, 3));
+  wait_quiet(20);
+  read_back(lines);
+
+  // One bank: words of bank 2 in six sets
+  lines.delete();
+  for (int s = 0; s < 6; s++) lines.push_back(make_addr(27'h0B0_000 + 27'(s), 7'(40 + s), 3'd0, 3'd0));
+  for (int i = 0; i < 300; i++) begin
+    bit [39:0] addr;
+    addr = lines[$urandom % 6] | {34'd0, ($urandom % 2) ? 3'd6 : 3'd2, 3'($urandom)};
+    if (($urandom % 2) == 0) load(addr, random_mask(), random_gap(80, 3));
+    else store(addr, random_data(), random_mask(), random_gap(80, 3));
+  end
+  wait_quiet(20);
+  read_back(lines);
+
+  // Store-buffer overflow: twelve words back to back, then their loads
+  l2_smooth();
+  lines.delete();
+  for (int s = 0; s < 3; s++) lines.push_back(make_addr(27'h0C0_000 + 27'(s), 7'(50 + s), 3'd0, 3'd0));
+  foreach (lines[i]) load(lines[i]);
+  wait_quiet(60);
+  for (int round = 0; round < 3; round++) begin
+    for (int w = 0; w < 12; w++) store(lines[w / 4] | {34'd0, 3'(2 * (w % 4) + round % 2), 3'd0}, random_data(), random_mask(), 0);
+    for (int w = 0; w < 12; w++) load(lines[w / 4] | {34'd0, 3'(2 * (w % 4) + round % 2), 3'd0}, 8'hFF, 0);
+    wait_quiet(round * 20);
+  end
+  for (int w = 0; w < 12; w++) store(lines[w % 3] | {34'd0, 3'(w / 3), 3'd0}, random_data(), 8'hFF, 0);
+  load(lines[0] | 40'h8, 8'hFF, 0);
+  wait_quiet(60);
+  read_back(lines);
+
+  // Drain overlap: a store that meets its word's drain, and a load behind it
+  word = lines[1] | 40'h10;
+  for (int gap = 0; gap < 10; gap++) begin
+    store(word, random_data(), 8'h0F, 0);
+    store(word, random_data(), 8'hF0, gap);
+    load(word, 8'hFF, 0);
+    store(word, random_data(), 8'h3C, gap / 2);
+    store(word ^ 40'h8, random_data(), 8'hFF, 0);
+    load(word, 8'hFF, 0);
+    load(word ^ 40'h8, 8'hFF, gap % 3);
+    wait_quiet(gap);
+  end
+  read_back(lines);
+
+  // Cases found by the protocol models
+  l2_smooth();
+  case_drain_hold();
+  case_drain_merge();
+  case_forced_drain();
+
+  // Eviction held by the L2 while fill data waits (the victim must be read first)
+  sets.delete();
+  sets.push_back(7'd60);
+  lines = make_pool(sets, 5);
+  row.delete();
+  for (int i = 0; i < 4; i++) row.push_back(lines[i]);
+  make_dirty(row);
+  u_l2.evict_hold_low = 1;
+  u_l2.write_delay_min = 200;
+  u_l2.write_delay_max = 300;
+  load(lines[4]);
+  wait_cycles(120);
+  u_l2.evict_hold_low = 0;
+  wait_quiet(0);
+
+  // Read the evicted line straight back, before the L2 array has it
+  foreach (row[i]) load(row[i] | 40'h8, 8'hFF, 0);
+  wait_quiet(20);
+  read_back(lines);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Core reset alone in mid-traffic
+//----------------------------------------------------------------------------
+
+task automatic test_core_reset();
+  bit [6:0] sets [$];
+  address_list_t pool;
+  address_list_t row;
+  bit [31:0] value;
+  int waited;
+
+  start_watchdog(100);
+  power_on_reset();
+  case_l2_reset_queue();
+  l2_pressure(60, 25, 30);
+  sets.push_back(7'd90);
+  sets.push_back(7'd91);
+  pool = make_pool(sets, 6);
+
+  // During a fill
+  for (int i = 0; i < 200; i++) random_request(pool[$urandom % pool.size()], random_gap(70, 3));
+  waited = 0;
+  while (!(u_l2.fill_active && u_l2.fill_beat >= 1) && waited < 20000) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (waited >= 20000) fail("no fill to cut with a reset");
+  for (int i = 0; i < 20; i++) random_request(pool[$urandom % pool.size()], 0);
+  core_reset(3 + int'($urandom % 8), 1);
+  wait_quiet(20);
+  read_back(pool);
+
+  // During an eviction
+  row.delete();
+  for (int i = 0; i < 4; i++) row.push_back(pool[i]);
+  make_dirty(row);
+  u_l2.evict_ready_percent = 30;
+  load(pool[4], 8'hFF, 0);
+  load(pool[5], 8'hFF, 0);
+  waited = 0;
+  while (!(u_l2.evict_beat >= 1) && waited < 20000) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (waited >= 20000) fail("no eviction to cut with a reset");
+  for (int i = 0; i < 10; i++) random_request(pool[$urandom % pool.size()], 0);
+  core_reset(2 + int'($urandom % 5), 1);
+  wait_quiet(20);
+  read_back(pool);
+
+  // Reset just ahead of an edge with request and L2 handshakes under way
+  l2_smooth();
+  for (int k = 0; k < 6; k++) begin
+    for (int i = 0; i < 60; i++) random_request(pool[$urandom % pool.size()], 0);
+    waited = 0;
+    while (waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      if (k % 3 == 0 && req_valid && req_ready) break;
+      if (k % 3 == 1 && l2_fill_valid && l2_fill_ready) break;
+      if (k % 3 == 2 && l2_evict_valid && l2_evict_ready) break;
+    end
+    #(period_ns - 0.02) rst_n = 0;
+    wait_cycles(3 + k);
+    set_rst_n(1);
+    if (requests.size() > 0) first_access_pending = 1;
+    wait_ready();
+    wait_cycles(1);
+    if (first_access_pending) begin
+      first_access_pending = 0;
+      fail("no request was accepted in the first ready cycle after reset");
+    end
+    wait_quiet(10);
+    if (k % 3 == 2) make_dirty(row);
+  end
+  read_back(pool);
+
+  // STATUS reads 0 during the tag sweep
+  set_rst_n(0);
+  wait_cycles(4);
+  set_rst_n(1);
+  #(10.0);
+  reg_read(REG_STATUS, value);
+  if (dut_ready) fail("the tag sweep ended before the STATUS read could see it");
+  wait_ready();
+  reg_read(REG_STATUS, value);
+
+  // APB while the core is held in reset
+  reg_write(REG_INJ_DATA_LO, 32'h1357_9BDF);
+  set_rst_n(0);
+  wait_cycles(8);
+  core_in_reset_for_apb = 1;
+  reg_read(REG_STATUS, value);
+  reg_read(REG_INJ_DATA_LO, value);
+  reg_write(REG_INJ_DATA_LO, 32'h2468_ACE0);
+  reg_write(REG_CORR_COUNT, 32'h0);
+  core_in_reset_for_apb = 0;
+  wait_cycles(4);
+  load(pool[0], 8'hFF, 0);
+  set_rst_n(1);
+  first_access_pending = 1;
+  wait_ready();
+  wait_quiet(10);
+  reg_read(REG_INJ_DATA_LO, value);
+  reg_read(REG_STATUS, value);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// APB reset alone in mid-handshake
+//----------------------------------------------------------------------------
+
+task automatic test_apb_reset();
+  bit [6:0] sets [$];
+  address_list_t pool;
+  bit [31:0] value;
+  bit [31:0] again;
+  bit [31:0] written;
+  bit [31:0] previous;
+  bit error;
+  bit aborted;
+
+  start_watchdog(100);
+  power_on_reset();
+  l2_pressure(70, 10, 20);
+  sets.push_back(7'd100);
+  sets.push_back(7'd101);
+  pool = make_pool(sets, 5);
+  reg_write(REG_INJ_DATA_LO, 32'h0F0F_0F0F);
+  start_traffic(pool, 60);
+
+  for (int k = 0; k < 8; k++) begin
+    previous = model.inj_data_lo;
+    written = $urandom;
+    fork
+      u_apb.transfer(1, REG_INJ_DATA_LO, written, value, error, aborted);
+    join_none
+    repeat ($urandom % 4) @(posedge pclk);
+    set_presetn(0);
+    repeat ($urandom % 3) @(posedge pclk);
+    set_presetn(1);
+    wait (!u_apb.busy);
+
+    // The first access after presetn, in its first cycle
+    u_apb.transfer(0, REG_INJ_DATA_LO, '0, value, error, aborted);
+    if (aborted || error) fail("APB read after presetn failed");
+    if (value !== previous && value !== written)
+      fail($sformatf("INJ_DATA_LO is %h after a write cut by presetn, neither %h nor %h", value, previous, written));
+    model.inj_data_lo = value;
+    reg_read(REG_INJ_DATA_LO, again);
+    reg_read(REG_STATUS, again);
+    wait_cycles(int'($urandom % 50));
+  end
+
+  // A read cut by presetn
+  fork
+    u_apb.transfer(0, REG_STATUS, '0, value, error, aborted);
+  join_none
+  @(posedge pclk);
+  set_presetn(0);
+  @(posedge pclk);
+  @(posedge pclk);
+  set_presetn(1);
+  wait (!u_apb.busy);
+  reg_read(REG_CORR_COUNT, value);
+  stop_traffic();
+  read_back(pool);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Register map
+//----------------------------------------------------------------------------
+
+task automatic test_apb();
+  bit [11:0] unmapped [] = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC,
+                             12'h001, 12'h002, 12'h007, 12'h00E, 12'h023, 12'h031};
+  bit [11:0] read_only [] = '{REG_STATUS, REG_ERR_INFO, REG_ERR_ADDR_LO, REG_ERR_ADDR_HI};
+  bit [11:0] read_write [] = '{REG_INJ_DATA_LO, REG_INJ_DATA_HI, REG_INJ_CHECK, REG_INJ_READ};
+  bit [31:0] patterns [] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0001, 32'h8000_0000};
+  bit [31:0] value;
+
+  start_watchdog(800);
+  power_on_reset();
+
+  // Values after reset
+  for (int a = 0; a <= 12'h30; a += 4) reg_read(12'(a), value);
+
+  // Read-write registers
+  foreach (read_write[r]) begin
+    foreach (patterns[p]) begin
+      reg_write(read_write[r], patterns[p] ^ (32'h1 << r));
+      reg_read(read_write[r], value);
+    end
+    reg_write(read_write[r], 32'h0);
+  end
+  reg_write(REG_INJ_CTRL, 32'h2);
+  reg_read(REG_INJ_CTRL, value);
+  reg_write(REG_INJ_CTRL, 32'h1);
+  reg_read(REG_INJ_CTRL, value);
+  reg_write(REG_INJ_CTRL, 32'h0);
+  reg_read(REG_INJ_CTRL, value);
+
+  // Read-only and unmapped addresses
+  foreach (read_only[r]) begin
+    reg_write(read_only[r], 32'hFFFF_FFFF);
+    reg_read(read_only[r], value);
+  end
+  foreach (unmapped[u]) begin
+    reg_write(unmapped[u], $urandom);
+    reg_read(unmapped[u], value);
+  end
+  for (int a = 0; a <= 12'h30; a += 4) reg_read(12'(a), value);
+
+  test_counter_saturation();
+
+  // APB while the core is held in reset
+  set_rst_n(0);
+  wait_cycles(6);
+  core_in_reset_for_apb = 1;
+  reg_read(REG_CORR_COUNT, value);
+  reg_write(REG_INJ_DATA_HI, 32'hDEAD_BEEF);
+  reg_read(12'h018, value);
+  core_in_reset_for_apb = 0;
+  set_rst_n(1);
+  wait_ready();
+  for (int a = 0; a <= 12'h30; a += 4) reg_read(12'(a), value);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Lockstep injection
+//----------------------------------------------------------------------------
+
+task automatic inject_lockstep();
+  bit [31:0] value;
+  lockstep_allowed = 1;
+  reg_write(REG_INJ_CTRL, 32'h4);
+  if (fault_lockstep !== 1'b1) fail("fault_lockstep not high when the injecting write completed");
+  model.inj_ctrl[2] = 0;
+  reg_read(REG_INJ_CTRL, value);
+  wait_cycles(50);
+endtask
+
+task automatic test_lockstep();
+  bit [6:0] sets [$];
+  address_list_t pool;
+
+  start_watchdog(100);
+  power_on_reset();
+  l2_pressure(70, 10, 20);
+  sets.push_back(7'd110);
+  pool = make_pool(sets, 5);
+  start_traffic(pool, 70);
+  wait_cycles(500);
+  inject_lockstep();
+  wait_cycles(200);
+  stop_traffic();
+  core_reset(4, 0);
+  start_traffic(pool, 70);
+  wait_cycles(1500);
+  inject_lockstep();
+  stop_traffic();
+  read_back(pool);
+  core_reset(4, 0);
+  wait_cycles(100);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Error injection helpers
+//----------------------------------------------------------------------------
+
+// Write injection carried by the drain of a full store to the word
+task automatic inject_by_drain(bit [39:0] addr, bit [63:0] data_flip, bit [7:0] check_flip);
+  reg_write(REG_INJ_DATA_LO, data_flip[31:0]);
+  reg_write(REG_INJ_DATA_HI, data_flip[63:32]);
+  reg_write(REG_INJ_CHECK, {24'd0, check_flip});
+  reg_write(REG_INJ_CTRL, 32'h1);
+  store(addr, random_data(), 8'hFF, 0);
+  wait_quiet(40);
+  if (!model.drain(addr)) fail("the injecting drain found an error");
+endtask
+
+function automatic bit [31:0] read_target(int kind, int way, int bank, int row, int bit_index);
+  return {10'd0, 6'(bit_index), 2'd0, 8'(row), 2'(bank), 2'(way), 2'(kind)};
+endfunction
+
+// Stuck bit in the data macro of the word's way and bank
+task automatic stick_data_bit(bit [39:0] addr, int bit_index);
+  int way;
+  way = model.way_of(addr);
+  if (way < 0) fail($sformatf("stuck bit aimed at %h, which is not cached", addr));
+  reg_write(REG_INJ_READ, read_target(0, way, addr[4:3], addr[12:5], bit_index));
+  reg_write(REG_INJ_CTRL, 32'h2);
+endtask
+
+// Stuck bit in one way's half of a tag row, field bit 0 to 31. With noise
+// set, the fields that a tag target ignores ([2] and [13]) are set too.
+task automatic stick_tag_bit(bit [6:0] set, int way, int field_bit, bit noise = 0);
+  reg_write(REG_INJ_READ, read_target(2, {way[1], noise}, 0, {noise, set}, 32 * way[0] + field_bit));
+  reg_write(REG_INJ_CTRL, 32'h2);
+endtask
+
+task automatic release_stuck_bit();
+  reg_write(REG_INJ_CTRL, 32'h0);
+  reg_write(REG_INJ_READ, 32'h0);
+endtask
+
+task automatic check_error_record();
+  bit [31:0] value;
+  reg_read(REG_ERR_INFO, value);
+  reg_read(REG_ERR_ADDR_LO, value);
+  reg_read(REG_ERR_ADDR_HI, value);
+  check_counters();
+endtask
+
+// One load alone, checked for its events at edge 5 and its latency
+int phase_corrected_pulses;
+int phase_uncorrected_pulses;
+int phase_corrected_events;
+int phase_uncorrected_events;
+
+function automatic void phase_start();
+  phase_corrected_pulses = corrected_pulses;
+  phase_uncorrected_pulses = uncorrected_pulses;
+  phase_corrected_events = model.total_corrected;
+  phase_uncorrected_events = model.total_uncorrected;
+endfunction
+
+task automatic phase_end(string name, int corrected, int uncorrected);
+  wait_quiet(30);
+  if (model.total_corrected - phase_corrected_events != corrected ||
+      model.total_uncorrected - phase_uncorrected_events != uncorrected)
+    fail($sformatf("%s: the model counts %0d corrected and %0d uncorrected events, the test %0d and %0d", name,
+                   model.total_corrected - phase_corrected_events, model.total_uncorrected - phase_uncorrected_events,
+                   corrected, uncorrected));
+  check_pulses(phase_corrected_pulses, phase_uncorrected_pulses, phase_corrected_events, phase_uncorrected_events);
+  check_error_record();
+  $display("%0d: %s done", cycle, name);
+endtask
+
+// A replay for a tag parity error waits for the invalidation, and has no
+// latency limit
+task automatic lone_load(bit [39:0] addr, bit [7:0] mask = 8'hFF, bit expect_replay = 0, bit tag_replay = 0);
+  int replays_before;
+  replays_before = replays_seen;
+  exact_faults = 1;
+  load(addr, mask, 0);
+  wait_quiet(12);
+  exact_faults = 0;
+  if ((replays_seen - replays_before) != int'(expect_replay))
+    fail($sformatf("load of %h: %0d replays, expected %0d", addr, replays_seen - replays_before, expect_replay));
+  if (expect_replay) begin
+    if (last_replay_latency != 5) fail($sformatf("replay flag %0d edges after the load, not 5", last_replay_latency));
+    if (!tag_replay && last_load_latency > 10) fail($sformatf("corrected word %0d edges after the load, over 10", last_load_latency));
+  end else if (model.last_clean_hit && last_load_latency != 4) begin
+    fail($sformatf("load of %h answered after %0d edges, not 4", addr, last_load_latency));
+  end
+endtask
+
+// Busy hits on one line keep the store buffer from draining
+bit busy_on = 0;
+
+task automatic start_busy(bit [39:0] line);
+  busy_on = 1;
+  fork
+    begin
+      while (busy_on) begin
+        while (requests.size() < 4) load(line | {34'd0, 3'($urandom), 3'($urandom)}, random_mask(), 0);
+        @(posedge clk);
+      end
+    end
+  join_none
+endtask
+
+task automatic stop_busy();
+  busy_on = 0;
+  @(posedge clk);
+endtask
+
+//----------------------------------------------------------------------------
+// Data errors: single, double, check byte, stuck bits, drains and evictions
+//----------------------------------------------------------------------------
+
+task automatic test_ecc();
+  bit [6:0] sets [$];
+  address_list_t others;
+  bit [39:0] a;
+  bit [39:0] b;
+  bit [39:0] c;
+  bit [39:0] d;
+  bit [39:0] word;
+  bit [39:0] neighbour;
+  bit [63:0] old;
+  int bits [3] = '{0, 37, 63};
+
+  start_watchdog(100);
+  power_on_reset();
+  l2_smooth();
+  faults_allowed = 1;
+  a = make_addr(27'h111_1111, 7'd20, 3'd0, 3'd0);
+  b = make_addr(27'h222_2222, 7'd21, 3'd0, 3'd0);
+  c = make_addr(27'h333_3333, 7'd22, 3'd0, 3'd0);
+  d = make_addr(27'h444_4444, 7'd23, 3'd0, 3'd0);
+  load(a);
+  load(b);
+  load(c);
+  load(d);
+  wait_quiet(20);
+
+  // Single data bit written by a drain, found by a load, written back
+  foreach (bits[i]) begin
+    word = a | 40'h10;
+    phase_start();
+    inject_by_drain(word, 64'h1 << bits[i], 8'h00);
+    lone_load(word | 40'(i), random_mask(), 1);
+    lone_load(word, 8'hFF, 0);
+    phase_end("single data bit", 1, 0);
+  end
+
+  // Check byte alone: the response stands
+  phase_start();
+  word = b | 40'h28;
+  inject_by_drain(word, 64'h0, 8'h10);
+  lone_load(word | 40'h3, 8'hF8, 0);
+  lone_load(word, 8'hFF, 0);
+  phase_end("check bit", 1, 0);
+
+  // Double bits: raw data, no write-back, seen again
+  phase_start();
+  word = c | 40'h8;
+  inject_by_drain(word, 64'h3 << 20, 8'h00);
+  lone_load(word | 40'h2, 8'h3C, 0);
+  lone_load(word, 8'hFF, 0);
+  inject_by_drain(c | 40'h20, 64'h1 << 4, 8'h01);
+  lone_load(c | 40'h20, 8'hFF, 0);
+  phase_end("double bits", 0, 3);
+
+  // Drains meeting errors in the bytes they do not write
+  phase_start();
+  word = d | 40'h18;
+  inject_by_drain(word, 64'h1 << 60, 8'h00);
+  store(word, random_data(), 8'h01, 0);
+  wait_quiet(40);
+  void'(model.drain(word));
+  lone_load(word, 8'hFF, 0);
+  word = d | 40'h20;
+  inject_by_drain(word, (64'h1 << 50) | (64'h1 << 52), 8'h00);
+  old = model.word_value(word[39:3]);
+  store(word, random_data(), 8'h02, 0);
+  wait_quiet(40);
+  if (!model.drain(word)) model.image[word[39:3]] = old;
+  lone_load(word, 8'hFF, 0);
+  phase_end("drains over errors", 1, 2);
+
+  // Evictions of lines with a double and a single error, then refills
+  phase_start();
+  inject_by_drain(b | 40'h30, 64'h1 << 9, 8'h00);
+  sets.delete();
+  sets.push_back(7'd23);
+  sets.push_back(7'd21);
+  others = make_pool(sets, 5);
+  foreach (others[i]) load(others[i], 8'hFF, 2);
+  wait_quiet(20);
+  load(d | 40'h20, 8'hFF, 0);
+  load(b | 40'h30, 8'hFF, 0);
+  wait_quiet(20);
+  phase_end("evictions", 1, 1);
+
+  // Errors in one row of an evicted line: an uncorrected one is recorded
+  // ahead of a lower bank, then the lowest bank among equals
+  for (int round = 0; round < 2; round++) begin
+    bit [39:0] e;
+    phase_start();
+    e = make_addr(27'h777_0000 + 27'(round), 7'(25 + round), 3'd0, 3'd0);
+    load(e);
+    wait_quiet(10);
+    inject_by_drain(e | 40'h28, 64'h1 << 7, 8'h00);
+    inject_by_drain(e | 40'h38, round == 0 ? (64'h3 << 30) : (64'h1 << 61), 8'h00);
+    sets.delete();
+    sets.push_back(7'(25 + round));
+    others = make_pool(sets, 4);
+    foreach (others[i]) load(others[i], 8'hFF, 2);
+    wait_quiet(20);
+    phase_end("two errors in one eviction row", round == 0 ? 1 : 2, round == 0 ? 1 : 0);
+  end
+
+  // Stuck check bit of bank 2, with the ignored fields [5:4] and [21] set:
+  // corrected, no replay
+  phase_start();
+  word = c | 40'h10;
+  load(word, 8'hFF, 0);
+  wait_quiet(10);
+  reg_write(REG_INJ_READ, read_target(1, model.way_of(word), 3, word[12:5], 32 + 8 * 2 + 3));
+  reg_write(REG_INJ_CTRL, 32'h2);
+  lone_load(word, 8'hFF, 0);
+  lone_load(word | 40'h4, 8'hF0, 0);
+  release_stuck_bit();
+  phase_end("stuck check bit", 2, 0);
+
+  // Kind 3 aims the read flip at nothing
+  phase_start();
+  load(a, 8'hFF, 0);
+  wait_quiet(10);
+  word = a | 40'h8;
+  reg_write(REG_INJ_READ, read_target(3, model.way_of(word), word[4:3], word[12:5], 17));
+  reg_write(REG_INJ_CTRL, 32'h2);
+  lone_load(word, 8'hFF, 0);
+  release_stuck_bit();
+  phase_end("read flip of kind 3", 0, 0);
+
+  // Stuck data bit: one replay and one event per load, never a loop
+  phase_start();
+  stick_data_bit(word, 17);
+  for (int i = 0; i < 3; i++) lone_load(word | 40'(i), random_mask(), 1);
+  for (int i = 0; i < 4; i++) load(word, random_mask(), 0);
+  store(word, random_data(), 8'hF0, 0);
+  load(word, 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(word));
+  release_stuck_bit();
+  lone_load(word, 8'hFF, 0);
+  phase_end("stuck data bit", 9, 0);
+
+  // A load with an error while its own word drains
+  phase_start();
+  word = a | 40'h18;
+  stick_data_bit(word, 40);
+  for (int gap = 0; gap < 5; gap++) begin
+    store(word, random_data(), 8'h0F << (gap % 5), 0);
+    load(word, 8'hFF, gap);
+    wait_quiet(30);
+    void'(model.drain(word));
+  end
+  release_stuck_bit();
+  lone_load(word, 8'hFF, 0);
+  phase_end("error during the drain of the word", 10, 0);
+
+  // ... and while a word of its check row drains
+  phase_start();
+  neighbour = a | 40'h8;
+  stick_data_bit(neighbour, 5);
+  for (int gap = 0; gap < 5; gap++) begin
+    store(word, random_data(), 8'hF0 >> (gap % 4), 0);
+    load(neighbour, 8'hFF, gap);
+    wait_quiet(30);
+    void'(model.drain(word));
+  end
+  release_stuck_bit();
+  lone_load(word, 8'hFF, 0);
+  lone_load(neighbour, 8'hFF, 0);
+  phase_end("error during the drain of a check-row neighbour", 5, 0);
+
+  // Write injection taken by a fill: the lower word of the first beat
+  phase_start();
+  reg_write(REG_INJ_DATA_LO, 32'h0040_0000);
+  reg_write(REG_INJ_DATA_HI, 32'h0);
+  reg_write(REG_INJ_CHECK, 32'h0);
+  reg_write(REG_INJ_CTRL, 32'h1);
+  load(make_addr(27'h555_5555, 7'd24, 3'd0, 3'd0), 8'hFF, 0);
+  wait_quiet(20);
+  lone_load(make_addr(27'h555_5555, 7'd24, 3'd0, 3'd0), 8'hFF, 0);
+  reg_write(REG_INJ_DATA_LO, 32'h0000_0C00);
+  reg_write(REG_INJ_CTRL, 32'h1);
+  load(make_addr(27'h666_6666, 7'd24, 3'd1, 3'd0), 8'hFF, 0);
+  wait_quiet(20);
+  lone_load(make_addr(27'h666_6666, 7'd24, 3'd0, 3'd0), 8'hFF, 0);
+  lone_load(make_addr(27'h666_6666, 7'd24, 3'd1, 3'd0), 8'hFF, 0);
+  phase_end("fill injection", 1, 1);
+
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Tag parity
+//----------------------------------------------------------------------------
+
+task automatic tag_case_reset();
+  release_stuck_bit();
+  core_reset(4, 0);
+  faults_allowed = 1;
+endtask
+
+task automatic test_tag();
+  bit [6:0] sets [$];
+  address_list_t others;
+  bit [39:0] x;
+  bit [39:0] busy_line;
+  bit [63:0] old;
+  int way;
+
+  start_watchdog(100);
+  power_on_reset();
+  l2_smooth();
+  faults_allowed = 1;
+  busy_line = make_addr(27'h0AB_CDEF, 7'd60, 3'd0, 3'd0);
+
+  // Clean line, tag bit: invalidated and refetched into the next way. The
+  // fill's tag write copies the flipped half as read, so the bad parity
+  // stays once the stuck bit is gone and the next lookup invalidates again.
+  phase_start();
+  x = make_addr(27'h101_0101, 7'd30, 3'd0, 3'd0);
+  load(x);
+  wait_quiet(10);
+  stick_tag_bit(7'd30, model.way_of(x), 4);
+  lone_load(x | 40'h10, 8'hFF, 0);
+  release_stuck_bit();
+  lone_load(x | 40'h10, 8'hFF, 1, 1);
+  lone_load(x | 40'h10, 8'hFF, 0);
+  phase_end("clean line, tag bit", 2, 0);
+
+  // Clean line, one valid copy: hit as read, so a replay
+  phase_start();
+  x = make_addr(27'h202_0202, 7'd31, 3'd0, 3'd0);
+  load(x);
+  load(x ^ 40'h0100_0000_00, 8'hFF, 0);
+  wait_quiet(10);
+  stick_tag_bit(7'd31, model.way_of(x), 27, 1);
+  lone_load(x | 40'h18, 8'hFF, 1, 1);
+  release_stuck_bit();
+  lone_load(x | 40'h18, 8'hFF, 0);
+  phase_end("clean line, valid bit", 1, 0);
+
+  // Dirty line with one dirty copy flipped: uncorrected, never evicted. A
+  // second line holds way 1, so that no fill writes the partner half of the
+  // row and the bad parity stays as read.
+  phase_start();
+  x = make_addr(27'h303_0303, 7'd32, 3'd0, 3'd0);
+  load(x);
+  load(x ^ 40'h0200_0000_00);
+  store(x | 40'h8, random_data(), 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(x | 40'h8));
+  way = model.way_of(x);
+  stick_tag_bit(7'd32, way, 29);
+  lone_load(x | 40'h8, 8'hFF, 1, 1);
+  lone_load(x ^ 40'h0300_0000_00, 8'hFF, 0);
+  lone_load(x ^ 40'h0200_0000_00, 8'hFF, 1, 1);
+  lone_load(x | 40'h8, 8'hFF, 1, 1);
+  phase_end("dirty line, dirty bit", 0, 4);
+  tag_case_reset();
+
+  // Clean line with a store still buffered: uncorrected, and the drain
+  // then finds the parity error and drops the store
+  phase_start();
+  x = make_addr(27'h404_0404, 7'd33, 3'd0, 3'd0);
+  load(x);
+  load(x ^ 40'h0200_0000_00);
+  load(busy_line);
+  wait_quiet(10);
+  way = model.way_of(x);
+  old = model.word_value(x[39:3] | 37'h1);
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(x | 40'h8, random_data(), 8'hFF, 0);
+  model.buffered[x[39:6]] = 1;
+  stick_tag_bit(7'd33, way, 3);
+  load(x | 40'h8, 8'hFF, 0);
+  wait_cycles(60);
+  stop_busy();
+  wait_quiet(60);
+  if (model.drain(x | 40'h8, way)) fail("model: the drain was expected to fail");
+  model.image[x[39:3] | 37'h1] = old;
+  model.dirty[33][way] = 0;
+  lone_load(x | 40'h8, 8'hFF, 1, 1);
+  phase_end("clean line with a buffered store", 1, 2);
+  tag_case_reset();
+
+  // Drain tag check on a dirty line: nothing written, the older data stays
+  phase_start();
+  x = make_addr(27'h505_0505, 7'd34, 3'd0, 3'd0);
+  load(x);
+  load(busy_line);
+  store(x | 40'h10, random_data(), 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(x | 40'h10));
+  way = model.way_of(x);
+  old = model.word_value(x[39:3] | 37'h2);
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(x | 40'h10, random_data(), 8'h0F, 0);
+  model.buffered[x[39:6]] = 1;
+  stick_tag_bit(7'd34, way, 11);
+  stop_busy();
+  wait_quiet(60);
+  if (model.drain(x | 40'h10, way)) fail("model: the drain was expected to fail");
+  model.image[x[39:3] | 37'h2] = old;
+  release_stuck_bit();
+  lone_load(x | 40'h10, 8'hFF, 0);
+  phase_end("drain tag check", 0, 1);
+
+  // Stuck tag bit: one event per request, and a replay once the line is
+  // back in another way
+  phase_start();
+  x = make_addr(27'h606_0606, 7'd36, 3'd0, 3'd0);
+  load(x);
+  load(x ^ 40'h0200_0000_00);
+  wait_quiet(10);
+  stick_tag_bit(7'd36, model.way_of(x), 6, 1);
+  lone_load(x | 40'h20, 8'hFF, 0);
+  lone_load(x | 40'h20, 8'hFF, 1, 1);
+  lone_load(x | 40'h28, 8'hF0, 1, 1);
+  phase_end("stuck tag bit", 3, 0);
+  tag_case_reset();
+
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Replay rule
+//----------------------------------------------------------------------------
+
+task automatic test_replay();
+  bit [6:0] sets [$];
+  address_list_t lines;
+  bit [39:0] a;
+  bit [39:0] b;
+  bit [39:0] word;
+
+  start_watchdog(100);
+  power_on_reset();
+  l2_smooth();
+  faults_allowed = 1;
+  sets.push_back(7'd40);
+  sets.push_back(7'd41);
+  sets.push_back(7'd42);
+  lines = make_pool(sets, 1);
+  foreach (lines[i]) load(lines[i]);
+  wait_quiet(10);
+  a = lines[0];
+  b = lines[1];
+
+  // Load A with an error, then load B and a store: replayed in order
+  stick_data_bit(a, 33);
+  for (int gap = 0; gap < 4; gap++) begin
+    phase_start();
+    load(a, random_mask(), 0);
+    load(b | 40'h8, random_mask(), gap);
+    store(a | 40'h10, random_data(), random_mask(), 0);
+    load(a | 40'h10, 8'hFF, 0);
+    load(b | 40'h8, 8'hFF, gap);
+    wait_quiet(30);
+    void'(model.drain(a | 40'h10));
+    if (last_replay_latency != 5) fail($sformatf("replay flag %0d edges after the load, not 5", last_replay_latency));
+    phase_end("replay with younger requests", 1, 0);
+  end
+
+  // A miss ahead of the load with the error
+  phase_start();
+  load(make_addr(27'h0DD_0000, 7'd43, 3'd0, 3'd0), 8'hFF, 0);
+  load(a | 40'h4, 8'hF0, 0);
+  load(b, 8'hFF, 0);
+  wait_quiet(20);
+  phase_end("replay behind a miss", 1, 0);
+
+  // Two errors back to back: a stored one in B and the stuck one in A
+  phase_start();
+  release_stuck_bit();
+  inject_by_drain(b | 40'h18, 64'h1 << 44, 8'h00);
+  stick_data_bit(a, 33);
+  load(a, 8'hFF, 0);
+  load(b | 40'h18, 8'hFF, 0);
+  load(a, 8'h0F, 0);
+  wait_quiet(20);
+  phase_end("two errors back to back", 3, 0);
+  release_stuck_bit();
+
+  // Store cancelled by a full store buffer with a load of its word behind
+  for (int round = 0; round < 3; round++) begin
+    for (int w = 0; w < 12; w++) store(lines[w % 3] | {34'd0, 3'(w / 3 + 4 * (round % 2)), 3'd0}, random_data(), random_mask(), 0);
+    word = lines[round % 3] | {34'd0, 3'(3 + 4 * (round % 2)), 3'd0};
+    store(word, random_data(), 8'hFF, 0);
+    load(word, 8'hFF, 0);
+    load(lines[0] | {34'd0, 3'(4 * (round % 2)), 3'd0}, 8'hFF, 0);
+    wait_quiet(round * 10);
+  end
+
+  case_stuck_reissue();
+
+  // Full store buffer and a load with an error behind it
+  phase_start();
+  stick_data_bit(b | 40'h20, 2);
+  for (int w = 0; w < 12; w++) store(lines[w % 3] | {34'd0, 3'(w / 3), 3'd0}, random_data(), random_mask(), 0);
+  load(b | 40'h20, 8'hFF, 0);
+  load(b | 40'h20, 8'h01, 0);
+  wait_quiet(40);
+  release_stuck_bit();
+  phase_end("error behind a full store buffer", 2, 0);
+  wait_quiet(60);
+  read_back(lines);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Counters saturate at 0xFFFF and clear on a write
+//----------------------------------------------------------------------------
+
+task automatic test_counter_saturation();
+  bit [39:0] word;
+  bit [31:0] value;
+  int count;
+
+  faults_allowed = 1;
+  word = make_addr(27'h0FE_0000, 7'd50, 3'd0, 3'd0);
+  load(word);
+  wait_quiet(10);
+
+  // A stored bit and a stuck bit make a double error on every load
+  inject_by_drain(word, 64'h1 << 3, 8'h00);
+  stick_data_bit(word, 9);
+  count = 65540;
+  for (int i = 0; i < count; i++) load(word, 8'hFF, 0);
+  wait_quiet(20);
+  reg_read(REG_UNCORR_COUNT, value);
+  if (value != 32'hFFFF) fail($sformatf("UNCORR_COUNT is %h after %0d events", value, count));
+  check_error_record();
+  reg_write(REG_UNCORR_COUNT, 32'h0);
+  reg_read(REG_UNCORR_COUNT, value);
+
+  // A stuck check bit gives a corrected event on every load
+  release_stuck_bit();
+  load(word, 8'hFF, 0);
+  wait_quiet(10);
+  reg_write(REG_INJ_READ, read_target(1, model.way_of(word), 0, word[12:5], 8 * word[4:3] + 5));
+  reg_write(REG_INJ_CTRL, 32'h2);
+  for (int i = 0; i < count; i++) load(word, 8'hFF, 0);
+  wait_quiet(20);
+  reg_read(REG_CORR_COUNT, value);
+  if (value != 32'hFFFF) fail($sformatf("CORR_COUNT is %h after %0d events", value, count));
+  check_error_record();
+  reg_write(REG_CORR_COUNT, 32'h5A5A);
+  release_stuck_bit();
+  check_error_record();
+endtask
+
+//----------------------------------------------------------------------------
+// Dispatch: one process for each test, so that each is built on its own
+//----------------------------------------------------------------------------
+
+bit test_started = 0;
+
+initial begin
+  wait (test_started);
+  if (test_name == "workload") test_workload();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "random") test_random();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "collide") test_collide();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "ecc") test_ecc();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "tag") test_tag();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "lockstep") test_lockstep();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "core_reset") test_core_reset();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "apb_reset") test_apb_reset();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "apb") test_apb();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "replay") test_replay();
+end
+
+initial begin
+  wait (test_started);
+  if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb", "replay"})) begin
+    fail($sformatf("unknown test %s", test_name));
+    $finish;
+  end
+end
