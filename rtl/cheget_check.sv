@@ -10,7 +10,7 @@
 module cheget_check
   import cheget_pkg::*;
 #(
-  parameter int SB_DEPTH = 8
+  parameter int SB_DEPTH = 4
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,7 +1,7 @@
 // One copy of the cache logic: lookup pipeline, check and replay, store buffer,
 // fill and eviction, and registers
 module cheget_core #(
-  parameter int SB_DEPTH = 8
+  parameter int SB_DEPTH = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -151,7 +151,11 @@ module cheget_core #(
   logic                sb_candidate_valid;
   logic [1:0]          sb_candidate_way;
   logic [12:3]         sb_candidate_addr;
+  logic                sb_candidate_matched;
   logic                sb_drain_active;
+  logic                sb_drain_busy;
+  logic                sb_drain_unwritten;
+  logic                drain_allowed;
   logic [39:3]         drain_addr;
   logic [63:0]         drain_data;
   logic [7:0]          drain_mask;
@@ -263,7 +267,7 @@ module cheget_core #(
     .engine_way      (engine_way),
     .engine_addr     (engine_addr),
     .engine_grant    (engine_grant),
-    .drain_request   (drain_request),
+    .drain_request   (drain_allowed),
     .drain_way       (sb_candidate_way),
     .drain_addr      (sb_candidate_addr),
     .drain_grant     (drain_grant),
@@ -409,12 +413,19 @@ module cheget_core #(
     .candidate_valid (sb_candidate_valid),
     .candidate_way   (sb_candidate_way),
     .candidate_addr  (sb_candidate_addr),
+    .candidate_matched (sb_candidate_matched),
     .drain_grant     (drain_grant),
     .drain_active    (sb_drain_active),
+    .drain_busy      (sb_drain_busy),
+    .drain_unwritten (sb_drain_unwritten),
     .drain_addr      (drain_addr),
     .drain_data      (drain_data),
     .drain_mask      (drain_mask)
   );
+
+  // A store in D that names the drain candidate would merge into it one edge
+  // after the drain starts, so the drain waits until that store has retired.
+  assign drain_allowed = drain_request && !(d_kind == OP_LOOKUP && d_write && sb_candidate_matched);
 
   // victim choice
   cheget_plru u_plru (
@@ -468,6 +479,8 @@ module cheget_core #(
     .sb_candidate_valid  (sb_candidate_valid),
     .sb_victim_pending   (sb_victim_pending),
     .sb_drain_active     (sb_drain_active),
+    .sb_drain_busy       (sb_drain_busy),
+    .sb_drain_unwritten  (sb_drain_unwritten),
     .clear_mask          (clear_mask),
     .fill_tag            (fill_tag),
     .op_line_addr        (op_line_addr),

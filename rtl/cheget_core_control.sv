@@ -1,12 +1,12 @@
 // Recovery after a cancel, background drains and the request handshake
 //
 // A cancel in C moves this sequencer out of idle with its reason. A parity
-// error clears the clean failing ways, a full store buffer waits for one drain,
-// and a miss drains the victim's entries, rereads its tag, reads a dirty victim
-// into the eviction buffer, takes the fill and writes the new tag. Every path
-// ends by reissuing the cancelled requests from the replay buffer. Write-backs
-// of corrected words wait in a queue of their own, because a check-byte error
-// needs one without a cancel.
+// error clears the clean failing ways, a full store buffer waits for the write
+// of one drain, and a miss drains the victim's entries, rereads its tag, reads
+// a dirty victim into the eviction buffer, takes the fill and writes the new
+// tag. Every path ends by reissuing the cancelled requests from the replay
+// buffer. Write-backs of corrected words wait in a queue of their own, because
+// a check-byte error needs one without a cancel.
 module cheget_core_control
   import cheget_pkg::*;
 (
@@ -57,6 +57,8 @@ module cheget_core_control
   input  logic           sb_candidate_valid,
   input  logic           sb_victim_pending,
   input  logic           sb_drain_active,
+  input  logic           sb_drain_busy,
+  input  logic           sb_drain_unwritten,
 
   // operands of recovery operations
   output logic [3:0]     clear_mask,
@@ -157,6 +159,8 @@ module cheget_core_control
           state_next = STATE_REISSUE;
         end
       end
+      // A drain already in flight frees its own entry, so the force lapses
+      // and the reissue waits only for the write of that drain.
       STATE_FORCE: begin
         if (sb_drain_active || drain_grant) begin
           state_next = STATE_FORCE_WAIT;
@@ -165,7 +169,7 @@ module cheget_core_control
         end
       end
       STATE_FORCE_WAIT: begin
-        if (!sb_drain_active) begin
+        if (!sb_drain_unwritten) begin
           state_next = STATE_REISSUE;
         end
       end
@@ -442,10 +446,13 @@ module cheget_core_control
     drain_request = 1'b0;
     case (state)
       STATE_IDLE: begin
-        drain_request = sweep_done && !writeback_pending && sb_candidate_valid && !sb_drain_active;
+        drain_request = sweep_done && !writeback_pending && sb_candidate_valid && !sb_drain_busy;
       end
-      STATE_FORCE, STATE_VICTIM_DRAIN: begin
+      STATE_FORCE: begin
         drain_request = sb_candidate_valid && !sb_drain_active;
+      end
+      STATE_VICTIM_DRAIN: begin
+        drain_request = sb_candidate_valid && !sb_drain_busy;
       end
       default: begin
       end

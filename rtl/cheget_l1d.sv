@@ -3,7 +3,7 @@
 // injection and the 22 macro wrappers. Ready, valid and fault outputs are gated
 // by the synchronized clk reset, whose flops clear at once when rst_n asserts.
 module cheget_l1d #(
-  parameter int SB_DEPTH = 8
+  parameter int SB_DEPTH = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -4,10 +4,11 @@
 // Lookups compare their word with the entries in R and forward from the
 // registered match in D, and a store retires into the entry that D chose for
 // it. One entry drains at a time. It stops taking merges when its drain is
-// granted and stays visible to forwarding for four cycles, until every lookup
-// that read the array before the drain's write has passed D.
+// granted and stays visible to forwarding for two cycles after the drain's
+// write, so that every lookup that read the array before that write finds it.
+// The next drain may read in the second of those cycles.
 module cheget_store_buffer #(
-  parameter int SB_DEPTH = 8
+  parameter int SB_DEPTH = 4
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -40,10 +41,13 @@ module cheget_store_buffer #(
   output logic                candidate_valid,
   output logic [1:0]          candidate_way,
   output logic [12:3]         candidate_addr,
+  output logic                candidate_matched,
 
   // drain in progress
   input  logic                drain_grant,
   output logic                drain_active,
+  output logic                drain_busy,
+  output logic                drain_unwritten,
   output logic [39:3]         drain_addr,
   output logic [63:0]         drain_data,
   output logic [7:0]          drain_mask
@@ -72,7 +76,7 @@ module cheget_store_buffer #(
   logic [INDEX_BITS-1:0] candidate_index;
 
   logic [INDEX_BITS-1:0] drain_index;
-  logic [1:0]          drain_count;
+  logic [2:0]          drain_count;
 
   // Word match in R. A store that retires at the same edge into a new entry
   // of the word joins the match.
@@ -131,7 +135,7 @@ module cheget_store_buffer #(
       for (int i = 0; i < SB_DEPTH; i++) begin
         if (retire && retire_target[i]) begin
           entry_valid[i] <= 1'b1;
-        end else if (drain_count == 2'd3 && drain_index == INDEX_BITS'(i)) begin
+        end else if (drain_count == 3'd4 && drain_index == INDEX_BITS'(i)) begin
           entry_valid[i] <= 1'b0;
         end
       end
@@ -210,27 +214,36 @@ module cheget_store_buffer #(
     candidate_addr <= entry_addr[next_index][12:3];
   end
 
-  // drain in progress
+  // the store in D names the candidate and may still merge into it
+  assign candidate_matched = match[candidate_index];
+
+  // Drain in progress. The count is 1 in the drain's R cycle, 2 in its write
+  // cycle, and 3 and 4 while the entry is held. The next drain may be granted
+  // at 4, because the held entry is freed at that same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       draining <= '0;
       drain_count <= '0;
       drain_index <= '0;
     end else begin
+      if (drain_count == 3'd4) begin
+        draining[drain_index] <= 1'b0;
+      end
       if (drain_grant) begin
         draining[candidate_index] <= 1'b1;
         drain_index <= candidate_index;
-        drain_count <= 2'd1;
-      end else if (drain_count != 2'd0) begin
-        drain_count <= drain_count + 2'd1;
-      end
-      if (drain_count == 2'd3) begin
-        draining[drain_index] <= 1'b0;
+        drain_count <= 3'd1;
+      end else if (drain_count == 3'd4) begin
+        drain_count <= 3'd0;
+      end else if (drain_count != 3'd0) begin
+        drain_count <= drain_count + 3'd1;
       end
     end
   end
 
-  assign drain_active = (drain_count != 2'd0);
+  assign drain_active = (drain_count != 3'd0);
+  assign drain_busy = drain_active && (drain_count != 3'd4);
+  assign drain_unwritten = (drain_count == 3'd1);
 
   // The draining flags are one-hot and select the entry without a decoder.
   always_comb begin
