@@ -1,0 +1,115 @@
+# Cheget-L1D build: synthesis, layout stages, checks and hand-off views
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD := build
+STAMPS := $(BUILD)/stamps
+CONFIG := signoff/cheget_l1d.toml
+
+.PHONY: all synth floorplan place cts route final views equivalence early signoff FORCE
+.DEFAULT_GOAL := all
+all: synth
+
+# Content stamps
+# Each stage depends on a stamp that holds a hash of its inputs, and the stamp
+# is rewritten only when that hash changes. A touched but unchanged file, or an
+# upstream stage that rebuilds the same result, then reruns nothing.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SUM_FILES_$*) > $@.files || { rm -f $@.files; exit 1; }
+	@{ echo '$(SUM_TEXT_$*)'; cat $@.files; } | sha256sum > $@.new
+	@rm -f $@.files
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Sources
+RTL_FILES = $(shell sed -e 's://.*$$::' -e '/^[[:space:]]*[+#-]/d' rtl/files.f)
+FUNC_SDC := constraints/cheget_l1d_func.sdc
+SHIFT_SDC := constraints/cheget_l1d_shift.sdc
+
+# Synthesis
+# SB_DEPTH=N builds the store buffer at another depth, into a folder of its own.
+SYNTH_DIR := $(BUILD)/synth$(if $(SB_DEPTH),_sb$(SB_DEPTH))
+SYNTH_NETLIST := $(SYNTH_DIR)/cheget_l1d.v
+SYNTH_PARAMETERS := $(if $(SB_DEPTH),SB_DEPTH=$(SB_DEPTH))
+SUM_FILES_synth$(SB_DEPTH) = rtl/files.f $(RTL_FILES) $(wildcard rtl/*.svh) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+SUM_TEXT_synth$(SB_DEPTH) = $(SYNTH) $(SYNTH_PARAMETERS)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth$(SB_DEPTH).sum
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_PARAMETERS) 2>&1 | tee $(SYNTH_DIR)/synth.log; exit $${PIPESTATUS[0]}
+
+# Layout stages
+# Each script reads the previous stage's database from LAYOUT_DIR and writes
+# its own there: STAGE.odb and STAGE.def. The stage scripts and their order
+# follow flow/. make floorplan runs up to the power grid, and make place up to
+# the legal placement after timing repair.
+LAYOUT_DIR := $(BUILD)/layout
+export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC
+FLOW_SETTINGS := $(wildcard flow/settings.tcl flow/common.tcl)
+
+# Arguments: stage, script, upstream file, environment
+define layout_stage
+SUM_FILES_$(1) = $(3) flow/$(2).tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+SUM_TEXT_$(1) = $(PNR) $(PNR_OPTIONS) $(4)
+$(STAMPS)/$(1).sum: $(3)
+$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1).sum
+	mkdir -p $(LAYOUT_DIR)
+	$(4) $(PNR) $(PNR_OPTIONS) -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,pins,pins,$(LAYOUT_DIR)/floorplan.odb))
+$(eval $(call layout_stage,macros,macros,$(LAYOUT_DIR)/pins.odb))
+$(eval $(call layout_stage,regions,regions,$(LAYOUT_DIR)/macros.odb))
+$(eval $(call layout_stage,pdn,pdn,$(LAYOUT_DIR)/regions.odb))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb))
+$(eval $(call layout_stage,place_1,place,$(LAYOUT_DIR)/scan_swap.odb,PLACE_PASS=1))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(LAYOUT_DIR)/place_1.odb))
+$(eval $(call layout_stage,place_2,place,$(LAYOUT_DIR)/scan_stitch.odb,PLACE_PASS=2))
+$(eval $(call layout_stage,detail_place,detail_place,$(LAYOUT_DIR)/place_2.odb))
+$(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/detail_place.odb))
+$(eval $(call layout_stage,route,route,$(LAYOUT_DIR)/cts.odb))
+$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route.odb))
+
+floorplan: $(LAYOUT_DIR)/pdn.odb
+place: $(LAYOUT_DIR)/detail_place.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+final: $(LAYOUT_DIR)/final.odb
+
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
+VIEWS_DIR := $(BUILD)/views
+SUM_FILES_views = $(LAYOUT_DIR)/final.odb flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+SUM_TEXT_views = $(PNR) $(PNR_OPTIONS)
+$(STAMPS)/views.sum: $(LAYOUT_DIR)/final.odb
+$(VIEWS_DIR)/cheget_l1d.lef: $(STAMPS)/views.sum
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(PNR_OPTIONS) -log $(VIEWS_DIR)/views.log flow/views.tcl
+views: $(VIEWS_DIR)/cheget_l1d.lef
+
+# Protocol models and testbench
+-include model/murphi/model.mk
+-include tb/bench.mk
+
+# Equivalence of a netlist with the RTL, by default the synthesized one
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_WORK ?= $(BUILD)/equivalence
+equivalence: $(SYNTH_NETLIST)
+	tclsh $(EQUIV_SCRIPT) -netlist $(EQUIV_NETLIST) -hints $(SYNTH_DIR)/hints -work $(EQUIV_WORK) \
+	    $(if $(SB_DEPTH),-parameter SB_DEPTH=$(SB_DEPTH)) $(EQUIV_OPTIONS)
+
+# Sign-off
+# early holds the constraints to the limits on the placed DEF once there is
+# one, and on the synthesized netlist before that.
+EARLY_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/detail_place.def) $(SYNTH_NETLIST))
+early: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.odb
+	signoff run $(CONFIG)
