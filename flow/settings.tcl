@@ -1,0 +1,100 @@
+# Layout settings by stage, sourced by every stage script
+
+# Platform and inputs
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  lappend slow_libs $lib_dir/$macro.lib
+}
+
+set design cheget_l1d
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set report_dir $layout_dir/reports
+
+# Cells that repair must not use
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* *DC_ASAP7*}
+set thread_count 4
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.56
+set max_aspect_ratio 1.5
+set routing_layers M2-M7
+set core_margin 2.16
+set stack_end_margin 4.0
+set stack_gap 0.2
+set placement_grid 0.432
+set macro_y_grid 0.048
+
+# Scan: twins swapped in after the floorplan, chains stitched after the first placement
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set reset_sync_pattern {*rst_sync*}
+set sync_pattern {*u_sync_*}
+set clk_chains_per_region 8
+set buffer_masters {BUF* INV* HB* CKINV*}
+
+# Pins
+set pin_layer(west) M4
+set pin_layer(north) M5
+set pin_layer(south) M5
+
+# Macros
+set pin_channel 5.0
+set tag_halo_y 1.08
+
+# Regions
+set region_channel 10.8
+set region_inset 3.24
+set macro_strip 6.48
+set main_region_cells {u_main/*}
+set checker_region_cells {u_checker/* u_lag/* u_compare/*}
+set region_join_distance 10.8
+
+# Power grid
+set rail_width 0.018
+set strap_width 1.6
+set strap_pitch 21.6
+set strap_offset 5.4
+set m7_strap_width 0.288
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.7
+set stack_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set macro_strap_offset 0.2
+set tap_distance 25
+
+# Placement
+set placement_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Congestion estimate
+set route_layer_adjustment 0.3

@@ -1,0 +1,12 @@
+run,date,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+floorplan01,2026-12-20,trial synthesis of the RTL at 14:30,scan_swap,,,,,,23022,floorplan01.rst
+grid01,2026-12-20,trial synthesis of the RTL at 14:30,pdn (failed),,,,,,,grid01.rst
+place01,2026-12-20,trial synthesis of the RTL at 14:30,detail_place,-6.8,-7.5,,,,23693,place01.rst
+place02,2026-12-20,trial synthesis of the RTL at 14:30,detail_place,58.6,0,,811,,23646,place01.rst
+check01,2026-12-20,place02 with one data macro flipped,floorplan check (failed as meant),,,,,,,check01.rst
+place03,2026-12-20,synthesis netlist of 14:55,detail_place,55.0,0,,834,,23154,place03.rst
+place04a,2026-12-20,synthesis netlist of 15:21,detail_place,117.5,0,,1863,,23172,place04.rst
+place04b,2026-12-20,synthesis netlist of 15:21,detail_place,66.5,0,,2101,,23183,place04.rst
+place04c,2026-12-20,synthesis netlist of 15:21,detail_place,62.6,0,,397,,23096,place04.rst
+place04,2026-12-20,synthesis netlist of 15:21,detail_place,62.2,0,,365,,23056,place04.rst
+place05,2026-12-20,synthesis netlist of 15:53 (SB_DEPTH 4),detail_place,59.2,0,,608,,22423,place05.rst
