@@ -96,6 +96,7 @@ views: $(VIEWS_DIR)/cheget_l1d.lef
 # Protocol models and testbench
 -include model/murphi/model.mk
 -include tb/bench.mk
+include checks/ci.mk
 
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)

@@ -1,0 +1,34 @@
+# Continuous integration: the function checks of sign-off, the flow through
+# global placement with its gates, equivalence of the placed netlist with the
+# RTL, and the early sign-off of the placed design
+
+CI_DIR := $(BUILD)/ci
+CI_PLACED := $(LAYOUT_DIR)/place_2
+
+.PHONY: ci ci-function ci-place ci-gate ci-floorplan ci-equivalence ci-early ci-reset
+
+ci:
+	checks/ci_steps.sh
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function
+
+ci-place: $(CI_PLACED).odb
+
+ci-gate: $(CI_PLACED).odb
+	PNR="$(PNR)" PNR_OPTIONS="$(PNR_OPTIONS)" checks/place_gate $(CI_PLACED).odb
+
+ci-floorplan: $(CI_PLACED).odb
+	checks/floorplan_check $(CI_PLACED).def $(LAYOUT_DIR)/scan_swap.def
+
+$(CI_PLACED).v: $(CI_PLACED).odb checks/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) $(PNR_OPTIONS) -log $(CI_PLACED).netlist.log checks/write_netlist.tcl
+
+ci-equivalence: $(CI_PLACED).v
+	$(MAKE) equivalence EQUIV_NETLIST=$(CI_PLACED).v EQUIV_WORK=$(CI_DIR)/equivalence
+
+ci-early: $(CI_PLACED).odb
+	signoff run $(CONFIG) --early $(CI_PLACED).def --out $(CI_DIR)/signoff_early
+
+ci-reset:
+	checks/reset_xcheck/run.sh

@@ -1,0 +1,3 @@
+# Netlist of a layout stage, for the equivalence check
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
