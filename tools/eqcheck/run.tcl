@@ -34,7 +34,7 @@ file mkdir $work/in
 # Libraries
 set lib_dir [exec realpath $env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 set libraries {}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]]
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
