@@ -97,6 +97,7 @@ views: $(VIEWS_DIR)/cheget_l1d.lef
 -include model/murphi/model.mk
 -include tb/bench.mk
 include checks/ci.mk
+include checks/targets.mk
 
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
