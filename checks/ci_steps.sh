@@ -37,6 +37,7 @@ step floorplan make ci-floorplan
 step equivalence make ci-equivalence
 step early make ci-early
 step reset make ci-reset
+step scan make scan-shift
 
 if [ $failed -gt 0 ]; then
   echo "failed:$failures"
