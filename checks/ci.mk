@@ -1,7 +1,7 @@
 # Continuous integration: the function checks of sign-off, the flow through
 # global placement with its gates, equivalence of the placed netlist with the
-# RTL, and the early sign-off of the placed design, the
-# reset check and the scan shift through every chain
+# RTL, the early sign-off of the placed design, the reset check and the scan
+# shift through every chain
 
 CI_DIR := $(BUILD)/ci
 CI_PLACED := $(LAYOUT_DIR)/place_2
