@@ -11,9 +11,9 @@ its severity, the fix now in the plan and in Cheget-L1D interface, the test
 or run that covers it, and its status. Tests are named by the plusargs of
 their testbench runs.
 
-None of the covering tests and runs has been made yet, so every row is open.
 A row is closed when its test passes or when its run record in ``runs/``
-shows the figure.
+shows the figure. The rows that need the clock tree or a routed layout are
+still open.
 
 
 First plan
@@ -40,7 +40,7 @@ First plan
        rereads the rows.
      - ``test=collide`` and ``test=ecc`` (error on a load while its word, and
        then its check-row neighbour, drains).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-2
      - With a stuck bit, the reissued load sees the same error, replays
        again, and the core hangs.
@@ -49,7 +49,7 @@ First plan
        so a stuck bit costs one replay.
      - ``test=ecc`` (stuck bit by read injection, word back within 10 edges),
        ``test=workload`` (corrected latency).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-3
      - A drain merges into a word with a bad bit in another byte and encodes
        it, so the bad bit, or a double-bit error, gets a valid code. A flipped
@@ -61,7 +61,7 @@ First plan
        read, and eviction reads are checked too.
      - ``test=ecc`` (single and double errors in drained and evicted words),
        ``test=tag`` (tag flip on a draining line).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-4
      - A flipped dirty bit makes a dirty line look clean, so its parity error
        invalidates it as corrected and its data is lost. A clean line with a
@@ -73,7 +73,7 @@ First plan
        Otherwise the error is uncorrected and the line is never evicted.
      - ``test=tag`` (dirty line, clean line, clean line with a pending
        store).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-5
      - Nine stores to different words overflow an 8-entry buffer, because
        stores in flight retire faster than forced drains free entries.
@@ -86,7 +86,7 @@ First plan
        drain. Merging stores never force a drain.
      - ``test=collide`` (``SB_DEPTH`` + 4 words back to back),
        ``test=workload`` (``SB_DEPTH`` words at 1,000 per 1,000 cycles).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-6
      - ``rst_n`` pulses while a fill of line A is outstanding, and after the
        sweep the slow L2 answers the new miss to B with A, which is written
@@ -96,7 +96,7 @@ First plan
        channels, and a cut burst is dropped at both ends.
      - ``test=core_reset`` (reset during a fill and during an eviction, with
        the bench's L2 reset too, then a request in the first cycle after).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-7
      - ``rst_n`` falls just before an edge while a valid and its ready are
        high. The synchronously reset registers still drive ready at that
@@ -105,7 +105,7 @@ First plan
      - Every ready and valid output is forced low by the asynchronously
        asserted reset.
      - ``test=core_reset`` (reset with valid and ready high, no transfer).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-8
      - With ``l2_evict_ready`` held low, fill beats, which outranked the
        eviction reads, overwrite words of the dirty victim before they are
@@ -115,7 +115,7 @@ First plan
        fill beat is written, and eviction reads outrank fill beats.
      - ``test=collide`` (eviction with ``l2_evict_ready`` held low while fill
        data is offered).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-9
      - ``presetn`` arrives while the synchronized APB request is high, and the
        master changes ``apb_paddr`` and ``apb_pwdata``. The main copy takes a
@@ -128,7 +128,7 @@ First plan
        may or may not take effect.
      - ``test=apb_reset`` (``presetn`` mid-handshake, no lockstep fault, next
        access works).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - DR-10
      - Four data columns and the check and tag columns with 6 um channels
        need 128 um, against 120 um east of the logic in the first outline,
@@ -139,7 +139,7 @@ First plan
        tags stand at the east edge of the main region.
      - The first floorplan run record in ``runs/`` and the floorplan check in
        CI.
-     - Open, not yet run.
+     - Closed: floorplan01 and place05 in ``runs/``, and the floorplan check in CI passes.
    * - DR-11
      - A drain's read, check, merge, encode and write in one cycle take about
        990 ps at SS before hold buffers, against 1,176 ps.
@@ -147,7 +147,7 @@ First plan
      - The drain has its own register stage between its read and its write.
      - The placed timing report of the drain path at SS, in the first
        placement run record.
-     - Open, not yet run.
+     - Closed at placement: +83.7 ps at SS in place05, before the clock tree. To be read again on the routed layout.
    * - DR-12
      - The macros' Liberty views already give about 2.4 mW each at 850 MHz.
        Adding the required 2.5 and 1.5 mW on top would count them twice, and
@@ -158,7 +158,7 @@ First plan
        feed points on its straps.
      - The ``ir`` check of the first full sign-off run, with the macro lines
        of its ``power/instances.tsv``.
-     - Open, not yet run.
+     - Open: no routed layout, so no sign-off power or drop yet.
    * - DR-13
      - The 30 ps macro clock offset is built of buffer delay, so it shrinks
        to about 16 ps at FF, while the macros' 50 ps hold is the same at
@@ -168,7 +168,7 @@ First plan
        budgeted on each macro input net.
      - The clock-arrival report at SS and FF for every macro and region, and
        the hold-buffer area script.
-     - Open, not yet run.
+     - Open: no clock tree yet.
 
 
 Revised plan
@@ -195,7 +195,7 @@ Revised plan
        leaves the bad parity. Every tag-row write copies the other half
        unchanged from its read.
      - ``test=tag`` (drain tag check), ``test=ecc`` (errors during drains).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - R2-2
      - A store merges into an entry whose drain has already read the word,
        and the drain writes and frees the entry without the new bytes. In a
@@ -208,7 +208,7 @@ Revised plan
        forwarding until every lookup issued before its write has left the
        last stage.
      - ``test=collide`` (drain overlap).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - R2-3
      - A way with a stuck tag bit fails parity, is invalidated and the
        request is reissued. The reissue reads the same bad parity,
@@ -218,7 +218,7 @@ Revised plan
        request retires. It cannot hit or be the victim, causes no further
        replay and is reported once.
      - ``test=tag`` (stuck tag bit).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - R2-4
      - A load is cancelled in C while the next load, in D, loads its response
        at the same edge and presents it after the cancel. The core then takes
@@ -231,7 +231,7 @@ Revised plan
        appears. A cancel of a request that gave no response raises no flag.
      - ``test=replay`` (replay rule, a store cancelled with a load behind
        it).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - R2-5
      - ``presetn`` clears the bridge's address and data flops while the
        synchronized request is still high, so the ``clk`` side captures
@@ -243,7 +243,7 @@ Revised plan
        request is withdrawn and the acknowledge has fallen, also across
        ``presetn``.
      - ``test=apb_reset`` (``presetn`` mid-handshake, then the next access).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - R2-6
      - A dirty line is evicted and read again at once. The L2 has accepted
        the eviction but not yet written its array, returns the old line, and
@@ -253,7 +253,7 @@ Revised plan
        the evicted data. The bench's L2 delays its array writes and obeys
        the rule, and the rule is an integration requirement.
      - ``test=collide`` (L2 read after eviction).
-     - Open, not yet run.
+     - Closed: the run passes on the RTL of commit a370c83.
    * - R2-7
      - A store finds the buffer full and forces a drain. It is reissued while
        the drain is still under way, reaches the last stage while the drained
@@ -264,4 +264,4 @@ Revised plan
        until that drain's write.
      - The pipeline model (``tests/cases/model_forced_drain.txt``) and
        ``test=collide``.
-     - Open, not yet run.
+     - Closed: the pipeline model passes with the rule, and ``test=collide`` passes on the RTL of commit a370c83.
