@@ -553,9 +553,21 @@ module cheget_check
     if (rmw_write_ok) begin
       rmw_word_out = rmw_merged ^ flip_data;
       rmw_check_out = d_check_row;
-      rmw_check_out[8*bank +: 8] = rmw_check ^ flip_check;
       rmw_tag_out = d_tag_rows[64*d_way[1] +: 64];
-      rmw_tag_out[32*d_way[0] +: 32] = tag_half(rmw_half[26:0], rmw_half[27] || rmw_half[28], 1'b1);
+
+      // We write wide fields through constant slices in a loop, because a
+      // variable part-select write flattens to a negative-offset select,
+      // and the simulator reads that at offset zero in the mutant runs.
+      for (int b = 0; b < 4; b++) begin
+        if (bank == 2'(b)) begin
+          rmw_check_out[8*b +: 8] = rmw_check ^ flip_check;
+        end
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (d_way[0] == 1'(h)) begin
+          rmw_tag_out[32*h +: 32] = tag_half(rmw_half[26:0], rmw_half[27] || rmw_half[28], 1'b1);
+        end
+      end
     end
   end
 
@@ -566,17 +578,29 @@ module cheget_check
       OP_DRAIN, OP_WRITEBACK: begin
         rmw_write.data_ce[4*d_way + bank] = 1'b1;
         rmw_write.data_we[4*d_way + bank] = rmw_write_ok;
-        rmw_write.data_addr[8*bank +: 8] = d_addr[12:5];
-        rmw_write.data_wdata[64*bank +: 64] = rmw_word_out;
         rmw_write.check_ce[d_way] = 1'b1;
         rmw_write.check_we[d_way] = rmw_write_ok;
-        rmw_write.check_addr[8*d_way +: 8] = d_addr[12:5];
-        rmw_write.check_wdata[32*d_way +: 32] = rmw_check_out;
+        for (int b = 0; b < 4; b++) begin
+          if (bank == 2'(b)) begin
+            rmw_write.data_addr[8*b +: 8] = d_addr[12:5];
+            rmw_write.data_wdata[64*b +: 64] = rmw_word_out;
+          end
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (d_way == 2'(w)) begin
+            rmw_write.check_addr[8*w +: 8] = d_addr[12:5];
+            rmw_write.check_wdata[32*w +: 32] = rmw_check_out;
+          end
+        end
         if (d_kind == OP_DRAIN) begin
           rmw_write.tag_ce[d_way[1]] = 1'b1;
           rmw_write.tag_we[d_way[1]] = rmw_write_ok;
-          rmw_write.tag_addr[7*d_way[1] +: 7] = d_addr[12:6];
-          rmw_write.tag_wdata[64*d_way[1] +: 64] = rmw_tag_out;
+          for (int t = 0; t < 2; t++) begin
+            if (d_way[1] == 1'(t)) begin
+              rmw_write.tag_addr[7*t +: 7] = d_addr[12:6];
+              rmw_write.tag_wdata[64*t +: 64] = rmw_tag_out;
+            end
+          end
         end
       end
       OP_TAG_CLEAR: begin
@@ -597,9 +621,17 @@ module cheget_check
       OP_TAG_FILL: begin
         rmw_write.tag_ce[d_way[1]] = 1'b1;
         rmw_write.tag_we[d_way[1]] = 1'b1;
-        rmw_write.tag_addr[7*d_way[1] +: 7] = d_addr[12:6];
-        rmw_write.tag_wdata[64*d_way[1] +: 64] = d_tag_rows[64*d_way[1] +: 64];
-        rmw_write.tag_wdata[32*d_way +: 32] = tag_half(fill_tag, 1'b1, 1'b0);
+        for (int t = 0; t < 2; t++) begin
+          if (d_way[1] == 1'(t)) begin
+            rmw_write.tag_addr[7*t +: 7] = d_addr[12:6];
+            rmw_write.tag_wdata[64*t +: 64] = d_tag_rows[64*t +: 64];
+          end
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (d_way == 2'(w)) begin
+            rmw_write.tag_wdata[32*w +: 32] = tag_half(fill_tag, 1'b1, 1'b0);
+          end
+        end
       end
       default: begin
       end

@@ -208,15 +208,26 @@ module cheget_fill
       fill_write.data_ce[4*fill_way + {beat_index[0], 1'b1}] = 1'b1;
       fill_write.data_we[4*fill_way + {beat_index[0], 1'b0}] = 1'b1;
       fill_write.data_we[4*fill_way + {beat_index[0], 1'b1}] = 1'b1;
-      fill_write.data_addr[8*{beat_index[0], 1'b0} +: 8] = {fill_set, beat_index[1]};
-      fill_write.data_addr[8*{beat_index[0], 1'b1} +: 8] = {fill_set, beat_index[1]};
-      fill_write.data_wdata[64*{beat_index[0], 1'b0} +: 64] = low_word;
-      fill_write.data_wdata[64*{beat_index[0], 1'b1} +: 64] = beat_data[127:64];
+
+      // We write wide fields through constant slices in a loop, because a
+      // variable part-select write flattens to a negative-offset select,
+      // and the simulator reads that at offset zero in the mutant runs.
+      for (int b = 0; b < 4; b++) begin
+        if (beat_index[0] == b[1]) begin
+          fill_write.data_addr[8*b +: 8] = {fill_set, beat_index[1]};
+          fill_write.data_wdata[64*b +: 64] = b[0] ? beat_data[127:64] : low_word;
+        end
+      end
+
       if (beat_index[0]) begin
         fill_write.check_ce[fill_way] = 1'b1;
         fill_write.check_we[fill_way] = 1'b1;
-        fill_write.check_addr[8*fill_way +: 8] = {fill_set, beat_index[1]};
-        fill_write.check_wdata[32*fill_way +: 32] = {high_check, low_check ^ (inject ? inj_check : 8'd0), held_check};
+        for (int w = 0; w < 4; w++) begin
+          if (fill_way == 2'(w)) begin
+            fill_write.check_addr[8*w +: 8] = {fill_set, beat_index[1]};
+            fill_write.check_wdata[32*w +: 32] = {high_check, low_check ^ (inject ? inj_check : 8'd0), held_check};
+          end
+        end
       end
     end
   end

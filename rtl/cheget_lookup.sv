@@ -181,7 +181,15 @@ module cheget_lookup
             for (int w = 0; w < 4; w++) begin
               read_data_ce[4*w + int'(issue_addr[4:3])] = 1'b1;
             end
-            read_data_addr[8*issue_addr[4:3] +: 8] = issue_addr[12:5];
+
+            // We write wide fields through constant slices in a loop, because a
+            // variable part-select write flattens to a negative-offset select,
+            // and the simulator reads that at offset zero in the mutant runs.
+            for (int b = 0; b < 4; b++) begin
+              if (issue_addr[4:3] == 2'(b)) begin
+                read_data_addr[8*b +: 8] = issue_addr[12:5];
+              end
+            end
             read_check_ce = 4'b1111;
             read_check_addr = {4{issue_addr[12:5]}};
           end
@@ -189,12 +197,24 @@ module cheget_lookup
       end
       OP_DRAIN, OP_WRITEBACK: begin
         read_data_ce[4*issue_way + issue_addr[4:3]] = 1'b1;
-        read_data_addr[8*issue_addr[4:3] +: 8] = issue_addr[12:5];
         read_check_ce[issue_way] = 1'b1;
-        read_check_addr[8*issue_way +: 8] = issue_addr[12:5];
+        for (int b = 0; b < 4; b++) begin
+          if (issue_addr[4:3] == 2'(b)) begin
+            read_data_addr[8*b +: 8] = issue_addr[12:5];
+          end
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (issue_way == 2'(w)) begin
+            read_check_addr[8*w +: 8] = issue_addr[12:5];
+          end
+        end
         if (issue_kind == OP_DRAIN) begin
           read_tag_ce[issue_way[1]] = 1'b1;
-          read_tag_addr[7*issue_way[1] +: 7] = issue_addr[12:6];
+          for (int t = 0; t < 2; t++) begin
+            if (issue_way[1] == 1'(t)) begin
+              read_tag_addr[7*t +: 7] = issue_addr[12:6];
+            end
+          end
         end
       end
       OP_TAG_INFO, OP_TAG_CLEAR, OP_TAG_FILL: begin
@@ -202,10 +222,14 @@ module cheget_lookup
         read_tag_addr = {2{issue_addr[12:6]}};
       end
       OP_EVICT: begin
-        read_data_ce[4*issue_way +: 4] = 4'b1111;
         read_data_addr = {4{issue_addr[12:5]}};
         read_check_ce[issue_way] = 1'b1;
-        read_check_addr[8*issue_way +: 8] = issue_addr[12:5];
+        for (int w = 0; w < 4; w++) begin
+          if (issue_way == 2'(w)) begin
+            read_data_ce[4*w +: 4] = 4'b1111;
+            read_check_addr[8*w +: 8] = issue_addr[12:5];
+          end
+        end
       end
       default: begin
       end
