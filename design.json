@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb",
-      "+test=replay"
+      "+test=replay",
+      "+test=victim"
     ]
   },
   "spec": [

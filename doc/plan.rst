@@ -805,8 +805,9 @@ come before the RTL. The self-checking testbench is written from the
 specification by an engineer who did not write the RTL. Its runs are named
 by their plusargs: ``test=workload``, ``test=random`` (seeds 1 and 2),
 ``test=collide``, ``test=ecc``, ``test=tag``, ``test=lockstep``,
-``test=core_reset``, ``test=apb_reset``, ``test=apb`` and ``test=replay``.
-The workload prints ``lookups_per_kcycle``, ``hit_latency_cycles``,
+``test=core_reset``, ``test=apb_reset``, ``test=apb``, ``test=replay`` and
+``test=victim`` (victim choice by pseudo-LRU in every set, with a tag reread
+that fails after the victim's drains). The workload prints ``lookups_per_kcycle``, ``hit_latency_cycles``,
 ``replay_latency_cycles`` and ``corrected_latency_cycles``. Each design
 review finding has its test or run, as listed in Cheget-L1D design review.
 Our own scripts run a scan shift through every chain and a four-state

@@ -148,8 +148,10 @@ package cheget_l1d_model_pkg;
     bit [7:0]  check_flip [bit [11:0]];
     bit [31:0] tag_flip [128][4];
 
-    // Lines that the test knows to have a store still buffered
+    // Lines that the test knows to have a store still buffered, and the
+    // words of those that a miss drains when it picks their line as victim
     bit buffered [line_addr_t];
+    bit [39:0] held [$];
 
     // Expected L2 traffic and answers
     line_addr_t expected_reads [$];
@@ -218,6 +220,7 @@ package cheget_l1d_model_pkg;
       data_flip.delete();
       check_flip.delete();
       buffered.delete();
+      held.delete();
       expected_reads.delete();
       expected_evictions.delete();
       pending.delete();
@@ -470,6 +473,10 @@ package cheget_l1d_model_pkg;
 
       if (way < 0) begin
         way = choose_victim(set, excluded);
+        while (way >= 0 && victim_fails(set, way, addr)) begin
+          excluded[way] = 1;
+          way = choose_victim(set, excluded);
+        end
         if (way < 0) begin
 
           // Every way fails: done without a fill
@@ -521,6 +528,38 @@ package cheget_l1d_model_pkg;
         record.expected = align(value, mask, addr[2:0]);
         pending.push_back(record);
       end
+    endfunction
+
+    // The victim's held stores drain, then its tag half is read again. A
+    // half that fails now is reported as for a lookup, and the request
+    // misses again with that way ignored.
+    function bit victim_fails(int set, int way, bit [39:0] addr);
+      bit [31:0] half;
+      bit [39:0] words [$];
+      int corrected;
+      int uncorrected;
+      if (valid[set][way]) begin
+        foreach (held[i]) begin
+          if (held[i][39:6] == {tag[set][way], set[6:0]}) words.push_back(held[i]);
+        end
+      end
+      corrected = last_corrected;
+      uncorrected = last_uncorrected;
+      foreach (words[i]) void'(drain(words[i], way));
+      last_corrected += corrected;
+      last_uncorrected += uncorrected;
+      if (!parity_fails(set, way)) return 0;
+      half = read_half(set, way);
+      if (!half[29] && !half[30]) begin
+        tag_event(0, way, addr);
+        valid[set][way] = 0;
+        dirty[set][way] = 0;
+        write_tag_half(set, way);
+      end else begin
+        tag_event(1, way, addr);
+      end
+      end_of_cycle();
+      return 1;
     endfunction
 
     // Eviction of a dirty victim, the L2 read, and the fill
@@ -601,6 +640,9 @@ package cheget_l1d_model_pkg;
       last_corrected = 0;
       last_uncorrected = 0;
       buffered.delete(addr[39:6]);
+      for (int i = held.size() - 1; i >= 0; i--) begin
+        if (held[i][39:3] == addr[39:3]) held.delete(i);
+      end
       if (way < 0) return 0;
       if (parity_fails(set, way)) begin
         tag_event(1, way, addr);

@@ -17,7 +17,8 @@ BENCH_RUNS := \
   "+test=core_reset" \
   "+test=apb_reset" \
   "+test=apb" \
-  "+test=replay"
+  "+test=replay" \
+  "+test=victim"
 BENCH_PERIOD ?= 1.176
 TEST ?= workload
 

@@ -631,6 +631,16 @@ task automatic test_apb();
   end
   for (int a = 0; a <= 12'h30; a += 4) reg_read(12'(a), value);
 
+  // Every order of four reads and writes, each to another register with new
+  // data, so that a direction, address or data left from the transfer before
+  // would show
+  for (int order = 0; order < 16; order++) begin
+    for (int i = 0; i < 4; i++) begin
+      if (order[i]) reg_write(read_write[(order + i) % 4], $urandom);
+      else reg_read(read_write[(order + 3 * i) % 4], value);
+    end
+  end
+
   test_counter_saturation();
 
   // APB while the core is held in reset
@@ -988,6 +998,30 @@ task automatic test_ecc();
   lone_load(make_addr(27'h666_6666, 7'd24, 3'd1, 3'd0), 8'hFF, 0);
   phase_end("fill injection", 1, 1);
 
+  // A stuck bit in each of the 16 data macros and the 4 check macros, on
+  // four lines that fill ways 0 to 3 of one set
+  phase_start();
+  others.delete();
+  for (int w = 0; w < 4; w++) others.push_back(make_addr(27'h123_4560 + 27'(w), 7'd29, 3'd0, 3'd0));
+  foreach (others[i]) load(others[i], 8'hFF, 0);
+  wait_quiet(10);
+  for (int w = 0; w < 4; w++) begin
+    if (model.way_of(others[w]) != w) fail($sformatf("line %h filled way %0d, not %0d", others[w], model.way_of(others[w]), w));
+    for (int bank = 0; bank < 4; bank++) begin
+      word = others[w] | {34'd0, 3'(bank + 4 * ((w + bank) % 2)), 3'd0};
+      stick_data_bit(word, (13 * (4 * w + bank) + 5) % 64);
+      lone_load(word | 40'(bank), random_mask(), 1);
+    end
+  end
+  for (int w = 0; w < 4; w++) begin
+    word = others[w] | {34'd0, 3'(7 - w), 3'd0};
+    reg_write(REG_INJ_READ, read_target(1, w, 0, word[12:5], 8 * word[4:3] + 2 * w + 1));
+    reg_write(REG_INJ_CTRL, 32'h2);
+    lone_load(word, 8'hFF, 0);
+  end
+  release_stuck_bit();
+  phase_end("a stuck bit in every data and check macro", 20, 0);
+
   finish_run();
 endtask
 
@@ -1004,6 +1038,8 @@ endtask
 task automatic test_tag();
   bit [6:0] sets [$];
   address_list_t others;
+  address_list_t row;
+  address_list_t hot;
   bit [39:0] x;
   bit [39:0] busy_line;
   bit [63:0] old;
@@ -1123,6 +1159,150 @@ task automatic test_tag();
   phase_end("stuck tag bit", 3, 0);
   tag_case_reset();
 
+  // A drain whose way reads with both valid copies clear and good parity.
+  // The drain of way 2 copies way 3's half with valid_b flipped as read, and
+  // the stuck bit then moves to valid_a, so that the drain of way 3 passes
+  // its tag check and keeps the valid copies as read.
+  phase_start();
+  row.delete();
+  for (int w = 0; w < 4; w++) row.push_back(make_addr(27'h707_0700 + 27'(w), 7'd38, 3'd0, 3'd0));
+  foreach (row[i]) load(row[i], 8'hFF, 0);
+  load(busy_line);
+  wait_quiet(10);
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(row[2] | 40'h8, random_data(), 8'hFF, 0);
+  model.buffered[row[2][39:6]] = 1;
+  stick_tag_bit(7'd38, 3, 28);
+  stop_busy();
+  wait_quiet(40);
+  if (!model.drain(row[2] | 40'h8, 2)) fail("model: the drain of way 2 was expected to write");
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(row[3] | 40'h8, random_data(), 8'hFF, 0);
+  model.buffered[row[3][39:6]] = 1;
+  wait_cycles(20);
+  reg_write(REG_INJ_READ, read_target(2, 2, 0, 38, 32 + 27));
+  stop_busy();
+  wait_quiet(40);
+  if (!model.drain(row[3] | 40'h8, 3)) fail("model: the drain of way 3 was expected to write");
+  phase_end("drain of a way read as invalid", 0, 0);
+  tag_case_reset();
+
+  // Way 0 of set 37 is left dirty with bad parity (the drain of way 1 copies
+  // its half as read), so every request to the set is cancelled once for it
+  // and reissued with the way ignored
+  phase_start();
+  row.delete();
+  for (int w = 0; w < 4; w++) row.push_back(make_addr(27'h808_0800 + 27'(w), 7'd37, 3'd0, 3'd0));
+  sets.delete();
+  sets.push_back(7'd39);
+  sets.push_back(7'd41);
+  hot = make_pool(sets, 2);
+  foreach (row[i]) load(row[i], 8'hFF, 0);
+  foreach (hot[i]) load(hot[i], 8'hFF, 0);
+  load(busy_line);
+  store(row[0] | 40'h8, random_data(), 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(row[0] | 40'h8));
+  stick_tag_bit(7'd37, 0, 5);
+  store(row[1] | 40'h8, random_data(), 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(row[1] | 40'h8));
+  release_stuck_bit();
+  phase_end("stored tag parity error on a dirty way", 0, 1);
+
+  // Such a cancel in the cycle that grants a background drain, swept over the
+  // stores ahead and the loads behind. The reissue must wait for the drain's
+  // write cycle, which holds the macros.
+  phase_start();
+  for (int stores = 1; stores <= 4; stores++) begin
+    for (int younger = 0; younger <= 3; younger++) begin
+      for (int i = 0; i < stores; i++) store(hot[i] | {34'd0, 3'(i + younger), 3'd0}, random_data(), random_mask(), 0);
+      load(row[1] | {34'd0, 3'(stores + younger), 3'd0}, random_mask(), 0);
+      for (int i = 0; i < younger; i++) load(hot[3 - i] | {34'd0, 3'(i), 3'd0}, random_mask(), 0);
+      wait_quiet(10);
+    end
+  end
+  phase_end("parity cancel beside a background drain", 0, 16);
+  tag_case_reset();
+
+  // Victim that fails parity only after its drain, on the reissue of a
+  // request that already ignores way 3 (dirty, bad parity). Way 0 is stored
+  // with tag bit 9 flipped and read through a stuck bit 9, so it reads good
+  // until the drain of its store writes it good. The bits point at way 3,
+  // which is ignored, so way 0 is the victim, fails, and way 1 is evicted.
+  phase_start();
+  row.delete();
+  for (int w = 0; w < 4; w++) row.push_back(make_addr(27'h0E0_0E00 + 27'(w), 7'd42, 3'd0, 3'd0));
+  foreach (row[i]) load(row[i], 8'hFF, 0);
+  load(busy_line);
+  foreach (hot[i]) load(hot[i], 8'hFF, 0);
+  store(row[3] | 40'h8, random_data(), 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(row[3] | 40'h8));
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(row[2] | 40'h8, random_data(), 8'hFF, 0);
+  model.buffered[row[2][39:6]] = 1;
+  stick_tag_bit(7'd42, 3, 7);
+  stop_busy();
+  wait_quiet(40);
+  if (!model.drain(row[2] | 40'h8, 2)) fail("model: the drain of way 2 was expected to write");
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(row[1] | 40'h8, random_data(), 8'hFF, 0);
+  model.buffered[row[1][39:6]] = 1;
+  wait_cycles(20);
+  stick_tag_bit(7'd42, 0, 9);
+  stop_busy();
+  wait_quiet(40);
+  if (!model.drain(row[1] | 40'h8, 1)) fail("model: the drain of way 1 was expected to write");
+  store(row[0] | 40'h10, random_data(), 8'hFF, 0);
+  model.held.push_back(row[0] | 40'h10);
+  load(make_addr(27'h0E0_0E10, 7'd42, 3'd1, 3'd0), 8'hFF, 0);
+  foreach (hot[i]) load(hot[i] | 40'h18, 8'hFF, 0);
+  wait_quiet(60);
+  if (model.held.size() != 0) fail("model: the store to way 0 was expected to drain for the victim");
+  if (model.way_of(row[1]) >= 0) fail("model: way 1 was expected to be the victim");
+  phase_end("victim that fails parity after its drain", 0, 3);
+  tag_case_reset();
+
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Victim choice in every set
+//----------------------------------------------------------------------------
+
+// Filling the four ways of a set in order leaves the pseudo-LRU bits as they
+// were after reset, so requests to random lines of the set then point them
+// elsewhere before each miss. A wrong victim shows as an extra L2 read when
+// its line is read back, as an eviction the model does not expect, or as a
+// lockstep fault when only one copy goes wrong.
+task automatic test_victim();
+  address_list_t lines;
+
+  start_watchdog(300);
+  power_on_reset();
+  l2_smooth();
+  for (int s = 0; s < 128; s++) begin
+    lines.delete();
+    for (int i = 0; i < 6; i++) lines.push_back(make_addr(27'h2C0_0000 + 27'(i << 16) + 27'(s), 7'(s), 3'd0, 3'd0));
+    for (int i = 0; i < 4; i++) load(lines[i] | {34'd0, 3'(i + s), 3'd0}, random_mask(), 0);
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k <= int'($urandom % 3); k++) begin
+        bit [39:0] line;
+        line = lines[$urandom % 4 + 2 * round];
+        if (($urandom % 3) == 0) store(line | {34'd0, 3'($urandom), 3'd0}, random_data(), random_mask(), 0);
+        else load(line | {34'd0, 3'($urandom), 3'($urandom)}, random_mask(), 0);
+      end
+      load(lines[4 + round] | {34'd0, 3'(s), 3'd0}, random_mask(), int'($urandom % 2));
+    end
+    foreach (lines[i]) load(lines[i] | {34'd0, 3'(i), 3'd0}, 8'hFF, 0);
+    if (s % 16 == 15) wait_quiet(0);
+  end
+  wait_quiet(20);
   finish_run();
 endtask
 
@@ -1311,7 +1491,12 @@ end
 
 initial begin
   wait (test_started);
-  if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb", "replay"})) begin
+  if (test_name == "victim") test_victim();
+end
+
+initial begin
+  wait (test_started);
+  if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb", "replay", "victim"})) begin
     fail($sformatf("unknown test %s", test_name));
     $finish;
   end
