@@ -51,7 +51,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth$(SB_DEPTH).sum
 # the legal placement after timing repair.
 LAYOUT_DIR := $(BUILD)/layout
 export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC
-FLOW_SETTINGS := $(wildcard flow/settings.tcl flow/common.tcl)
+FLOW_SETTINGS := $(wildcard flow/settings.tcl flow/common.tcl flow/buffer_regions.tcl)
 
 # Arguments: stage, script, upstream file, environment
 define layout_stage
@@ -76,6 +76,7 @@ $(eval $(call layout_stage,detail_place,detail_place,$(LAYOUT_DIR)/place_2.odb))
 $(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/detail_place.odb))
 $(eval $(call layout_stage,route,route,$(LAYOUT_DIR)/cts.odb))
 $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route.odb))
+SUM_FILES_final += flow/gds_merge.py
 
 floorplan: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/detail_place.odb
@@ -83,14 +84,21 @@ cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Picture of the routed layout
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+picture: $(LAYOUT_DIR)/final.png
+
+# Hand-off views: LEF, Liberty and SPEF for each corner, netlist, SDC and pin order, one
+# session for each corner; the GDS comes with the final stage
 VIEWS_DIR := $(BUILD)/views
-SUM_FILES_views = $(LAYOUT_DIR)/final.odb flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+SUM_FILES_views = $(LAYOUT_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 SUM_TEXT_views = $(PNR) $(PNR_OPTIONS)
 $(STAMPS)/views.sum: $(LAYOUT_DIR)/final.odb
 $(VIEWS_DIR)/cheget_l1d.lef: $(STAMPS)/views.sum
 	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(PNR_OPTIONS) -log $(VIEWS_DIR)/views.log flow/views.tcl
+	VIEW_CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(PNR_OPTIONS) -log $(VIEWS_DIR)/views_ff.log flow/views.tcl
+	VIEW_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(PNR_OPTIONS) -log $(VIEWS_DIR)/views_ss.log flow/views.tcl
 views: $(VIEWS_DIR)/cheget_l1d.lef
 
 # Protocol models and testbench

@@ -66,7 +66,8 @@ proc cut_rows_in_box {block x0 y0 x1 y1} {
 # Macro band: columns and their pin channels hold no cells
 cut_rows_in_box $block [dict get $plan band_west] $core_y0 $core_x1 $core_y1
 
-# Tags: a pin channel on the west and a row margin above and below
+# Tags: a pin channel on the west, a row margin above and below, and a few sites on the east,
+# where a rail that ended at the macro broke the M2 end-of-line rule
 foreach wrapper {u_tag_w01 u_tag_w23} {
   set box {}
   foreach inst [$block getInsts] {
@@ -76,7 +77,7 @@ foreach wrapper {u_tag_w01 u_tag_w23} {
   }
   cut_rows_in_box $block [expr {double([$box xMin]) / $dbu - $pin_channel}] \
     [expr {double([$box yMin]) / $dbu - $tag_halo_y}] \
-    [expr {double([$box xMax]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu + $tag_halo_x}] \
     [expr {double([$box yMax]) / $dbu + $tag_halo_y}]
 }
 

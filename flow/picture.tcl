@@ -10,10 +10,17 @@ foreach macro $macro_masters {
 }
 read_def $::env(DEF)
 
-set options {}
+# Cells and signal wires; the supply mesh on M8 and M9 and the vias would hide them.
+# SHOW_GRID=1 draws every layer, and SHOW_WIRES=0 leaves out the wires.
+set hidden {}
 if {![info exists ::env(SHOW_GRID)]} {
-  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
+  set hidden {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+  if {[info exists ::env(SHOW_WIRES)] && !$::env(SHOW_WIRES)} {
+    lappend hidden M2 M3 M4 M5 M6 M7
   }
+}
+set options {}
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.25 {*}$options $::env(IMAGE)

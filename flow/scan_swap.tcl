@@ -44,6 +44,46 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
+
+# Clock gates: every test enable on scan_en, those that synthesis inferred with SE tied low
+# too, because their registers would otherwise hold their value in shift
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set tie [$enable getNet]
+  if {$tie eq $scan_enable} {
+    continue
+  }
+  $enable disconnect
+  $enable connect $scan_enable
+  incr gates
+  if {$tie eq "NULL" || [llength [$tie getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tie
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+    error "scan_swap: clock gate [plain_name $inst] has SE off scan_en"
+  }
+}
 global_connect
 
 # Only the reset synchronizers' flops and the clock gates may stay without scan
@@ -59,7 +99,7 @@ foreach inst $kept {
   }
 }
 close $report
-puts "scan_swap: $swapped flops swapped, [llength $kept] sequential cells kept"
+puts "scan_swap: $swapped flops swapped, $gates clock gate enables moved to scan_en, [llength $kept] sequential cells kept"
 
 write_db $layout_dir/scan_swap.odb
 write_def $layout_dir/scan_swap.def

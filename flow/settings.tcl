@@ -20,8 +20,18 @@ foreach vt {RVT LVT SLVT} {
   }
   lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib.gz]] 0]
+  }
+  lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+
+# The macros have typical views only, used at both corners
 foreach macro $macro_masters {
   lappend slow_libs $lib_dir/$macro.lib
+  lappend fast_libs $lib_dir/$macro.lib
 }
 
 set design cheget_l1d
@@ -30,7 +40,7 @@ set report_dir $layout_dir/reports
 
 # Cells that repair must not use
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* *DC_ASAP7*}
-set thread_count 4
+set thread_count 8
 
 # Floorplan
 set site asap7sc7p5t
@@ -68,6 +78,7 @@ set pin_layer(south) M5
 # Macros
 set pin_channel 5.0
 set tag_halo_y 1.08
+set tag_halo_x 0.216
 
 # Regions
 set region_channel 10.8
@@ -80,11 +91,11 @@ set region_join_distance 10.8
 # Power grid
 set rail_width 0.018
 set strap_width 1.6
-set strap_pitch 21.6
 set strap_offset 5.4
-set m7_strap_width 0.288
-set m7_strap_pitch 10.8
-set m7_strap_offset 2.7
+set m8_strap_pitch 5.4
+set m8_strap_width 0.08
+set m9_strap_pitch 10.8
+set m9_pair_spacing 1.6
 set stack_cut_pitch 0.078
 set mesh_cut_pitch 0.114
 set macro_strap_width 0.12
@@ -96,5 +107,32 @@ set tap_distance 25
 set placement_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Clock tree
+set clock_wire_layer M5
+set clock_gate_cell ICGx5_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 60
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_delay_buffer BUFx2_ASAP7_75t_R
+set macro_clock_lead 30
+set macro_trunk_buffer BUFx16f_ASAP7_75t_SL
+
+# Timing repair after the tree (ps)
+set hold_uncertainty 10
+set hold_margin 8
+set macro_hold_margin 20
+
 # Congestion estimate
 set route_layer_adjustment 0.3
+
+# Routing
+set clock_routing_layers M4-M7
+set global_route_adjustment 0.25
+set route_slew_margin 25
+set route_hold_margin 15
+
+# Final
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells {TAPCELL* FILLER*}

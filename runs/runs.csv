@@ -10,3 +10,9 @@ place04b,2026-12-20,synthesis netlist of 15:21,detail_place,66.5,0,,2101,,23183,
 place04c,2026-12-20,synthesis netlist of 15:21,detail_place,62.6,0,,397,,23096,place04.rst
 place04,2026-12-20,synthesis netlist of 15:21,detail_place,62.2,0,,365,,23056,place04.rst
 place05,2026-12-20,synthesis netlist of 15:53 (SB_DEPTH 4),detail_place,59.2,0,,608,,22423,place05.rst
+grid02,2026-12-20,synthesis netlist of 16:13,pdn,,,,,,,grid02.rst
+place06,2026-12-20,synthesis netlist of 16:13,detail_place,130.0,0,,,,22444,place06.rst
+cts01,2026-12-20,synthesis netlist of 17:10,cts,3.9,0,7.4,,,22994,cts01.rst
+route01,2026-12-20,synthesis netlist of 17:10,final,50.2,0,0.8,0,0,23069,route01.rst
+route02,2026-12-20,synthesis netlist of 17:10,final,37.3,0,-3.4,0,0,23068,route01.rst
+route03,2026-12-20,synthesis netlist of 17:10,final,56.3,0,6.6,0,0,23236,route01.rst
