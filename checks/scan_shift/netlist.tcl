@@ -255,7 +255,17 @@ puts $shape "  localparam int LONGEST = [tcl::mathfunc::max {*}$lengths];"
 puts $shape "endpackage"
 close $shape
 
-write_verilog $out_dir/cheget_l1d.v
+# Fill, decap and tap cells carry no logic and have no simulation model
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+      lappend physical_masters $name
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $out_dir/cheget_l1d.v
 
 if {[llength $failures] > 0} {
   puts "scan_shift: [llength $failures] structural faults, see $out_dir/chains.rpt"
