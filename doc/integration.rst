@@ -97,11 +97,11 @@ buffered on the chip's side.
 Pin positions
 -------------
 
-The west pins are on M4 and M6 beside the main region in the north part of
-the edge, the ``clk`` pin at the height of the channel between the two
-regions. The north pins are on M5 and M7 above the logic, west of the macro
-columns. The south pins are on M5 and M7. The exact positions are in the pin
-order file of the hand-off.
+The west pins are on M4 beside the main region in the north part of the
+edge, with ``clk`` and ``rst_n`` at the height of the channel between the two
+regions. The north pins are on M5 above the logic, west of the macro columns.
+The south pins are on M5. The exact positions are in the pin order file of
+the hand-off (``cheget_l1d_pins.csv``).
 
 
 Power

@@ -491,7 +491,12 @@ is asserted. In the same way ``apb_pready``, ``apb_pslverr`` and
 reset with ``rst_n``, so a burst cut by reset is dropped at both ends.
 
 Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``cheget_clock_gate``, with
-``SE`` on ``scan_en``. Each copy instantiates about 20 gates, for register
+``SE`` on ``scan_en``. Before the clock tree is built, the flow swaps every
+gate, instantiated or inferred, for ``ICGx5_ASAP7_75t_SL``, which has the same
+pins and function. At x1 a gate and the branch behind it arrived up to 45 ps
+later than the free branches, which the tree builder does not allow for
+(cts01 in ``runs/``). The scan swap also ties the ``SE`` pin of every gate
+that synthesis inferred to ``scan_en``. Each copy instantiates about 20 gates, for register
 groups that share an enable and are often idle: the store-buffer entries, the
 replay-buffer entries, the two halves of the eviction buffer, the kept
 (corrected) word, the fill beat register and the injection registers.
@@ -636,11 +641,16 @@ bump.
 
 Note that an M8 strap runs along the rails, so a wide one covers rails of
 both nets, and a via stack from a rail of the other net to M9 cannot pass it.
-We therefore keep each M8 strap under 0.5 um wide and centre it on a rail of
-its own net, so that it covers no rail of the other net (those lie 0.27 um
-away) and reaches its own rail by stacks along its whole length. The rails
-that no M8 strap covers reach the M9 straps of their net by stacks where they
-cross. M3 to M7 then carry no supply wires of their own.
+Rails of the two nets alternate every row (0.27 um). We first tried to
+centre each M8 strap on a rail of its own net, but the grid builder makes no
+via between a rail and a strap that runs along it, so the rail under each
+strap was cut off. The grid as built (grid02 in ``runs/``) therefore places
+0.08 um M8 straps in VDD and VSS pairs centred between two rails, a pair
+every 5.4 um, and 1.6 um M9 straps in pairs every 10.8 um, with one pair in
+the strip east of the tags. Every rail rises by a via stack straight to M9
+where it crosses an M9 strap of its net. Over each macro, M5 straps inside
+the macro's own area join its M4 supply bars to M8. M3 to M7 carry no supply
+straps, only the stacks.
 
 The rails cost little of the drop. A VDD rail feeds about 1 uA per um of row
 at the estimated logic power, and the M1 and M2 rails together have about
