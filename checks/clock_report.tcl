@@ -94,8 +94,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "from $::env(CLOCK_SPEF)"
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set parasitics "extracted from the routing"
+  # Extraction in this session annotated no wire (every macro pin had the same
+  # arrival), so a routed layout is read only with sign-off's parasitics
+  error "clock_report: a routed layout needs CLOCK_SPEF, the sign-off parasitics of this corner"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

@@ -21,7 +21,8 @@ scan-shift:
 # Clock arrivals, skew and insertion, one session for each corner. Before the
 # tree is built this runs on the placement and fails.
 CLOCK_LAYOUT = $(call latest_stage,detail_place cts route final)
-CLOCK_SPEF =
+# A routed layout is read with the parasitics of the last whole sign-off run
+CLOCK_SPEF_DIR = $(BUILD)/signoff/cheget_l1d/parasitics
 
 clock-report:
 	mkdir -p $(CHECKS_DIR)
@@ -29,7 +30,7 @@ clock-report:
 	for corner in ss ff; do \
 	  report=$(CHECKS_DIR)/clock_report_$$corner.rpt; \
 	  rm -f $$report; \
-	  CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_CORNER=$$corner CLOCK_REPORT=$$report CLOCK_SPEF=$(CLOCK_SPEF) FUNC_SDC=$(FUNC_SDC) \
+	  CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_CORNER=$$corner CLOCK_REPORT=$$report CLOCK_SPEF=$$(ls $(CLOCK_SPEF_DIR)/$${corner^^}.spef 2>/dev/null) FUNC_SDC=$(FUNC_SDC) \
 	    timeout $(CHECK_TIME_LIMIT) $(PNR) $(PNR_OPTIONS) -log $(CHECKS_DIR)/clock_report_$$corner.log \
 	    checks/clock_report.tcl > /dev/null 2>&1; \
 	  code=$$?; \
