@@ -11,7 +11,7 @@ cheget_l1d,exceptions,18
 cheget_l1d,hold_slack_ns,0.006627
 cheget_l1d,max_delays_ns,11.176
 cheget_l1d,period_ns,1.176
-cheget_l1d,power_mw,74.719
+cheget_l1d,power_mw,75.951
 cheget_l1d,setup_slack_ns,0.056286
 cheget_l1d,synth_cells,47519
 cheget_l1d,timed_endpoints,59432

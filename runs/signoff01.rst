@@ -61,3 +61,17 @@ Note that the command reports ``utilisation_pct`` as 110% and
 ``core_area_um2`` as 21,038 um2, because it takes the core as the rows'
 extent, and the macro band east of the logic has no rows. Over the whole
 core of 220.59 x 176.85 um the start was 56.0% (floorplan check).
+
+A second run of ``power`` and ``ir`` alone (``--only power,ir --record``) then
+fed the grid at the bump array, with the macro top-up. The drop grew to
+9.52% on VDD, worst at the far macro of way 3 (``u_data_w3_b3``), and 3.85%
+on VSS, worst at the clock root buffer. Power read 75.95 mW.
+
+.. code-block:: text
+
+   fail drop/VDD: 9.5159 % (at most 3), 66.6 mV at u_data_w3_b3/u_macro (213.992, 154.08)
+   fail drop/VSS: 3.8461 % (at most 3), 26.9 mV at clkbuf_0_clk (4.644, 75.6)
+   note: static, with ideal supplies: VDD at the 66 points of power.sources; VSS at the 63 points of power.sources
+
+The far macro column lies up to 12 um from the nearest bump column, and its
+supply reaches M9 only through its own M5 straps and the thin M8 straps.
