@@ -12,8 +12,7 @@ or run that covers it, and its status. Tests are named by the plusargs of
 their testbench runs.
 
 A row is closed when its test passes or when its run record in ``runs/``
-shows the figure. The rows that need the clock tree or a routed layout are
-still open.
+shows the figure. Only the drop of DR-12 is still open.
 
 
 First plan
@@ -158,7 +157,7 @@ First plan
        feed points on its straps.
      - The ``ir`` check of the first full sign-off run, with the macro lines
        of its ``power/instances.tsv``.
-     - Open: no routed layout, so no sign-off power or drop yet.
+     - Run: signoff01 in ``runs/`` read 2.42 to 2.44 mW for every macro in the workload, so only the 256x64 macros get a top-up (0.077 mW). The drop itself misses its limit and stays open.
    * - DR-13
      - The 30 ps macro clock offset is built of buffer delay, so it shrinks
        to about 16 ps at FF, while the macros' 50 ps hold is the same at
@@ -168,7 +167,7 @@ First plan
        budgeted on each macro input net.
      - The clock-arrival report at SS and FF for every macro and region, and
        the hold-buffer area script.
-     - Open: no clock tree yet.
+     - Closed: the macros are 36.6 ps ahead of the mean flop arrival at SS and 10.6 ps at FF (clock report on route03), hold passes at FF with +6.6 ps, and hold buffers are 6.06% of cell area.
 
 
 Revised plan

@@ -503,7 +503,9 @@ replay-buffer entries, the two halves of the eviction buffer, the kept
 Synthesis may infer gates for other enabled registers. The lag and the
 compare delay stages are never gated, because they load every cycle.
 
-Every flop but those of the reset synchronizers is a scan flop. The flow
+Every flop but the four of the two reset synchronizers is a scan flop. Those
+four clear asynchronously, and ASAP7 has no scan flop with an asynchronous
+clear. No chain ends on the first stage of a synchronizer. The flow
 swaps the flops after the floorplan and stitches the chains by location after the first global
 placement.
 
@@ -540,6 +542,11 @@ macros                                                         13,362.6
 standard cells with scan (est.)                                7,500
 total at 56% utilization                                       37,255
 ==================================  ===============  ========  ================
+
+At RTL freeze the synthesized cells, counted at the area of their scan
+twins, take 8,482.5 um2, so cells and macros take 21,845.1 um2 and the core
+at 56% is 39,009 um2. The frozen outline is a core of 220.59 x 176.85 um
+(39,011 um2, aspect ratio 1.25) in a die of 224.86 x 181.17 um.
 
 The macro columns set the height. Four 42 um macros stacked with 4 um at
 each end need 176 um (652 rows of 0.27 um). The width at 56% is then
@@ -876,5 +883,9 @@ the figure of its run.
 RTL freeze
 ==========
 
-The RTL freeze has not been declared. At freeze the outline is fixed from
-the synthesized area and joins the locked limits.
+The RTL is frozen at commit ef0ce72, with ``SB_DEPTH`` = 4. Its synthesis
+gives 47,405 logic cells (47,519 in all) and 13,934 registers, 8,482.5 um2
+of cells at the area of their scan twins, and 13,362.6 um2 of macros. At 56%
+utilization that gives the core of 220.59 x 176.85 um in `Outline`_. From
+now on an RTL change needs a reason from a report, a review or a failing
+test.
