@@ -121,5 +121,12 @@ EARLY_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/detail_place.def) $(SYNTH_NE
 early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.odb
-	signoff run $(CONFIG)
+# The whole sign-off, then our own checks of the targets it does not measure.
+# The feed points of the drop check follow the final layout's M9 straps. The
+# clock report reads the parasitics that the sign-off run extracted.
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.odb views
+	checks/power_sources.py $(LAYOUT_DIR)/final.def > signoff/power_sources.toml
+	signoff run $(CONFIG) --record; \
+	status=$$?; \
+	$(MAKE) check-targets || status=1; \
+	exit $$status

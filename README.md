@@ -20,10 +20,11 @@ compare, in the south region.
 
 ## Targets and results
 
-Figures come from the first whole sign-off run, signoff01 in `runs/`, on the
-layout of route03 (commit 0b68368 records it), and from the project's own
-checks on the same layout. The design is not signed off: the static drop
-misses.
+Figures come from the whole sign-off runs signoff01 and signoff02 in
+`runs/`, both on the layout of route03 (flow of commit 2c8addd), and from the
+project's own checks on the same layout. signoff02 (configuration of commit
+d48f937) ended SIGNOFF OPEN: every check passes but the static drop, which is
+pending. The design is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,7 +49,7 @@ misses.
 | Coverage | 90% | lines 98.5%, branches 97.4% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 | Scan shift, 17 chains | no mismatch | passes | `make scan-shift` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: `ir` open, all else passes | signoff01 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: `ir` open, all else passes | signoff02 |
 
 ## What is closed and what is open
 
@@ -70,7 +71,8 @@ Open:
   assumed array of bumps 50 um apart on each rail. The M8 straps are 0.08 um
   wide, the most that fits between two rails' via stacks, and the far macro
   column is fed through its own M5 straps. The grid must be widened and the
-  design routed again.
+  design routed again: grid03 in `runs/` estimates 1.96% and 2.17% with M8
+  pairs every 1.08 um and 1.1 um M9 pairs every 5.4 um, not yet routed.
 * The design is above the 48,000-cell estimate even at the smallest
   store-buffer depth, because the lockstep lag and compare hold 7,065 flops,
   and hold repair adds 7,119 buffers on the flop-to-flop paths into the lag.
@@ -85,7 +87,7 @@ gives the state of each review finding.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (run by `.ci/run`): sign-off's function checks, the flow through global placement with its gates, equivalence of the placed netlist, the early sign-off and the reset check |
+| `make ci` | the CI checks (run by `.ci/run`): sign-off's function checks, the flow through global placement with its gates, equivalence of the placed netlist, the early sign-off, the reset check and the scan shift |
 | `make bench`, `make bench-one TEST=ecc` | the testbench runs |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make picture` | synthesis and the layout stages, each redone only when its inputs' content changes |
