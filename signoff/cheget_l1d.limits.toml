@@ -97,3 +97,8 @@ max = 6
 [[goal]]
 figure = "bench_corrected_latency_cycles"
 max = 10
+
+# Outline frozen at RTL freeze: die 224.86 x 181.17 um (core 220.59 x 176.85 um, 56% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 40740
