@@ -4,12 +4,12 @@ set out_dir [lindex $argv 0]
 set overrides [lrange $argv 1 end]
 file mkdir $out_dir
 
-set_thread_count 4
+set_thread_count $env(THREADS)
 
 # Libraries
 # The first library sets the units (ps, fF). SLVT is left out while RVT and
 # LVT meet the clock, and the SRAM views come last because they are in ns.
-set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lib_dir $env(PLATFORM_DIR)/lib/NLDM
 foreach vt {RVT LVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
 }

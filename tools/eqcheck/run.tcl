@@ -32,7 +32,7 @@ file delete -force $work/in $work/report.json $work/eqcheck.log
 file mkdir $work/in
 
 # Libraries
-set lib_dir [exec realpath $env(FLOW_HOME)/platforms/asap7/lib/NLDM]
+set lib_dir [exec realpath $env(PLATFORM_DIR)/lib/NLDM]
 set libraries {}
 foreach vt {RVT LVT SLVT} {
     lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]]
