@@ -2,6 +2,13 @@
 
 include tools/tools.mk
 
+# Platform
+# Every script reads the ASAP7 platform from PLATFORM_DIR, which is set here only.
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: point it at the OpenROAD flow scripts folder that holds platforms/asap7)
+endif
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
 SHELL := /bin/bash
 BUILD := build
 STAMPS := $(BUILD)/stamps

@@ -1,11 +1,12 @@
 # Layout settings by stage, sourced by every stage script
 
 # Platform and inputs
-if {[info exists ::env(FLOW_HOME)]} {
-  set platform_dir $::env(FLOW_HOME)/platforms/asap7
-} else {
-  set platform_dir /opt/orfs/flow/platforms/asap7
+foreach name {PLATFORM_DIR THREADS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set: run the flow through make, which sets it"
+  }
 }
+set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -40,7 +41,7 @@ set report_dir $layout_dir/reports
 
 # Cells that repair must not use
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* *DC_ASAP7*}
-set thread_count 8
+set thread_count $::env(THREADS)
 
 # Floorplan
 set site asap7sc7p5t

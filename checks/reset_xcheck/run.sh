@@ -18,7 +18,7 @@ for file in $rtl; do
     exit 1
   fi
 done
-kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_cells=${PLATFORM_DIR:?PLATFORM_DIR is not set: run this check through make}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 if [ ! -f "$kit_cells" ]; then
   echo "reset_xcheck: FAIL, missing $kit_cells"
   exit 1

@@ -21,7 +21,7 @@ esac
 [ -f "$chain_file" ] || fail "no chain list '$chain_file'"
 [ -n "${PNR:-}" ] || fail "PNR is not set"
 [ -n "${SIM:-}" ] || fail "SIM is not set"
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+kit=${PLATFORM_DIR:?PLATFORM_DIR is not set: run this check through make}/verilog/stdcell
 [ -d "$kit" ] || fail "no kit cell models in $kit"
 rm -rf "$out_dir"
 mkdir -p "$out_dir/models"
