@@ -18,3 +18,4 @@ route02,2026-12-20,synthesis netlist of 17:10,final,37.3,0,-3.4,0,0,23068,route0
 route03,2026-12-20,synthesis netlist of 17:10,final,56.3,0,6.6,0,0,23236,route01.rst
 signoff01,2026-12-20,route03 layout (flow 2c8addd),signoff,56.3,0,6.6,0,0,23152,signoff01.rst
 signoff02,2026-12-20,route03 layout (flow 2c8addd),signoff,56.3,0,6.6,0,0,23152,signoff02.rst
+gate01,2026-12-20,route03 layout (flow 2c8addd),gate-level simulation of the workload (passed),,,,,,,gate01.rst

@@ -1,6 +1,9 @@
-# Testbench: every run in Verilator, or one of them
+# Testbench: every run in the four-state simulator (bench) or in Verilator
+# (bench-verilator, as sign-off runs it), one run in Verilator (bench-one), and
+# the workload on the routed netlist (gate-sim)
 
 BENCH_DIR ?= build/bench
+BENCH_4STATE_DIR ?= build/bench_4state
 BENCH_TOP := cheget_l1d_tb
 BENCH_FILES := model/cheget_l1d_model_pkg.sv tb/cheget_l2_model.sv tb/cheget_apb_master.sv tb/cheget_l1d_tb.sv
 BENCH_RTL ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null) $(wildcard sim/macros/*.sv)
@@ -30,10 +33,10 @@ $(BENCH_DIR)/obj/bench: $(BENCH_FILES) tb/cheget_l1d_tests.svh $(BENCH_RTL) $(BE
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o bench -Itb \
 	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-verilator bench-one bench-build gate-sim
 bench-build: $(BENCH_DIR)/obj/bench
 
-bench: $(BENCH_DIR)/obj/bench
+bench-verilator: $(BENCH_DIR)/obj/bench
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | sed -e 's/+//g' -e 's/ /,/g'); \
@@ -52,3 +55,73 @@ bench: $(BENCH_DIR)/obj/bench
 
 bench-one: $(BENCH_DIR)/obj/bench
 	$(BENCH_DIR)/obj/bench +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(BENCH_PERIOD)
+
+# Verdict of a four-state run from its log and exit code, with the first
+# message that explains a failure
+bench_verdict = log=$(1)/run.$$name.log; \
+  code=$$(cat $(1)/run.$$name.exit 2> /dev/null || echo "no result"); \
+  if [ "$$code" = 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+    verdict=pass; reason=; \
+  else \
+    verdict=FAIL; \
+    message=$$(grep -m 1 'BENCH FAIL' $$log 2> /dev/null || cat $(1)/run.$$name.error 2> /dev/null); \
+    reason="exit $$code$${message:+; $$message}"; \
+  fi
+
+# Every run in the four-state simulator, from one compile
+bench:
+	@mkdir -p $(BENCH_4STATE_DIR)
+	@rm -f $(BENCH_4STATE_DIR)/run.*
+	@for run in $(BENCH_RUNS); do \
+	  echo "$$(echo $$run | sed -e 's/+//g' -e 's/ /,/g') $$run"; \
+	done > $(BENCH_4STATE_DIR)/runs.txt
+	@start=$$(date +%s.%N); \
+	SIM="$(SIM)" $(SIM_BENCH) -j $(BENCH_JOBS) -I tb -timescale 1ns/1ps +period_ns=$(BENCH_PERIOD) \
+	  $(BENCH_4STATE_DIR) $(BENCH_TOP) $(BENCH_4STATE_DIR)/runs.txt $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES); \
+	end=$$(date +%s.%N); \
+	failed=0; \
+	while read -r name arguments; do \
+	  $(call bench_verdict,$(BENCH_4STATE_DIR)); \
+	  printf '%-26s %s%s\n' $$name $$verdict "$${reason:+  $$reason}"; \
+	  [ $$verdict = pass ] || failed=1; \
+	done < $(BENCH_4STATE_DIR)/runs.txt; \
+	printf '%d runs in %.1f s, logs in %s\n' $$(wc -l < $(BENCH_4STATE_DIR)/runs.txt) $$(echo "$$end - $$start" | bc) $(BENCH_4STATE_DIR); \
+	test $$failed = 0
+
+# Gate-level run: one test from reset on the routed netlist, with the kit's
+# cell models and no timing, and scan_en held low by the testbench. The kit
+# models are RVT only, so the LVT and SLVT cells get renamed copies.
+GATE_DIR ?= build/gate_sim
+GATE_NETLIST ?= $(or $(LAYOUT_DIR),build/layout)/final.v
+GATE_CELLS ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/verilog/stdcell
+GATE_TEST ?= workload
+GATE_WATCH := tb/cheget_l1d_gate_watch.sv
+
+gate-sim:
+	@mkdir -p $(GATE_DIR)/models
+	@rm -f $(GATE_DIR)/run.* $(GATE_DIR)/models/*
+	@test -f $(GATE_NETLIST) || { echo "gate-sim: FAIL, no netlist $(GATE_NETLIST)"; exit 1; }
+	@ls $(GATE_CELLS)/asap7sc7p5t_*_RVT_*.v > /dev/null 2>&1 || { echo "gate-sim: FAIL, no cell models in $(GATE_CELLS)"; exit 1; }
+	@for file in $(GATE_CELLS)/asap7sc7p5t_*_RVT_*.v; do \
+	  for flavour in L SL; do \
+	    sed -E -e "s/(_ASAP7_75t_)R\b/\1$$flavour/g" $$file > $(GATE_DIR)/models/$$(basename $$file .v)_$$flavour.v; \
+	  done; \
+	done
+	@echo "$(GATE_TEST) +test=$(GATE_TEST)" > $(GATE_DIR)/runs.txt
+	@echo "netlist $(GATE_NETLIST), $$(sha256sum < $(GATE_NETLIST) | cut -c1-16), $$(date -r $(GATE_NETLIST) '+%F %T')"
+	@start=$$(date +%s.%N); \
+	SIM="$(SIM)" $(SIM_BENCH) -untimed -j 1 -I tb -timescale 1ns/1ps +period_ns=$(BENCH_PERIOD) \
+	  $(GATE_DIR) $(BENCH_TOP),cheget_l1d_gate_watch $(GATE_DIR)/runs.txt \
+	  $(GATE_CELLS)/asap7sc7p5t_*_RVT_*.v $(GATE_DIR)/models/*.v $(wildcard sim/macros/*.sv) $(GATE_NETLIST) \
+	  $(BENCH_FILES) $(GATE_WATCH); \
+	end=$$(date +%s.%N); \
+	name=$(GATE_TEST); \
+	$(call bench_verdict,$(GATE_DIR)); \
+	log=$(GATE_DIR)/run.$$name.log; \
+	grep -e '^summary:' -e '^scan_out bits' -e '^CONTROL WATCH' $$log; \
+	if [ $$verdict = pass ] && ! grep -q '^CONTROL WATCH PASS' $$log; then \
+	  verdict=FAIL; \
+	  reason="$$(grep -m 1 '^CONTROL WATCH' $$log || echo 'no verdict of the control watch')"; \
+	fi; \
+	printf '%-26s %s %6.1f s%s\n' gate,$$name $$verdict $$(echo "$$end - $$start" | bc) "$${reason:+  $$reason}"; \
+	test $$verdict = pass

@@ -13,8 +13,11 @@ module cheget_l1d_tb;
 
   logic clk = 0;
   logic pclk = 0;
-  logic rst_n = 0;
-  logic presetn = 0;
+
+  // Left unknown, so that the power-on reset's drive to 0 at time 0 is an edge
+  // that the asynchronous clears see. An initializer makes no event.
+  logic rst_n;
+  logic presetn;
 
   // Request and response
   logic         req_valid = 0;
