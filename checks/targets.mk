@@ -73,3 +73,30 @@ check-targets:
 	done; \
 	echo "check-targets: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Cells and registers by group, in the synthesized netlist and the routed layout
+.PHONY: cell-budget
+
+BUDGET_DIR = $(or $(BUILD),build)/cell_budget
+BUDGET_NETLIST = $(or $(SYNTH_NETLIST),build/synth/cheget_l1d.v)
+BUDGET_LAYOUT = $(CHECKS_LAYOUT)/final.odb
+
+cell-budget:
+	mkdir -p $(BUDGET_DIR)
+	@rm -f $(BUDGET_DIR)/synth.tsv $(BUDGET_DIR)/layout.tsv $(BUDGET_DIR)/cell_budget.rpt \
+	  $(BUDGET_DIR)/synth.log $(BUDGET_DIR)/layout.log; \
+	BUDGET_INPUT=$(BUDGET_NETLIST) BUDGET_COUNTS=$(BUDGET_DIR)/synth.tsv \
+	  timeout $(CHECK_TIME_LIMIT) $(PNR) $(PNR_OPTIONS) -log $(BUDGET_DIR)/synth.log checks/cell_budget.tcl > /dev/null 2>&1 && \
+	BUDGET_INPUT=$(BUDGET_LAYOUT) BUDGET_COUNTS=$(BUDGET_DIR)/layout.tsv \
+	  BUDGET_SYNTH_COUNTS=$(BUDGET_DIR)/synth.tsv BUDGET_REPORT=$(BUDGET_DIR)/cell_budget.rpt \
+	  timeout $(CHECK_TIME_LIMIT) $(PNR) $(PNR_OPTIONS) -log $(BUDGET_DIR)/layout.log checks/cell_budget.tcl > /dev/null 2>&1; \
+	code=$$?; \
+	if [ -s $(BUDGET_DIR)/cell_budget.rpt ]; then cat $(BUDGET_DIR)/cell_budget.rpt; echo; fi; \
+	if [ $$code -eq 0 ] && grep -q "^cell_budget: PASS" $(BUDGET_DIR)/synth.log && \
+	   grep -q "^cell_budget: PASS" $(BUDGET_DIR)/layout.log; then \
+	  grep -h "^cell_budget:" $(BUDGET_DIR)/synth.log $(BUDGET_DIR)/layout.log; \
+	else \
+	  grep -h "^cell_budget:\|^Error" $(BUDGET_DIR)/synth.log $(BUDGET_DIR)/layout.log 2>/dev/null; \
+	  echo "cell_budget: FAIL (exit $$code, logs in $(BUDGET_DIR))"; \
+	  exit 1; \
+	fi

@@ -780,39 +780,105 @@ an estimated 25 mW, about 115 mA at 0.7 V.
 Size
 ----
 
-The block was planned at about 48,000 cells with both copies. Trial
-synthesis of the RTL at three store-buffer depths gives the counts below.
-They are taken before placement, which adds 10 to 20% (repair buffers, the
-clock tree and hold buffers), so the placed figures are estimates.
+The specification estimates the block at about 48,000 cells, with the
+checker copy included. Its limit ``cells = 96000`` is the ceiling on the
+synthesized count. It is twice the estimate because synthesis settings alone
+can move the count by half, and sign-off's size check allows 1.5 times the
+limit by its own definition. The estimate itself is tracked by us with
+``make cell-budget``.
 
-============  =======================  =====================
-``SB_DEPTH``  Cells after synthesis    Placed (est.)
-============  =======================  =====================
-4             about 47,500             52,000 to 57,000
-8             about 52,200             57,400 to 62,600
-12            about 57,000             62,700 to 68,400
-============  =======================  =====================
+At ``SB_DEPTH`` = 4 the estimate is met at synthesis. The synthesized netlist
+holds 47,519 standard cells and the 22 macros. Sign-off's size check judges
+47,405 of them, because it sets aside the 108 buffers and 6 tie cells, and
+records all 47,519 as ``synth_cells``. The 47,541 cells that synthesis
+reports include the macros. The placed count is higher, because layout adds
+hold buffers, the clock tree, repair buffers and port buffers. The count is
+an estimate and not a sign-off target, so the placed figure is reported here
+and in the README, and is not listed as a miss.
 
-Each store-buffer entry costs about 590 cells in a copy, or about 1,180 in
-the block. ``SB_DEPTH`` is set to 4, the smallest depth allowed, because that
-brings the placed design nearest the 48,000-cell estimate. Even at 4 the
-placed design will be above the estimate, by about 4,000 to 9,000 cells.
+The table below was made by ``make cell-budget`` on the routed layout of run
+route03 (flow of commit 2c8addd) and the synthesized netlist of the frozen
+RTL (commit ef0ce72). Unlike the budgets above, its figures are measured.
+They will be taken again on the next routed layout.
 
-The estimate is exceeded because of the lockstep lag and compare, which
-together hold 7,065 flops.
+==================================  ==========  ==========  ==========  ==========
+Group                               Synthesis               Routed (route03)
+----------------------------------  ----------------------  ----------------------
+\                                        Cells   Registers       Cells   Registers
+==================================  ==========  ==========  ==========  ==========
+main copy (``u_main``)                  15,440       3,337      15,337       3,337
+checker copy (``u_checker``)            15,124       3,337      15,063       3,337
+lockstep lag (``u_lag``)                 6,292       3,146       6,272       3,146
+compare (``u_compare``)                  7,227       3,919       7,245       3,919
+APB bridge (``u_bridge``)                  466         169         461         169
+read injection (``u_read_flip``)         2,887          22       2,878          22
+top-level rest                              83           4          64           4
+scan                                         0           0           0           0
+port buffers                                 0           0         629           0
+repair buffers                               0           0       8,172           0
+clock tree                                   0           0         813           0
+hold buffers                                 0           0       7,119           0
+standard cells                          47,519      13,934      64,053      13,934
+of which buffers and ties                  114                  11,797
+tap cells                                    0                   2,882
+fill cells                                   0                 359,710
+SRAM macros                                 22                      22
+==================================  ==========  ==========  ==========  ==========
 
-=======================================  ==========  ========
-Part                                     Bits        Flops
-=======================================  ==========  ========
-lag, two stages                          1,573       3,146
-compare, four registers and the groups   971         3,919
-=======================================  ==========  ========
+The groups follow the instance names. Cells that the layout stages add are
+counted by the names that those stages give them, ahead of the hierarchy,
+because hold repair places its buffers under the module of the cell they
+drive (``u_lag/hold11710``).
 
-The lag is as planned. The compare delays the main side by two stages and
-then registers both sides again before the difference, so it holds its 971
-bits four times, twice the flops of the first estimate. The first outline
-took 7,500 um2 of cells from an estimate of 43,000 cells. At RTL freeze the
-synthesized area replaces it (see `Outline`_).
+=================================  ==========================================
+Names                              Group
+=================================  ==========================================
+``hold<N>``                        hold buffers
+``clkbuf_*``, ``clock_macro_*``    clock tree, with the macro trunk and its
+                                   delay buffers
+``input<N>``, ``output<N>``        port buffers of placement
+``rebuffer<N>``, ``load_slew<N>``  repair of setup, slew and load
+=================================  ==========================================
+
+The register file (``cheget_regs``) sits inside each copy and counts with it,
+so the bridge's row holds only the bridge with its ``cheget_sync``
+synchronizers. Clock gates count with the unit whose registers they gate.
+The top-level rest is the two reset synchronizers, the enable gate of each
+macro wrapper and the cells at the top that gate the outputs with the reset.
+Scan adds no cells of its own. The flow swaps each flop for its scan twin
+under the same name, so a swapped flop stays in its group, and after the swap
+every register but the four flops of the reset synchronizers is a scan flop.
+In the routed design the synthesized groups hold 199 cells fewer, because
+repair replaced some of synthesis's buffers and inverters with its own and
+copied the tie cells for each load.
+
+Layout adds 16,733 cells, and repair buffers (8,172) and hold buffers (7,119)
+make up most of them. The first estimate expected placement to add 10 to
+20%. At depth 4 it added 35%. The hold buffers take 6.06% of the cell area
+(``make cell-mix``), within the limit in `Hold buffers and threshold
+voltage`_.
+
+The lockstep lag and compare together hold 13,519 cells and 7,065 flops after
+synthesis, more than the first estimate allowed for. The lag holds its 1,573
+bits in two stages, as planned. The compare delays the main side by two
+stages and then registers both sides again before the difference, so it holds
+its 971 bits four times, twice the flops of the first estimate.
+
+Trial synthesis before RTL freeze at three store-buffer depths gave the
+counts below. Each entry costs about 590 cells in a copy, or about 1,180 in
+the block. ``SB_DEPTH`` is set to 4, the smallest depth allowed, because it
+brings the placed design nearest the estimate.
+
+============  =======================
+``SB_DEPTH``  Cells after synthesis
+============  =======================
+4             about 47,500
+8             about 52,200
+12            about 57,000
+============  =======================
+
+The first outline took 7,500 um2 of cells from an estimate of 43,000 cells.
+At RTL freeze the synthesized area replaced it (see `Outline`_).
 
 Verification
 ============
