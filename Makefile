@@ -107,6 +107,7 @@ $(VIEWS_DIR)/cheget_l1d.lef: $(STAMPS)/views.sum
 	VIEW_CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(PNR_OPTIONS) -log $(VIEWS_DIR)/views_ff.log flow/views.tcl
 	VIEW_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(PNR) $(PNR_OPTIONS) -log $(VIEWS_DIR)/views_ss.log flow/views.tcl
 views: $(VIEWS_DIR)/cheget_l1d.lef
+include flow/handoff.mk
 
 # Protocol models and testbench
 -include model/murphi/model.mk

@@ -61,9 +61,11 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 set sink_nets {}
+set sink_pins {}
 foreach pin [concat $flop_pins $macro_pins] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   dict set sink_nets [$net getName] $net
+  dict set sink_pins [$net getName] $pin
 }
 set widest 0
 set widest_net {}
@@ -93,6 +95,35 @@ foreach net [$block getNets] {
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "from $::env(CLOCK_SPEF)"
+
+  # Every driver with a load must be annotated. Unloaded outputs (the spare
+  # carry outputs of the adders) have no wire and are left out.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "clock_report: cannot read the parasitic annotation report"
+  }
+  if {$partial > 0} {
+    error "clock_report: $partial drivers are partly annotated by $::env(CLOCK_SPEF)"
+  }
+  foreach line [split $text \n] {
+    if {![string match " *" $line]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins [string trim $line]]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net]] > 0} {
+      error "clock_report: [string trim $line] drives a load but has no parasitics in $::env(CLOCK_SPEF)"
+    }
+  }
+
+  # Wire on every clock net that reaches a sink
+  dict for {name pin} $sink_pins {
+    with_output_to_variable text {report_net -digits 4 [get_nets -of_objects $pin]}
+    if {![regexp {Wire capacitance: ([0-9.eE+-]+)} $text -> wire_cap] || $wire_cap <= 0} {
+      error "clock_report: clock net $name has no wire capacitance in $::env(CLOCK_SPEF)"
+    }
+  }
 } elseif {$routed} {
   # Extraction in this session annotated no wire (every macro pin had the same
   # arrival), so a routed layout is read only with sign-off's parasitics
@@ -112,11 +143,15 @@ proc arrival {pin {which max}} {
 }
 
 # Region of a flop: its placement group, or the top level
+set region_names [lmap group [$block getGroups] {$group getName}]
+if {[llength $region_names] == 0} {
+  error "clock_report: the layout has no placement regions"
+}
 set regions {}
 set early_arrivals {}
 foreach pin $flop_pins {
   set inst [[sta::sta_to_db_pin $pin] getInst]
-  set region others
+  set region "top level"
   if {[$inst getGroup] ne "NULL"} {
     set region [[$inst getGroup] getName]
   }
@@ -127,6 +162,18 @@ set macros {}
 foreach pin $macro_pins {
   dict set macros [get_full_name [get_cells -of_objects $pin]] [arrival $pin]
   lappend early_arrivals [arrival $pin min]
+}
+
+foreach name $region_names {
+  if {![dict exists $regions $name]} {
+    error "clock_report: no clk flops in region $name"
+  }
+}
+
+# pclk registers, from the pclk port
+set pclk_arrivals [lmap pin [all_registers -clock pclk -clock_pins] {arrival $pin}]
+if {[llength $pclk_arrivals] == 0} {
+  error "clock_report: no pclk registers found"
 }
 
 set flop_arrivals [concat {*}[dict values $regions]]
@@ -150,7 +197,7 @@ set insertion_ok [expr {$tree_built && $insertion <= $insertion_limit}]
 set report [open $report_file w]
 puts $report "Clock arrivals of clk at corner $corner"
 puts $report "Layout $layout_file, constraints $sdc_file, clocks propagated, parasitics $parasitics."
-puts $report "Times in ps from the clk port: the latest rising arrival, with the late derates of the constraints."
+puts $report "Times in ps from the clk port (the pclk port for pclk registers): the latest rising arrival, with the late derates of the constraints."
 puts $report "Skew is the spread of these arrivals. The early derates count only in the info row below it."
 puts $report ""
 if {!$tree_built} {
@@ -173,6 +220,10 @@ puts $report [format "%-24s %7d %10.1f %10.1f %10.1f" "all clk flops" [llength $
 puts $report [format "%-24s %7d %10.1f %10.1f %10.1f" "macro clock pins" [dict size $macros] \
   [tcl::mathfunc::min {*}[dict values $macros]] [mean [dict values $macros]] \
   [tcl::mathfunc::max {*}[dict values $macros]]]
+puts $report ""
+puts $report [format "%-24s %7s %10s %10s %10s" "Clock pclk" Flops Min Mean Max]
+puts $report [format "%-24s %7d %10.1f %10.1f %10.1f" "pclk registers" [llength $pclk_arrivals] \
+  [tcl::mathfunc::min {*}$pclk_arrivals] [mean $pclk_arrivals] [tcl::mathfunc::max {*}$pclk_arrivals]]
 puts $report ""
 puts $report [format "%-40s %10s %10s %s" Figure Value Limit Verdict]
 puts $report [format "%-40s %10.1f %10.1f %s" "skew, clk flops and macro clock pins" $skew $skew_limit \
