@@ -1,225 +1,551 @@
-===========================
+======================
 Cheget-L1D integration
-===========================
+======================
 
 Cheget-L1D (``cheget_l1d``) is the L1 data cache of one application core. It
-is hardened as one flat block in ASAP7 and placed once per core. It talks to
-the core's aligner on its west edge, to the L2 on its north edge, and to the
-APB and the safety island on its south edge. The east edge is all SRAM
-macro and carries no pin. The protocols, the register map and the reset
-behaviour are specified in Cheget-L1D interface, and the design and its
-budgets in Cheget-L1D plan.
+holds a main copy of the cache logic and a checker copy that runs two cycles
+behind it, and it is delivered as one flat hard block in ASAP7 with one
+supply pair and two clocks. The core's aligner connects on the west edge, the
+L2 on the north edge, and the APB, the safety island and scan on the south
+edge. The 22 SRAM macros fill the east part of the block, which has no pins.
+The protocols, the register map and the reset behaviour are specified in
+Cheget-L1D interface (the interface specification). This note gives what the
+chip needs to place, feed, clock and time the block, and it repeats those
+rules only where they bind the chip's side.
 
 
-Clocks and resets
-=================
+Outline
+=======
 
-============  =======  ==========================================================
-Pin           Edge     Use
-============  =======  ==========================================================
-``clk``       west     core clock, 1.176 ns (850 MHz) in function, 10 ns in shift
-``pclk``      south    APB clock, 10 ns (100 MHz), asynchronous to ``clk``
-``rst_n``     west     reset of the ``clk`` domain, active low
-``presetn``   south    reset of the APB side of the bridge, active low
-============  =======  ==========================================================
+The outline is frozen. Coordinates below are block coordinates in um, with
+the origin at the lower-left corner of the die, the block placed unrotated.
 
-The two clocks have no phase or frequency relation, and every crossing
-between them is inside the block, in the APB bridge. The chip must time the
-APB interconnect on ``pclk`` and the request, L2 and fault signals on
-``clk``. Neither clock is divided or gated at the boundary.
-
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer on its own clock. The two resets are independent. Either can be
-applied alone, and the block keeps working on the other side. At power-up
-the chip must hold ``rst_n`` and ``presetn`` low together across at least 3
-rising edges of ``pclk``.
-
-* ``rst_n`` must stay low for at least one cycle of ``clk``, and ``clk``
-  must run while it is released. The synchronizer holds the reset for at
-  least two edges after ``rst_n`` rises, which resets every register, because
-  all registers but the synchronizers reset synchronously. The checker copy
-  takes its reset two cycles late. ``rst_n`` resets both copies, the
-  registers and the cache side of the L2 channels, and discards every line
-  and every buffered store. After it the cache sweeps its tags for 128
-  cycles, and ``req_ready`` rises within 140 cycles.
-* The L2's side of the three L2 channels must be reset with ``rst_n``, so
-  that a burst cut by the reset is dropped at both ends. The L2 must deliver
-  no fill for a read accepted before the reset and must not write a partly
-  sent eviction into its array. It must keep an eviction whose last beat it
-  accepted before the reset (see `L2 requirements`_).
-* Loads accepted before ``rst_n`` get no response, so the core's load
-  tracking must be reset with ``rst_n`` as well.
-* ``presetn`` must stay low for at least one cycle of ``pclk``, and ``pclk``
-  must run while it is released. It resets only the APB side of the
-  bridge. A write cut by it may or may not
-  take effect.
-* While the ``clk`` domain is in reset, APB transfers end with PSLVERR and
-  no effect.
+==========================  ===============================================
+Item                        Value
+==========================  ===============================================
+die                         224.856 x 181.170 um (40,737 um2)
+core                        220.536 x 176.850 um, from (2.160, 2.160) to
+                            (222.696, 179.010)
+cell rows                   horizontal, 0.27 um high
+SRAM macros                 east of x = 121.1 um, in five columns
+placement regions           main copy in the north, checker copy in the
+                            south, with a channel at y = 109.08 to 119.88 um
+routing                     signals on M2 to M7, supply on M8 and M9
+==========================  ===============================================
 
 
-Ports and budgets
-=================
+Pins
+====
 
-Budgets are input and output delays counted from the mean clock arrival at
-the block's own registers, with a minimum of 0 ns. Because they count from
-the registers and not from the clock pin, the chip adds the block's clock
-insertion delay from the clock-arrival report when it times its own side.
+All 636 signal pins are 0.024 um wide and 0.084 um deep, at the die edge.
+Spans give the first and last pin centre along the edge, and pitches are
+centre to centre, on the routing tracks of the layer.
 
-=========  ================================================  ==========  =========  ===========
-Edge       Ports                                             Clock       Input      Output
-=========  ================================================  ==========  =========  ===========
-west       ``req_valid``, ``req_write``, ``req_addr``,       ``clk``     470 ps
-           ``req_wdata``, ``req_mask``
-west       ``req_ready``                                     ``clk``                530 ps
-west       ``resp_valid``, ``resp_data``, ``resp_replay``    ``clk``                530 ps
-north      ``l2_*`` (read, fill and eviction channels)       ``clk``     640 ps     640 ps
-south      ``apb_*``                                         ``pclk``    4 ns       4 ns
-south      ``fault_corrected``, ``fault_uncorrected``,       ``clk``                530 ps
-           ``fault_lockstep``
-south      ``scan_en``, ``scan_in``, ``scan_out``            both        40%        40%
-=========  ================================================  ==========  =========  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 7 7 26 18
 
-The scan budgets are 40% of the period of the clock that times the port. In
-the shift mode every port has 4 ns, and both clocks run at 10 ns.
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Span along the edge
+     - Pitch
+   * - west
+     - ``req_*``, ``resp_*``
+     - M4
+     - 181
+     - y = 120.060 to 178.860
+     - 0.336 (0.288 at 35 places)
+   * - west
+     - ``clk``, ``rst_n``
+     - M4
+     - 2
+     - ``clk`` at y = 117.180, ``rst_n`` at y = 111.804
+     - 
+   * - north
+     - ``l2_*``
+     - M5
+     - 332
+     - x = 2.316 to 114.492
+     - 0.336 (0.384 at 20 places)
+   * - south
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5
+     - 33
+     - x = 3.084 to 63.084
+     - 1.872 (1.920 at 2 places)
+   * - south
+     - ``scan_in[16]``, ``scan_out[16]``, ``presetn``, ``pclk``,
+       ``apb_*``, ``fault_*``
+     - M5
+     - 88
+     - x = 64.332 to 114.348
+     - 0.576 (0.528 at 2 places)
+   * - east
+     - none
+     - 
+     - 
+     - 
+     - 
 
-Every output leaves a register, through at most the AND with the reset that
-forces ready and valid low and an output buffer. Every input reaches a
-register through at most a handshake enable, so the block leaves most of
-each cycle to the chip.
+On the west edge the request pins stand beside the main region. From north
+to south they are ``req_valid``, ``req_ready``, ``req_write``, ``req_addr``,
+``req_mask``, ``req_wdata``, ``resp_valid``, ``resp_replay`` and
+``resp_data``, and every bus has its highest bit at the north end. ``clk``
+and ``rst_n`` stand in the channel between the two regions, so the clock
+reaches both regions over the same distance.
 
-Drive and load
---------------
+On the north edge, from west to east, come the read channel (``l2_rd_valid``,
+``l2_rd_ready``, ``l2_rd_addr``), the eviction handshake and address
+(``l2_evict_valid``, ``l2_evict_ready``, ``l2_evict_last``,
+``l2_evict_addr``), the fill handshake (``l2_fill_valid``, ``l2_fill_ready``,
+``l2_fill_last``), then ``l2_fill_data`` and ``l2_evict_data`` nearest the
+macros.
 
-The budgets hold with every input driven by a ``BUFx4_ASAP7_75t_R`` and
-every output loaded by 5 fF. A stronger load or a weaker driver must be
-buffered on the chip's side.
+On the south edge, from west to east, ``scan_en`` comes first, then the scan
+ports of chains 0 to 15 in pairs under the chains they serve
+(``scan_in[0]``, ``scan_out[0]``, ``scan_in[8]``, ``scan_out[8]``,
+``scan_in[1]`` and so on), then ``scan_in[16]``, ``scan_out[16]``,
+``presetn``, ``pclk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr``, ``apb_pwdata``, ``apb_pready``, ``apb_pslverr``,
+``apb_prdata``, ``fault_lockstep``, ``fault_uncorrected`` and
+``fault_corrected``. On the north and south edges every bus has its lowest
+bit at the west end. The pin order view gives every centre exactly.
 
-Pin positions
--------------
 
-The west pins are on M4 beside the main region in the north part of the
-edge, with ``clk`` and ``rst_n`` at the height of the channel between the two
-regions. The north pins are on M5 above the logic, west of the macro columns.
-The south pins are on M5. The exact positions are in the pin order file of
-the hand-off (``cheget_l1d_pins.csv``).
+Clocks
+======
+
+The two clocks are asynchronous to each other. Every crossing between them
+is inside the block, in the APB bridge, so the chip needs no phase or
+frequency relation between them. Neither clock is divided or gated at the
+boundary.
+
+===========  ======================  ==============  ========================================================
+Pin          Functional mode         Shift mode      Sinks
+===========  ======================  ==============  ========================================================
+``clk``      1.176 ns (850 MHz)      10 ns           13,846 flops and the clock pins of the 22 macros
+``pclk``     10 ns (100 MHz)         10 ns           88 flops (the APB side of the bridge and its reset
+                                                     synchronizer)
+===========  ======================  ==============  ========================================================
+
+Both clocks carry 35 ps of setup and 10 ps of hold uncertainty in both
+modes, and every path in the block is timed with 5% on-chip variation.
+
+The chip's tree sees ``clk`` as one sink with the insertion below. The
+figures are the latest rising arrivals from the ``clk`` pin, with sign-off's
+parasitics and the 5% late derate.
+
+===============================================  ===================  ================
+``clk`` arrival (ps)                             SS (0.63 V, 100 C)   FF
+===============================================  ===================  ================
+insertion (latest flop or macro)                 265.3                175.4
+mean over the flops                              236.6                154.3
+earliest flop                                    193.7                127.5
+macro clock pins                                 188.2 to 217.6       131.2 to 161.4
+skew over the flops and the macro clock pins     77.0                 48.0
+===============================================  ===================  ================
+
+The port budgets count from the flop nearest the mean arrival taken midway
+between the early and the late derate. That reference lies 5% below the late
+mean of the table, at about 225 ps at SS and 147 ps at FF, and the chip's
+own interface flops should be balanced against it. The block's limits are
+350 ps of insertion and 80 ps of skew, so a chip plan can use 350 ps until
+the figures are refreshed. The clock-arrival report covers ``clk`` only. For
+``pclk``, whose tree is small, the Liberty views give minimum and maximum
+clock-tree paths.
+
+
+Port budgets
+============
+
+A budget is the time that the chip's side of a port may use, counted from
+the clock edge as it reaches the reference flop described under `Clocks`_. For
+example, the 470 ps input budget of the request means that ``req_addr`` must
+be stable at the pin 470 ps after that edge. The 530 ps output budget of the
+response leaves the chip 530 ps from the pin to the setup of its capturing
+flop. Every minimum delay is 0 ps, so the chip must not change an input
+before that edge and must not need an output held after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 45 8 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - Functional (ps)
+     - Shift (ps)
+   * - request, in
+     - ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``,
+       ``req_mask``
+     - ``clk``
+     - 470
+     - 4,000
+   * - response, out
+     - ``req_ready``, ``resp_valid``, ``resp_data``, ``resp_replay``
+     - ``clk``
+     - 530
+     - 4,000
+   * - L2, in
+     - ``l2_rd_ready``, ``l2_fill_valid``, ``l2_fill_data``,
+       ``l2_fill_last``, ``l2_evict_ready``
+     - ``clk``
+     - 640
+     - 4,000
+   * - L2, out
+     - ``l2_rd_valid``, ``l2_rd_addr``, ``l2_fill_ready``,
+       ``l2_evict_valid``, ``l2_evict_addr``, ``l2_evict_data``,
+       ``l2_evict_last``
+     - ``clk``
+     - 640
+     - 4,000
+   * - APB, in
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``pclk``
+     - 4,000
+     - 4,000
+   * - APB, out
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 4,000
+     - 4,000
+   * - fault lines, out
+     - ``fault_corrected``, ``fault_uncorrected``, ``fault_lockstep``
+     - ``clk``
+     - 530
+     - 4,000
+   * - scan, in
+     - ``scan_en``, ``scan_in[15:0]``
+     - ``clk``
+     - 470.4
+     - 4,000
+   * - scan, out
+     - ``scan_out[15:0]``
+     - ``clk``
+     - 470.4
+     - 4,000
+   * - scan, in and out
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``pclk``
+     - 4,000
+     - 4,000
+
+The scan budgets are 40% of the period of the chain's clock. ``scan_en`` is
+held at 0 in the functional mode and at 1 in the shift mode. Every input is
+timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by
+5 fF, so a weaker driver or a larger load must be buffered on the chip's
+side.
+
+``rst_n`` and ``presetn`` have no budget against a clock. The block bounds
+its own path from each reset pin to its synchronizer to one period of the
+clock that releases it (1,176 ps for ``rst_n`` in the functional mode, 10 ns
+otherwise) and checks no hold on it, so the chip may switch either reset at
+any time.
+
+
+Resets
+======
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer on its own clock, so a release needs that
+clock to run. The two are independent, and either can be applied alone while
+the other domain keeps working. Every ready, valid and fault output is forced
+low while the synchronizer output of its domain is low, so no transfer
+completes at an edge that follows the assertion by more than a gate delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - 
+     - ``rst_n``
+     - ``presetn``
+   * - Resets
+     - The whole ``clk`` domain: both copies, the compare, the registers,
+       the ``clk`` side of the APB bridge and the cache side of the L2
+       channels. Every line, dirty or not, and every buffered store is
+       discarded, and ``fault_lockstep`` clears.
+     - The APB side of the bridge only. The cache, the registers and the
+       fault lines keep running.
+   * - Ports during reset
+     - ``req_ready``, ``resp_valid``, ``resp_replay``, ``l2_rd_valid``,
+       ``l2_fill_ready``, ``l2_evict_valid`` and the three fault lines are
+       low. ``resp_data``, ``l2_rd_addr``, ``l2_evict_addr`` and
+       ``l2_evict_data`` are zero from the first rising edge of ``clk``
+       after ``rst_n`` falls.
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are zero.
+   * - Transfers cut
+     - A burst on an L2 channel is dropped at both ends (see
+       `L2 ordering`_). Requests in the pipeline are dropped, and a load
+       accepted before the reset gets no response.
+     - A write may or may not take effect. No torn address or data reaches
+       either copy, and no ``fault_lockstep`` follows.
+   * - After release
+     - The cache writes all 128 tag rows to zero, one a cycle, with
+       ``req_ready`` and ``l2_fill_ready`` low. STATUS.ready then reads 1.
+     - The bridge first finishes a handshake that the reset cut.
+   * - First access
+     - ``req_ready`` rises within 140 edges of ``clk`` after the first edge
+       at which ``rst_n`` is sampled high. A request offered in the first
+       cycle after the release waits and is then accepted normally.
+     - The first transfer completes normally, within 12 cycles of ``pclk``
+       from the start of its access phase if the reset cut a handshake, and
+       within 8 otherwise.
+
+An APB transfer made while only ``rst_n`` is low ends according to when its
+request reaches the ``clk`` side.
+
+==============================================  ==============================================
+Request                                         Outcome
+==============================================  ==============================================
+acknowledged before the reset                   normal end, its effect then cleared by the reset
+reaches the ``clk`` side during the reset       PSLVERR, ``apb_prdata`` zero, no effect
+raised after the reset has ended                normal end with its effect
+==============================================  ==============================================
+
+With both resets low, each domain resets as it does alone, and they may be
+released in either order. At power-up the chip must hold ``rst_n`` and
+``presetn`` low together across at least 3 rising edges of ``pclk``. The
+details are in the interface specification, section Resets.
+
+
+L2 ordering
+===========
+
+The cache never reads a line while that line's eviction is under way. The
+read of a miss and the eviction of its victim concern different lines and
+may reach the L2 in either order. The L2 must keep one ordering rule, which
+the interface specification gives in section Misses, fills and evictions. A
+read accepted after the last beat of a line's eviction has been accepted
+returns the evicted data. This holds even while the L2's own array write is
+still pending, and it holds across ``rst_n``. The examples below are for a
+line A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Sequence at the L2
+     - Data that the read of A must return
+   * - last eviction beat of A accepted, then a read of A
+     - the evicted data
+   * - last eviction beat of A accepted, ``rst_n`` asserted and released,
+       then a read of A
+     - the evicted data, because the L2 keeps a completed eviction and the
+       cache has discarded its own copy
+   * - eviction of A cut by ``rst_n`` before its last beat, then a read of A
+       after the reset
+     - the L2's data from before the eviction, because the L2 drops a
+       partly sent eviction
+
+The L2's side of the three channels must be reset with ``rst_n``. A read
+accepted before the reset then gets no fill beat after it, and a cut fill
+burst is not resumed. Every accepted read gets exactly four fill beats in
+line order with ``l2_fill_last`` on the fourth, and no fill comes without a
+read.
+
+
+Fault lines
+===========
+
+The three fault lines leave ``clk`` registers and report to the safety
+island. They are low while the ``clk`` domain is in reset, and ``presetn``
+does not touch them. ``fault_corrected`` and ``fault_uncorrected`` are high
+only in the ``clk`` cycles that record events, often for a single cycle, so a
+safety island on a slower clock must stretch or synchronize them, or read the
+counters over APB.
+Edges count rising edges of ``clk``, with edge 0 the one that accepts the
+request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 26 22
+
+   * - Line
+     - Raised by
+     - Timing
+     - Holding and clearing
+   * - ``fault_corrected``
+     - A single-bit data error or a check-byte error found by a load, a
+       drain or an eviction read, or a tag parity error on a clean way that
+       no buffered store names (the way is invalidated). The data stays
+       correct.
+     - Edge 5 for an error found by the lookup of a load or a store,
+       without contention. No latency is specified for drains and
+       evictions.
+     - Not sticky. High in every cycle that records an event, so events in
+       consecutive cycles give one longer pulse. CORR_COUNT counts the
+       events and is cleared by any write.
+   * - ``fault_uncorrected``
+     - A double-bit error found by a load, a drain or an eviction read, a
+       tag parity error found by a drain, a tag parity error on a dirty way
+       or on a way that a buffered store names, or a set whose ways all
+       fail parity. Data has been lost or returned wrong.
+     - As ``fault_corrected``. A load with a double-bit error keeps its
+       response, which carried the wrong word one edge earlier (edge 4).
+     - Not sticky, as ``fault_corrected``. UNCORR_COUNT counts the events,
+       and ERR_INFO and ERR_ADDR describe the last one.
+   * - ``fault_lockstep``
+     - A difference between the main copy's outputs and macro signals,
+       delayed by two cycles, and the checker copy's. Lockstep injection
+       over APB raises it on purpose.
+     - The third edge after the cycle in which the checker's value differs,
+       which is the fifth after the main copy produced it (the limit is 4
+       cycles). After an injection write, no later than the ``pclk`` edge
+       at which ``apb_pready`` of that write is sampled.
+     - Sticky until ``rst_n`` is asserted. The cache keeps running, but its
+       outputs can no longer be trusted.
+
+The counters and error registers take each event one cycle after its pulse.
+The safety island can exercise every line through error injection
+(interface specification, section Registers). Write and read injection act
+on both copies alike, so only lockstep injection raises ``fault_lockstep``.
+
+
+Scan
+====
+
+Every flop is a scan flop except the four of the two reset synchronizers.
+The flops form 17 chains, and chain i runs from ``scan_in[i]`` to
+``scan_out[i]`` on the south edge. Shift runs at 10 ns (100 MHz) on both
+clocks with ``scan_en`` high. ``scan_en`` also opens every clock gate and
+holds every macro enable low in its wrapper, so shifting never writes a
+macro. In the functional mode ``scan_en`` must be low.
+
+==========  ========  ===========================================================  ====================
+Chains      Clock     Flops                                                        Length
+==========  ========  ===========================================================  ====================
+0 to 7      ``clk``   main region (``u_main`` and a few read-injection flops)      418 each
+8 to 15     ``clk``   checker region (``u_checker``, ``u_lag``, ``u_compare``,     1,312 (even chains),
+                      the ``clk`` side of the bridge and a few read-injection      1,313 (odd chains)
+                      flops)
+16          ``pclk``  the APB side of the bridge                                   86
+all                                                                                13,930
+==========  ========  ===========================================================  ====================
+
+The longest chain needs 1,313 shift cycles, or 13.1 us at 100 MHz. The
+chains are stitched by placement, and the scan chain list of the layout
+gives the flops of each chain in order from ``scan_in`` to ``scan_out``.
 
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
-0.63 V at the slow corner. Signals are routed on M1 to M7 and the supply on
-M8 and M9. The block's grid is an M8 and M9 mesh over M1 and M2 rails. The
-chip feeds it from the bump sites over the block, at several feed points on
-the M9 straps under each bump, which is also how sign-off feeds it.
+0.63 V at the slow corner. It is always on, with no power switch, retention
+or second domain. Its grid is a mesh of horizontal M8 straps and vertical M9
+straps over the M1 and M2 rails, and the M9 straps are the block's supply
+pins.
 
-The block's static drop is held within 3% of the supply on each rail,
-measured from those feed points. The chip's own grid and package add their
-drop above the feed points, so the chip must keep its share within what is
-left of its own limit. The block's power for that budget counts each 256x64
-macro at 2.5 mW or more and each other macro at 1.5 mW or more. The
-estimate is about 80 mW in all at 850 MHz, of which about 54 mW is macros.
+===========  ==========  =========  ============  =================================================
+Layer        Net         Width      Pitch         Centres
+===========  ==========  =========  ============  =================================================
+M9           ``VDD``     1.6 um     10.8 um       x = 7.482 + 10.8 k um, k = 0 to 19, full core
+                                                  height
+M9           ``VSS``     1.6 um     10.8 um       3.2 um east of each ``VDD`` strap
+M8           both        0.08 um    a pair every  inside the block, not pins
+                                    5.4 um
+===========  ==========  =========  ============  =================================================
 
-The LEF obstructs M1 to M7 over the whole block. On M8 and M9 it shows the
-supply straps as pins, and chip signals may cross the block only between
-them.
+The block's static drop is held within 3% of the supply on each rail (21 mV
+at 0.7 V), from the feed points below to every cell and macro. That is the
+block's share of the chip's budget and not all of it, because the drops of
+the levels add. The chip's bumps, package and any metal above the feed
+points add their own drop to the block's. For example, a chip that allows
+5% from the package to any cell leaves 2% for everything above this block's
+feed points. The 3% holds only for a feed that matches the assumption
+below, and any other bump plan or strap connection must be checked again
+with the chip's own feed points.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
 
-Fault lines
-===========
+   * - Item
+     - Assumed feed
+   * - bump pitch
+     - 50 um on each rail, in both directions
+   * - bump positions
+     - ``VDD`` at x and y = 25, 75, 125 and 175 um, ``VSS`` at x = 50, 100,
+       150 and 200 um and y = 50, 100 and 150 um, so each ``VSS`` bump sits
+       in the middle of four ``VDD`` bumps (16 ``VDD`` and 12 ``VSS`` bumps
+       over the block)
+   * - pad
+     - 16 um
+   * - straps fed
+     - every M9 strap of the bump's net whose centre lies within 8 um of
+       the bump's x, which gives ``VDD`` straps at x = 18.282, 29.082,
+       72.282, 126.282, 169.482 and 180.282 um and ``VSS`` straps at
+       x = 43.082, 53.882, 97.082, 107.882, 151.082, 194.282 and 205.082 um
+   * - feed points
+     - three on each fed strap, at the bump's y and 5.33 um above and below
+       it where the strap reaches, 66 on ``VDD`` and 63 on ``VSS``
+   * - power
+     - 75.95 mW at 850 MHz with the activity of the sustained workload, every
+       256x64 macro counted at 2.5 mW or more and every other macro at
+       1.5 mW or more
 
-The three fault lines are on ``clk`` and leave registers, and all three are
-low while the block is in core reset. A safety island on another clock must
-capture them with a synchronizer that keeps a one-cycle pulse, or read the
-counters over APB.
-
-========================  ================================================================
-Line                      Meaning for the safety island
-========================  ================================================================
-``fault_corrected``       A single-bit data error, a check-byte error or a tag parity error
-                          on a clean line was found and corrected. The data stays right.
-                          High for one cycle in each cycle with such events, so events in
-                          consecutive cycles merge. CORR_COUNT counts them. This is for
-                          monitoring the error rate.
-``fault_uncorrected``     Data has been lost or returned wrong: a double-bit error (on a
-                          load its response, one cycle earlier, carried wrong data), a store
-                          dropped by a drain, or a tag parity error on a dirty line or one
-                          with a buffered store. UNCORR_COUNT counts the events and
-                          ERR_INFO and ERR_ADDR describe the last one. The core's state
-                          can no longer be trusted.
-``fault_lockstep``        The two copies disagreed. High from the first mismatch, within
-                          4 cycles of it, until ``rst_n``. The cache keeps running, but its
-                          outputs can no longer be trusted.
-========================  ================================================================
-
-The safety island can test each line by error injection over APB, as
-described in Cheget-L1D interface, section Registers. The injection works on
-both copies alike, so only the lockstep injection raises
-``fault_lockstep``.
-
-
-L2 requirements
-===============
-
-The L2 must keep the rules of Cheget-L1D interface, section Misses, fills
-and evictions. Three of them matter most at integration.
-
-* A read accepted after the last beat of a line's eviction must return the
-  evicted data, even while the L2's own array write is still pending.
-* Every accepted read gets exactly four fill beats in line order, with
-  ``l2_fill_last`` on the fourth, and no fill comes without a read.
-* The L2's side of the channels is reset with ``rst_n``. The reset drops only
-  a burst that it cuts. An eviction whose last beat the L2 accepted before
-  the reset is kept, and a read after the reset returns it, because the
-  cache has already discarded its own copy.
+On the present grid the drop at these feed points is 9.52% on ``VDD`` (worst
+at ``u_data_w3_b3``, the north-east macro) and 3.85% on ``VSS`` (worst at the
+clock root buffer near the west edge), so the limit is not met. The grid is
+being widened with denser M8 and M9 straps, and the strap table, the fed
+straps and the drop will change with it. The macro power comes from
+typical-only views, so the power and the drop are estimates.
 
 
-Hand-off views
-==============
+Views
+=====
 
-``make views`` builds the GDS, LEF, Liberty, netlist, SPEF and SDC from the
-routed database into ``build/views/``. The floorplan stage writes the pin
-order as ``build/layout/cheget_l1d_pins.csv`` (port, edge, layer and
-position), and our own clock script writes the clock-arrival report after
-the clock tree. None of these files is committed.
+=====================  ==========================================================
+View                   Contents
+=====================  ==========================================================
+GDS                    the routed block with the standard-cell layout merged in
+LEF                    outline, signal pins, M9 supply straps as pins,
+                       obstructions
+Liberty                timing model of the functional mode at SS and at FF
+netlist                the final Verilog netlist with the scan chains stitched
+SPEF                   parasitics of the routed block, one file for each corner
+SDC                    constraints of the functional and the shift mode, as
+                       signed off
+pin order              every port with its edge, layer and centre
+clock-arrival report   ``clk`` arrival at every macro clock pin and the spread
+                       in each region, at SS and FF
+=====================  ==========================================================
 
-=============================  =================================================================
-View                           Contents
-=============================  =================================================================
-GDS                            the routed block with the macros merged
-LEF                            outline, signal pins, supply straps on M8 and M9, obstructions on
-                               M1 to M7
-Liberty                        timing views of the block at the slow and the fast corner, for
-                               the functional and the shift mode
-netlist                        the final Verilog netlist with the scan chains stitched
-SPEF                           parasitics of the routed block at maximum and minimum RC
-SDC                            constraints by mode (function and shift), as signed off
-pin order                      every port with its edge, layer and position
-clock-arrival report           clock arrival at every macro clock pin and the mean and spread
-                               in each region, at the slow and the fast corner
-=============================  =================================================================
+The views leave out the following.
 
-The Liberty views rest on the macros' typical-only views with a 10% derate,
-so their macro timing is an estimate.
+* The SRAM macros have no layout of their own. The GDS places them as empty
+  cells, by name only.
+* The SRAM timing views are typical only. The constraints derate them by 10%
+  each way, and every macro path in the Liberty views is an estimate.
+* The Liberty views model the functional mode only, with no shift mode. They
+  hold no power data and leave out the clock-crossing exceptions, which only
+  cover paths inside the block, so the model may be tighter than the block.
+* The LEF obstructs M1 to M9 and the threshold-voltage layers over the whole
+  outline, so no chip wiring crosses the block. It shows the M9 straps but
+  not the M8 straps, has no antenna figures, and marks ``clk`` and ``pclk``
+  as signal pins.
+* The netlist has no supply pins and no fill or tap cells.
+* The two SPEF files carry practically the same RC, because the platform has
+  one set of extraction rules. Sign-off made its own extraction from the same rules.
+* The constraints take the budget reference with a procedure of the
+  sign-off environment that finds the flop nearest the mean clock arrival.
+  Outside that environment the chip must set the reference from the
+  arrivals under `Clocks`_.
+* There is no power intent file, since the block has one always-on supply.
+* The clock-arrival report has no ``pclk`` figures.
 
 
-Open items
-==========
+Status
+======
 
-The block has been through trial synthesis only, and has not been placed or
-routed, so none of the hand-off views exists. The following are open until
-their runs are made and recorded in ``runs/``.
-
-* The placed block will be larger than the planned 48,000 cells, mainly
-  because of the lockstep lag and compare. Cheget-L1D plan, section Size,
-  gives the synthesized counts.
-* The outline is about 212 x 176 um and is fixed at RTL freeze, which has not
-  been declared.
-* The pin positions, and with them the pin order file, follow from the first
-  floorplan run.
-* The clock insertion (target at most 350 ps) and the arrivals at the macros
-  are not measured, and the script that reports them is still to be
-  written.
-* The power and the static drop are estimates. The first full sign-off run
-  gives them.
-* The block is not signed off.
+The die, the pins, the grid, the clock arrivals and the chain lengths above
+are those of the routed layout of run route03, and the power and the drop
+those of its sign-off run signoff02. The block is not signed off, because
+the static drop is open. The grid is being rebuilt, and the grid, the drop,
+the clock arrivals, the Liberty views and possibly the chain lengths will
+change with the next routed layout. The outline, the pin sides and the port
+budgets are fixed.
