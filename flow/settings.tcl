@@ -91,11 +91,11 @@ set region_join_distance 10.8
 
 # Power grid
 set rail_width 0.018
-set strap_width 1.6
+set strap_width 1.1
 set strap_offset 5.4
-set m8_strap_pitch 5.4
+set m8_strap_pitch 1.08
 set m8_strap_width 0.08
-set m9_strap_pitch 10.8
+set m9_strap_pitch 5.4
 set m9_pair_spacing 1.6
 set stack_cut_pitch 0.078
 set mesh_cut_pitch 0.114

@@ -1,10 +1,14 @@
 include = ["signoff/cheget_l1d.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# A trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/cheget_l1d.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
