@@ -648,24 +648,111 @@ bump.
 
 Note that an M8 strap runs along the rails, so a wide one covers rails of
 both nets, and a via stack from a rail of the other net to M9 cannot pass it.
-Rails of the two nets alternate every row (0.27 um). We first tried to
-centre each M8 strap on a rail of its own net, but the grid builder makes no
-via between a rail and a strap that runs along it, so the rail under each
-strap was cut off. The grid as built (grid02 in ``runs/``) therefore places
-0.08 um M8 straps in VDD and VSS pairs centred between two rails, a pair
-every 5.4 um, and 1.6 um M9 straps in pairs every 10.8 um, with one pair in
-the strip east of the tags. Every rail rises by a via stack straight to M9
-where it crosses an M9 strap of its net. Over each macro, M5 straps inside
-the macro's own area join its M4 supply bars to M8. M3 to M7 carry no supply
-straps, only the stacks.
+Rails of the two nets alternate every row (0.27 um). The grid builder also
+makes no via between a rail and a strap that runs along it, so an M8 strap
+centred on a rail cuts that rail off. The M8 straps are therefore 0.08 um
+wide, in ``VDD`` and ``VSS`` pairs centred between two rails. Every rail
+rises by a via stack straight to M9 where it crosses an M9 strap of its net.
+Over each macro, M5 straps inside the macro's own area join its M4 supply
+bars to the M8 straps.
 
-The rails cost little of the drop. A VDD rail feeds about 1 uA per um of row
-at the estimated logic power, and the M1 and M2 rails together have about
-28 ohm per um, so a rail fed at both ends every 21.6 um drops about 1.6 mV.
-We start with M9 straps of each net every 10.8 um, which drops 0.4 mV, and
-leave the rest of the budget to the mesh. Its widths and pitches are set
-from the first ``ir`` check, which has not been run.
+=========  ===========  ==========  ============  ==================================
+Layer      Use          Width (um)  Pitch (um)    Joined to
+=========  ===========  ==========  ============  ==================================
+M1, M2     rails        0.018       0.27 (row)    each other, and by a stack to M9
+M5         macro bars   0.12        2.16          the macro's M4 bars and M8
+M8         mesh         0.08        1.08 a pair   M9 where they cross
+M9         mesh, pins   1.1         5.4 a pair    the bumps above the block
+=========  ===========  ==========  ============  ==================================
 
+The first grid (grid02 in ``runs/``) had an M8 pair every 5.4 um and 1.6 um
+M9 pairs every 10.8 um. At the assumed bumps it dropped 9.52% on ``VDD`` and
+3.85% on ``VSS``, because everything between two bump columns was fed
+sideways through the thin M8 straps. The grid below is derived for the bump
+array of the integration notes, 50 um apart on each rail with 16 um pads.
+
+Currents
+--------
+
+The currents come from sign-off's power of the workload at 0.7 V, 75.8 mW in
+all, about 108 mA on each rail.
+
+=========================  ==========  ==========  =====================
+Load                       Power (mW)  Current     Area or density
+=========================  ==========  ==========  =====================
+each data column (way)     10.0        14.3 mA     four 256x64 macros
+check column               9.7         13.9 mA     four 256x32 macros
+tag macros                 4.8         6.9 mA      two 128x64 macros
+checker region             15.3        21.9 mA     1.93 uA per um2
+main region                3.7         5.2 mA      0.86 uA per um2
+strips, channel and ports  2.0         2.9 mA
+=========================  ==========  ==========  =====================
+
+The checker region draws four times the main region's current, because the
+lag and compare registers take the macro read data and the lookup's outputs
+every cycle. With the bumps at a 50 um pitch, the block lies under 20
+``VDD`` bump sites and 12 ``VSS`` sites, so a ``VSS`` bump carries about
+9 mA and a ``VDD`` bump about 5.4 mA.
+
+Resistances
+-----------
+
+Sign-off's sheet resistance is 0.401 ohm per square on M8 and M9, so one
+net's mesh has these resistances:
+
+==============================  ======================  ======================
+Part                            First grid              This grid
+==============================  ======================  ======================
+M9 of one net, north to south   0.401 x 10.8 / 1.6      0.401 x 5.4 / 1.1
+                                = 2.7 ohm per square    = 1.97 ohm per square
+M8 of one net, east to west     0.401 x 5.4 / 0.08      0.401 x 1.08 / 0.08
+                                = 27 ohm per square     = 5.4 ohm per square
+one M9 strap                    0.25 ohm per um         0.365 ohm per um
+stack from a rail to M9         about 45 ohm            about 45 ohm
+rails, M1 and M2 together       28 ohm per um           28 ohm per um
+==============================  ======================  ======================
+
+A stack has two cuts on V1 to V4 and V6 to V8 and one on V5, and the cuts
+are 6.3 to 17.2 ohm each. The macro pickups join M5 to M8 through about 270
+stacks of one net for each macro, about 0.1 ohm together.
+
+Expected drop
+-------------
+
+The drop at a point is the sum of the mesh from the bump to the point, the
+stack, and the rail from the stack to the cell. For a uniform load of j per
+um2 that flows a distance L along a mesh of R ohm per square, the drop is
+R j L^2 / 2. The farthest logic from a ``VSS`` bump is the south edge of the
+checker region, 48 um south of the first ``VSS`` row (y = 50 um), and it is
+fed from the north only. A cell in the mesh is at most 17 um east or west of
+the straps under a pad.
+
+==========================================  =============  =============
+Term, south edge of the checker region      ``VDD``        ``VSS``
+==========================================  =============  =============
+M9, 23 um (``VDD``) or 48 um (``VSS``)      1.0 mV         4.4 mV
+M8, 17 um to a fed strap                    1.5 mV         1.5 mV
+stack, 5.6 uA each                          0.3 mV         0.3 mV
+rail between stacks 5.4 um apart            0.1 mV         0.1 mV
+total, uniform load                         2.9 mV         6.3 mV
+==========================================  =============  =============
+
+Clock leaf buffers break the uniform load. The tree placed 22 of them in one
+row at the south edge of the checker region (x = 64 to 78 um), 214 uW
+together, so about 0.1 mA reaches each of the three stacks of that row's
+rails under the cluster. That adds about 4.5 mV in the stacks and 2 mV in
+the rails between them, and brings the expected worst drop to about 9 mV
+(1.3%) on ``VDD`` and 13 mV (1.8%) on ``VSS``. On the first grid the same
+terms give about 70 mV at the far-east macro column, which was fed sideways
+from the straps at x = 180 um over 25 to 40 um of the 27 ohm M8 mesh (66.6 mV
+measured).
+
+Sign-off measured 12.0 mV (1.72%) on ``VDD`` and 14.0 mV (2.01%) on ``VSS``
+on this grid, both at that cluster (grid04 in ``runs/``). The mesh alone
+reads 2.0 and 6.3 mV near it, as calculated. The cluster term is about 3 mV
+above the estimate on ``VDD``, because the rows next to the cluster share its
+stacks. The grid doubles the stacks from 6,880 to 14,088, which take 3.7% of
+the routing resource on M2 to M7.
 
 Budgets
 =======
@@ -717,16 +804,19 @@ variation.
 Macro clock offset and hold
 ---------------------------
 
-The macro clock pins are aimed 30 ps ahead of the mean flop arrival at SS.
-The offset is made of buffer delay, which at FF is about 0.53 of its SS
-value, so it is about 16 ps there. The macros' hold requirement is 55 ps
-(50 ps before the derate) at every corner, because their views are
-typical-only. At FF the data on a macro input changes about 41 ps after the
-macro's clock edge (16 ps of offset, then about 25 ps of clock-to-output and
-a short wire), against 55 ps of hold and 10 ps of hold uncertainty, so it is
-about 24 ps short. Two hold buffers of about 12 ps each
-at FF close it, and at SS the same net has about 15 ps of hold slack without
-them.
+The macro clock pins are aimed 15 ps ahead of the mean flop arrival at SS.
+The first layouts used 30 ps. The offset is made of buffer delay, which at
+FF is about 0.53 of its SS value, so 30 ps there became about 16 ps. The
+macros' hold requirement is 55 ps (50 ps before the derate) at every corner,
+because their views are typical-only. At FF the data on a macro input
+changes about 41 ps after the macro's clock edge (16 ps of offset, then
+about 25 ps of clock-to-output and a short wire), against 55 ps of hold and
+10 ps of hold uncertainty, so it is about 24 ps short. Two hold buffers of
+about 12 ps each at FF close it. In the routed layout the hold repair's own
+margin at the macro pins left 50 ps of hold slack into the macros at FF,
+while the early macro clock made the write data into the check macros the
+worst setup path and the earliest macro set the skew. With 15 ps the offset
+at FF shrinks by about 8 ps, well inside that slack (clock01 in ``runs/``).
 
 The macro inputs are driven by ``u_main`` only. The bank's address and write
 data are shared by its four ways, so one fix serves four pins.
@@ -745,9 +835,11 @@ Clock tree
 ----------
 
 Skew must stay within 80 ps across every ``clk`` flop and the 22 macro clock
-pins, with insertion at most 350 ps. With the macros 30 ps early the flops
-can spread by about 25 ps on either side of their mean and the macros by
-10 ps around theirs, which uses 65 ps of the 80. The longest route from the
+pins, with insertion at most 350 ps. With the macros 15 ps early the flops
+can spread by about 30 ps on either side of their mean and the macros by
+15 ps around theirs, which uses 75 ps of the 80. The tree builder spends
+skew on timing up to its bound, so the bound is 40 ps, below the flops'
+share. At 60 ps the flops alone spread over 63 ps at SS (grid04). The longest route from the
 ``clk`` pin to a sink is about 300 um, which we expect to cost about 250 ps
 of insertion at SS. The lag and compare stages and the scan chain links are
 flop-to-flop paths with no logic, so their flops must share leaf buffers to
@@ -774,8 +866,8 @@ macros are above their figure already, and each 256x64 is about 0.1 mW
 short. Sign-off's macro power is topped up only where the workload power is
 below the figure: ``power.macro_mw`` for ``fakeram_256x64`` is the difference
 between 2.5 mW and the lowest workload power among its 16 instances, and the
-other two macros get none. The macros then count about 54 mW, and the logic
-an estimated 25 mW, about 115 mA at 0.7 V.
+other two macros get none. The macros then count about 54 mW and the logic
+about 22 mW, 108 mA at 0.7 V, and `Power grid`_ derives the drop from them.
 
 Size
 ----
