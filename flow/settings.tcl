@@ -113,10 +113,15 @@ set clock_wire_layer M5
 set clock_gate_cell ICGx5_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_max_skew 60
+# The tree builder spends skew on timing up to this bound. At 60 the flops alone
+# spread over 63 ps at SS, which left 3 ps of the 80 ps limit once the macros joined.
+set clock_max_skew 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_R
-set macro_clock_lead 30
+# Macros are aimed this far ahead of the mean flop arrival at SS, for hold into
+# their inputs. At 30 the earliest macro set the skew, the write data into the check
+# macros was the worst setup path, and hold into the macros kept 50 ps at FF.
+set macro_clock_lead 15
 set macro_trunk_buffer BUFx16f_ASAP7_75t_SL
 
 # Timing repair after the tree (ps)
