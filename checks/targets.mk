@@ -1,6 +1,7 @@
-# Checks of the targets that sign-off does not measure: scan shift, clock tree and cell mix
+# Checks of the targets that sign-off does not measure: scan shift, clock tree, cell mix,
+# floorplan and the reset check
 
-.PHONY: scan-shift clock-report cell-mix check-targets
+.PHONY: scan-shift clock-report cell-mix floorplan-check reset-check check-targets
 
 CHECKS_DIR = $(or $(BUILD),build)/checks
 CHECKS_LAYOUT = $(or $(LAYOUT_DIR),build/layout)
@@ -65,10 +66,20 @@ cell-mix:
 	  exit 1; \
 	fi
 
-# All three, each run whatever the others give
+# Outline, macros, keep-outs, regions, pins, chains and layers of the latest stage
+FLOORPLAN_LAYOUT = $(call latest_stage,place_2 detail_place cts route final)
+
+floorplan-check:
+	checks/floorplan_check $(FLOORPLAN_LAYOUT) $(CHECKS_LAYOUT)/scan_swap.def
+
+# No control output unknown after reset, in four states on the RTL
+reset-check:
+	checks/reset_xcheck/run.sh
+
+# All of them, each run whatever the others give
 check-targets:
 	@passed=0; failed=0; \
-	for target in scan-shift clock-report cell-mix; do \
+	for target in scan-shift clock-report cell-mix floorplan-check reset-check; do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "check-targets: $$passed passed, $$failed failed"; \
