@@ -12,7 +12,7 @@ or run that covers it, and its status. Tests are named by the plusargs of
 their testbench runs.
 
 A row is closed when its test passes or when its run record in ``runs/``
-shows the figure. Only the drop of DR-12 is still open.
+shows the figure. Every row is closed.
 
 
 First plan
@@ -146,7 +146,7 @@ First plan
      - The drain has its own register stage between its read and its write.
      - The placed timing report of the drain path at SS, in the first
        placement run record.
-     - Closed at placement: +83.7 ps at SS in place05, before the clock tree. To be read again on the routed layout.
+     - Closed: +83.7 ps at SS in place05 before the clock tree, and +86.4 ps at SS in signoff03, where the drain's encode into the check macro's write data is the design's worst setup path.
    * - DR-12
      - The macros' Liberty views already give about 2.4 mW each at 850 MHz.
        Adding the required 2.5 and 1.5 mW on top would count them twice, and
@@ -157,7 +157,7 @@ First plan
        feed points on its straps.
      - The ``ir`` check of the first full sign-off run, with the macro lines
        of its ``power/instances.tsv``.
-     - Run: signoff01 in ``runs/`` read 2.42 to 2.44 mW for every macro in the workload, so only the 256x64 macros get a top-up (0.077 mW). The drop itself misses its limit and stays open.
+     - Closed: signoff01 in ``runs/`` read 2.42 to 2.44 mW for every macro in the workload, so only the 256x64 macros get a top-up (0.077 mW). With the grid of grid04 the drop is 1.65% on VDD and 2.10% on VSS at the assumed bumps in signoff03.
    * - DR-13
      - The 30 ps macro clock offset is built of buffer delay, so it shrinks
        to about 16 ps at FF, while the macros' 50 ps hold is the same at
@@ -167,7 +167,7 @@ First plan
        budgeted on each macro input net.
      - The clock-arrival report at SS and FF for every macro and region, and
        the hold-buffer area script.
-     - Closed: the macros are 36.6 ps ahead of the mean flop arrival at SS and 10.6 ps at FF (clock report on route03), hold passes at FF with +6.6 ps, and hold buffers are 6.06% of cell area.
+     - Closed: the offset is now 15 ps at SS (clock01). In signoff03 the macros are 23.8 ps ahead of the mean flop arrival at SS and 6.1 ps at FF, hold passes at FF with +9.8 ps, and hold buffers are 5.24% of cell area.
 
 
 Revised plan

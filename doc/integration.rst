@@ -140,21 +140,19 @@ parasitics and the 5% late derate.
 ===============================================  ===================  ================
 ``clk`` arrival (ps)                             SS (0.63 V, 100 C)   FF
 ===============================================  ===================  ================
-insertion (latest flop or macro)                 265.3                175.4
-mean over the flops                              236.6                154.3
-earliest flop                                    193.7                127.5
-macro clock pins                                 188.2 to 217.6       131.2 to 161.4
-skew over the flops and the macro clock pins     77.0                 48.0
+insertion (latest flop or macro)                 253.9                172.2
+mean over the flops                              228.8                149.6
+earliest flop                                    193.6                125.6
+macro clock pins                                 185.5 to 222.7       132.0 to 154.4
+skew over the flops and the macro clock pins     68.4                 46.7
 ===============================================  ===================  ================
 
 The port budgets count from the flop nearest the mean arrival taken midway
-between the early and the late derate. That reference lies 5% below the late
-mean of the table, at about 225 ps at SS and 147 ps at FF, and the chip's
-own interface flops should be balanced against it. The block's limits are
-350 ps of insertion and 80 ps of skew, so a chip plan can use 350 ps until
-the figures are refreshed. The clock-arrival report covers ``clk`` only. For
-``pclk``, whose tree is small, the Liberty views give minimum and maximum
-clock-tree paths.
+between the early and the late derate. Sign-off puts that reference at
+211.3 ps at SS and 138.7 ps at FF, and the chip's own interface flops should
+be balanced against it. The block's limits are 350 ps of insertion and 80 ps
+of skew. The ``pclk`` registers are reached between 75.4 and 85.8 ps at SS
+and between 44.3 and 57.5 ps at FF.
 
 
 Port budgets
@@ -443,11 +441,11 @@ pins.
 ===========  ==========  =========  ============  =================================================
 Layer        Net         Width      Pitch         Centres
 ===========  ==========  =========  ============  =================================================
-M9           ``VDD``     1.6 um     10.8 um       x = 7.482 + 10.8 k um, k = 0 to 19, full core
-                                                  height
-M9           ``VSS``     1.6 um     10.8 um       3.2 um east of each ``VDD`` strap
+M9           ``VDD``     1.1 um     5.4 um        x = 2.582 + 5.4 k um, k = 0 to 40, full core
+                                                  height (y = 2.151 to 179.019 um)
+M9           ``VSS``     1.1 um     5.4 um        2.7 um east of each ``VDD`` strap
 M8           both        0.08 um    a pair every  inside the block, not pins
-                                    5.4 um
+                                    1.08 um
 ===========  ==========  =========  ============  =================================================
 
 The block's static drop is held within 3% of the supply on each rail (21 mV
@@ -469,31 +467,32 @@ with the chip's own feed points.
    * - bump pitch
      - 50 um on each rail, in both directions
    * - bump positions
-     - ``VDD`` at x and y = 25, 75, 125 and 175 um, ``VSS`` at x = 50, 100,
-       150 and 200 um and y = 50, 100 and 150 um, so each ``VSS`` bump sits
-       in the middle of four ``VDD`` bumps (16 ``VDD`` and 12 ``VSS`` bumps
-       over the block)
+     - ``VDD`` at x = 25, 75, 125, 175 and 225 um and y = 25, 75, 125 and
+       175 um, ``VSS`` at x = 50, 100, 150 and 200 um and y = 50, 100 and
+       150 um, so each ``VSS`` bump sits in the middle of four ``VDD``
+       bumps (20 ``VDD`` and 12 ``VSS`` sites over the block)
    * - pad
      - 16 um
    * - straps fed
      - every M9 strap of the bump's net whose centre lies within 8 um of
-       the bump's x, which gives ``VDD`` straps at x = 18.282, 29.082,
-       72.282, 126.282, 169.482 and 180.282 um and ``VSS`` straps at
-       x = 43.082, 53.882, 97.082, 107.882, 151.082, 194.282 and 205.082 um
+       the bump's x, which gives ``VDD`` straps at x = 18.782, 24.182,
+       29.582, 67.382, 72.782, 78.182, 121.382, 126.782, 132.182, 169.982,
+       175.382, 180.782 and 218.582 um and ``VSS`` straps at x = 43.082,
+       48.482, 53.882, 97.082, 102.482, 107.882, 145.682, 151.082, 156.482,
+       194.282, 199.682 and 205.082 um
    * - feed points
      - three on each fed strap, at the bump's y and 5.33 um above and below
-       it where the strap reaches, 66 on ``VDD`` and 63 on ``VSS``
+       it where the strap reaches, 143 on ``VDD`` and 108 on ``VSS``
    * - power
-     - 75.95 mW at 850 MHz with the activity of the sustained workload, every
+     - 75.88 mW at 850 MHz with the activity of the sustained workload, every
        256x64 macro counted at 2.5 mW or more and every other macro at
        1.5 mW or more
 
-On the present grid the drop at these feed points is 9.52% on ``VDD`` (worst
-at ``u_data_w3_b3``, the north-east macro) and 3.85% on ``VSS`` (worst at the
-clock root buffer near the west edge), so the limit is not met. The grid is
-being widened with denser M8 and M9 straps, and the strap table, the fed
-straps and the drop will change with it. The macro power comes from
-typical-only views, so the power and the drop are estimates.
+With these feed points the drop is 1.65% (11.6 mV) on ``VDD`` and 2.10% (14.7 mV) on ``VSS``
+(run signoff03), both within 3%. The worst points are at clusters of clock leaf
+buffers in the logic, where the rails reach a stack every 5.4 um. The macro
+power comes from typical-only views, so the power and the drop are
+estimates.
 
 
 Views
@@ -536,16 +535,11 @@ The views leave out the following.
   Outside that environment the chip must set the reference from the
   arrivals under `Clocks`_.
 * There is no power intent file, since the block has one always-on supply.
-* The clock-arrival report has no ``pclk`` figures.
 
 
 Status
 ======
 
-The die, the pins, the grid, the clock arrivals and the chain lengths above
-are those of the routed layout of run route03, and the power and the drop
-those of its sign-off run signoff02. The block is not signed off, because
-the static drop is open. The grid is being rebuilt, and the grid, the drop,
-the clock arrivals, the Liberty views and possibly the chain lengths will
-change with the next routed layout. The outline, the pin sides and the port
-budgets are fixed.
+Every figure above is that of the sign-off run signoff03, a whole
+``make signoff`` from a clean checkout at commit 7898a1d, which ended
+SIGNOFF PASS. The outline, the pin sides and the port budgets are fixed.

@@ -544,9 +544,10 @@ total at 56% utilization                                       37,255
 ==================================  ===============  ========  ================
 
 At RTL freeze the synthesized cells, counted at the area of their scan
-twins, take 8,482.5 um2, so cells and macros take 21,845.1 um2 and the core
-at 56% is 39,009 um2. The frozen outline is a core of 220.59 x 176.85 um
-(39,011 um2, aspect ratio 1.25) in a die of 224.86 x 181.17 um.
+twins, take 8,477.1 um2, so cells and macros take 21,839.7 um2 and the core
+at 56% is 38,999.5 um2. The frozen outline is a core of 220.536 x 176.85 um
+(39,001.8 um2, aspect ratio 1.25) in a die of 224.856 x 181.17 um
+(40,737 um2, within the specification's 40,740 um2).
 
 The macro columns set the height. Four 42 um macros stacked with 4 um at
 each end need 176 um (652 rows of 0.27 um). The width at 56% is then
@@ -757,10 +758,11 @@ the routing resource on M2 to M7.
 Budgets
 =======
 
-Every figure in this section is an estimate from the Liberty views and the
-floorplan above. None has been measured, since no layout exists yet. The
-figures will come from the runs recorded in ``runs/``. The macro figures
-rest on typical-only views and stay estimates even then.
+The figures in this section were first estimated from the Liberty views and
+the floorplan above, before any layout existed, and are kept as the plan.
+The measured figures are in the run records of ``runs/`` and in the README,
+from the sign-off run signoff03. The macro figures rest on typical-only
+views and stay estimates even then.
 
 Read cycle
 ----------
@@ -888,13 +890,12 @@ hold buffers, the clock tree, repair buffers and port buffers. The count is
 an estimate and not a sign-off target, so the placed figure is reported here
 and in the README, and is not listed as a miss.
 
-The table below was made by ``make cell-budget`` on the routed layout of run
-route03 (flow of commit 2c8addd) and the synthesized netlist of the frozen
-RTL (commit ef0ce72). Unlike the budgets above, its figures are measured.
-They will be taken again on the next routed layout.
+The table below was made by ``make cell-budget`` on the routed layout of the
+sign-off run signoff03 (flow of commit 7898a1d) and the synthesized netlist of
+the frozen RTL (commit ef0ce72).
 
 ==================================  ==========  ==========  ==========  ==========
-Group                               Synthesis               Routed (route03)
+Group                               Synthesis               Routed (signoff03)
 ----------------------------------  ----------------------  ----------------------
 \                                        Cells   Registers       Cells   Registers
 ==================================  ==========  ==========  ==========  ==========
@@ -907,13 +908,13 @@ read injection (``u_read_flip``)         2,887          22       2,878          
 top-level rest                              83           4          64           4
 scan                                         0           0           0           0
 port buffers                                 0           0         629           0
-repair buffers                               0           0       8,172           0
-clock tree                                   0           0         813           0
-hold buffers                                 0           0       7,119           0
-standard cells                          47,519      13,934      64,053      13,934
-of which buffers and ties                  114                  11,797
+repair buffers                               0           0       9,502           0
+clock tree                                   0           0         769           0
+hold buffers                                 0           0       6,269           0
+standard cells                          47,519      13,934      64,489      13,934
+of which buffers and ties                  114                  11,221
 tap cells                                    0                   2,882
-fill cells                                   0                 359,710
+fill cells                                   0                 360,586
 SRAM macros                                 22                      22
 ==================================  ==========  ==========  ==========  ==========
 
@@ -944,9 +945,9 @@ In the routed design the synthesized groups hold 199 cells fewer, because
 repair replaced some of synthesis's buffers and inverters with its own and
 copied the tie cells for each load.
 
-Layout adds 16,733 cells, and repair buffers (8,172) and hold buffers (7,119)
+Layout adds 16,970 cells, and repair buffers (9,502) and hold buffers (6,269)
 make up most of them. The first estimate expected placement to add 10 to
-20%. At depth 4 it added 35%. The hold buffers take 6.06% of the cell area
+20%. At depth 4 it added 36%. The hold buffers take 5.24% of the cell area
 (``make cell-mix``), within the limit in `Hold buffers and threshold
 voltage`_.
 
@@ -1027,23 +1028,27 @@ pipeline model. A run with three store-buffer entries did not end within five
 minutes. The details are in Protocol models, section Findings and rules.
 
 
-What is not yet measured
-========================
+Measured figures
+================
 
-Only trial synthesis has been run, for the cell counts in `Size`_. No
-floorplan, placement, clock tree, route or sign-off run has been made. The
-outline, the region heights, the read-cycle margin, the offset, the
-hold-buffer count, the skew and insertion, the SLVT share, the placed cell
-count and the IR drop above are all estimates, and each will be replaced by
-the figure of its run.
+The estimates above were made before the first layout. The sign-off run
+signoff03 (flow of commit 7898a1d) replaces them with measured figures:
+setup +86.4 ps at SS, hold +9.8 ps at FF, skew 68.4 ps at SS and 46.7 ps at
+FF, insertion 253.9 ps at SS, hold buffers 5.24% of the cell area, SLVT
+7.07% of the cells, 64,489 placed cells and a static drop of 1.65% on
+``VDD`` and 2.10% on ``VSS``. The README's table gives all of them with
+their sources. Power, drop and every path through a macro rest on the
+macros' typical-only views and stay estimates.
 
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit ef0ce72, with ``SB_DEPTH`` = 4. Its synthesis
-gives 47,405 logic cells (47,519 in all) and 13,934 registers, 8,482.5 um2
+gives 47,405 logic cells (47,519 in all) and 13,934 registers, 8,477.1 um2
 of cells at the area of their scan twins, and 13,362.6 um2 of macros. At 56%
-utilization that gives the core of 220.59 x 176.85 um in `Outline`_. From
+utilization that gives the core of 220.536 x 176.85 um in `Outline`_ (the
+figure of 220.59 um in the specification's limits comes from an earlier
+trial floorplan). From
 now on an RTL change needs a reason from a report, a review or a failing
 test.

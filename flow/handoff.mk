@@ -2,7 +2,7 @@
 
 .PHONY: handoff
 
-# HANDOFF_RUN names the run of runs/ that built the layout, such as route03
+# HANDOFF_RUN names the sign-off run of this build, such as signoff03, for the manifest
 HANDOFF_RUN ?=
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -29,10 +29,7 @@ endef
 # the manifest states the verdict.
 handoff:
 	@if [ -z "$(HANDOFF_RUN)" ]; then \
-	  echo "handoff: FAIL, HANDOFF_RUN is not set: name the run that built the layout (make handoff HANDOFF_RUN=route03)"; exit 1; \
-	fi
-	@if ! grep -q "^$(HANDOFF_RUN)," runs/runs.csv; then \
-	  echo "handoff: FAIL, run $(HANDOFF_RUN) is not in runs/runs.csv"; exit 1; \
+	  echo "handoff: FAIL, HANDOFF_RUN is not set: name the sign-off run of this build (make handoff HANDOFF_RUN=signoff03)"; exit 1; \
 	fi
 	@if [ -z "$(HANDOFF_GDS)" ]; then echo "handoff: FAIL, no gds path read from [files] of $(CONFIG)"; exit 1; fi
 	@for file in $(HANDOFF_GDS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v \

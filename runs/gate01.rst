@@ -2,9 +2,11 @@ gate01: workload on the routed netlist
 ======================================
 
 ``make gate-sim`` ran the testbench's workload run (``+test=workload``, seed 7,
-clk at 1.176 ns) from reset on the routed netlist of route03 (build/layout/final.v,
-flow of commit 2c8addd, RTL of commit aef41d4) in the four-state simulator. The
-netlist holds the 64,053 placed cells without fill, tap and decap cells. The
+clk at 1.176 ns) from reset on the routed netlist in the four-state simulator,
+first on route03 (flow of commit 2c8addd), then on the layout of the flow of
+commit 7898a1d (build/layout/final.v, hash f55d1163), both with the RTL frozen
+at commit ef0ce72. Both runs printed the lines below. The netlists hold the
+placed cells (64,053 and 64,489) without fill, tap and decap cells. The
 cells ran on the kit's models (RVT, with renamed copies for LVT and SLVT) and
 the macros on the behavioural models of sim/macros, with no path delays and no
 timing checks, and scan_en held at 0. Every flop starts unknown. Beside the

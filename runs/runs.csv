@@ -18,6 +18,7 @@ route02,2026-12-20,synthesis netlist of 17:10,final,37.3,0,-3.4,0,0,23068,route0
 route03,2026-12-20,synthesis netlist of 17:10,final,56.3,0,6.6,0,0,23236,route01.rst
 signoff01,2026-12-20,route03 layout (flow 2c8addd),signoff,56.3,0,6.6,0,0,23152,signoff01.rst
 signoff02,2026-12-20,route03 layout (flow 2c8addd),signoff,56.3,0,6.6,0,0,23152,signoff02.rst
-gate01,2026-12-20,route03 layout (flow 2c8addd),gate-level simulation of the workload (passed),,,,,,,gate01.rst
+gate01,2026-12-20,route03 layout (flow 2c8addd) and the layout of flow 7898a1d,gate-level simulation of the workload (passed),,,,,,,gate01.rst
 grid04,2026-12-20,synthesis netlist of the frozen RTL (ef0ce72),final,55.6,0,9.1,0,0,23109,grid04.rst
 clock01,2026-12-20,synthesis netlist of the frozen RTL (ef0ce72),final,86.4,0,9.8,0,0,23134,clock01.rst
+signoff03,2026-12-20,clean checkout at 7898a1d (grid04 mesh and clock01 settings),signoff,86.4,0,9.8,0,0,23134,signoff03.rst
