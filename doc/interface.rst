@@ -991,7 +991,9 @@ reset to the checker copy two cycles late, like its other inputs.
   ``clk`` after ``rst_n`` falls.
 * Contents. Every line, dirty or not, and every store in the store buffer is
   discarded. Only lines already evicted (last beat accepted) reach the L2.
-  The registers return to their reset values.
+  The registers return to their reset values. A request accepted before
+  ``rst_n`` falls and not yet answered gets no response, then or after the
+  reset, and the core must issue it again.
 * L2 side. A burst cut by ``rst_n`` is dropped at both ends. The L2's side of
   the three channels must be reset with ``rst_n``: a read accepted before the
   reset gets no fill beat after it, a fill burst is not resumed, and a partly
