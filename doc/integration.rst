@@ -509,9 +509,13 @@ netlist                the final Verilog netlist with the scan chains stitched
 SPEF                   parasitics of the routed block, one file for each corner
 SDC                    constraints of the functional and the shift mode, as
                        signed off
-pin order              every port with its edge, layer and centre
-clock-arrival report   ``clk`` arrival at every macro clock pin and the spread
-                       in each region, at SS and FF
+pin order              every port with its edge, layer, centre and order along
+                       the edge
+clock-arrival report   ``clk`` arrival at every macro clock pin, the spread in
+                       each region, the ``pclk`` registers, skew and insertion,
+                       at SS and FF
+scan chain list        each chain's ``scan_in`` and ``scan_out``, clock, length
+                       and flops in order
 =====================  ==========================================================
 
 The views leave out the following.
@@ -529,7 +533,10 @@ The views leave out the following.
   as signal pins.
 * The netlist has no supply pins and no fill or tap cells.
 * The two SPEF files carry practically the same RC, because the platform has
-  one set of extraction rules. Sign-off made its own extraction from the same rules.
+  one set of extraction rules, and ground each coupling capacitance. Sign-off
+  made its own extraction with couplings from the same rules, so the
+  clock-arrival report of the hand-off reads 70.3 ps of skew at SS where
+  sign-off's extraction gives 68.4 ps.
 * The constraints take the budget reference with a procedure of the
   sign-off environment that finds the flop nearest the mean clock arrival.
   Outside that environment the chip must set the reference from the

@@ -22,3 +22,5 @@ gate01,2026-12-20,route03 layout (flow 2c8addd) and the layout of flow 7898a1d,g
 grid04,2026-12-20,synthesis netlist of the frozen RTL (ef0ce72),final,55.6,0,9.1,0,0,23109,grid04.rst
 clock01,2026-12-20,synthesis netlist of the frozen RTL (ef0ce72),final,86.4,0,9.8,0,0,23134,clock01.rst
 signoff03,2026-12-20,clean checkout at 7898a1d (grid04 mesh and clock01 settings),signoff,86.4,0,9.8,0,0,23134,signoff03.rst
+signoff04,2026-12-20,clean checkout at 9f3a3f3 (release 1.0),signoff,86.4,0,9.8,0,0,23134,release10.rst
+release10,2026-12-20,the build of signoff04,signoff --release (SIGNOFF PASS),86.4,0,9.8,0,0,23134,release10.rst

@@ -24,6 +24,7 @@ Figures come from the whole sign-off run signoff03 (`runs/signoff03.rst`),
 a `make signoff` from a clean checkout at commit 7898a1d, and from the
 project's own checks that the same make ran on the same layout. It ended
 SIGNOFF PASS with an empty pending list, and all five own checks passed.
+The release run signoff04, at commit 9f3a3f3, gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -81,6 +82,19 @@ Open:
 * Six scan outputs are unknown in functional mode in the gate-level run,
   because their chains end on data flops without reset (`runs/gate01.rst`).
 * Sign-off's DRC deck ran on 88 of the die's 437 windows, its default.
+
+## Release 1.0
+
+Release 1.0 is commit 9f3a3f3. From a clean checkout of that commit,
+`make signoff` ended SIGNOFF PASS (run signoff04, the same figures as
+signoff03) with all five own checks passing, `make handoff HANDOFF_RUN=signoff04`
+built the hand-off set, and `signoff run signoff/cheget_l1d.toml --release`
+on the same build also ended SIGNOFF PASS, 29 checks passing (`runs/release10.rst`). The hand-off set is
+the GDS, LEF, Liberty and SPEF at SS and FF, the routed netlist with its scan
+chains, the SDC of both modes, the pin order, the clock arrivals at SS and FF
+and a manifest. Its Liberty models and the macro clock figures rest on the
+SRAMs' typical-only views and are estimates. Later commits add only records
+and documents.
 
 ## Using the repository
 
