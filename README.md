@@ -82,19 +82,23 @@ Open:
 * Six scan outputs are unknown in functional mode in the gate-level run,
   because their chains end on data flops without reset (`runs/gate01.rst`).
 * Sign-off's DRC deck ran on 88 of the die's 437 windows, its default.
+* The SDC files take the port budgets' reference clock arrival from a
+  procedure of the sign-off environment, so a chip flow without it must set
+  that reference itself (`doc/integration.rst`).
 
 ## Release 1.0
 
-Release 1.0 is commit 9f3a3f3. From a clean checkout of that commit,
-`make signoff` ended SIGNOFF PASS (run signoff04, the same figures as
-signoff03) with all five own checks passing, `make handoff HANDOFF_RUN=signoff04`
-built the hand-off set, and `signoff run signoff/cheget_l1d.toml --release`
-on the same build also ended SIGNOFF PASS, 29 checks passing (`runs/release10.rst`). The hand-off set is
-the GDS, LEF, Liberty and SPEF at SS and FF, the routed netlist with its scan
-chains, the SDC of both modes, the pin order, the clock arrivals at SS and FF
-and a manifest. Its Liberty models and the macro clock figures rest on the
-SRAMs' typical-only views and are estimates. Later commits add only records
-and documents.
+Release 1.0 is commit 9f3a3f3 (tag v1.0). From a clean checkout of that
+commit, `make signoff` ended SIGNOFF PASS (run signoff04, the same figures as
+signoff03) with all five own checks passing, `make handoff
+HANDOFF_RUN=signoff04` built the hand-off set, and `signoff run
+signoff/cheget_l1d.toml --release` on the same build also ended SIGNOFF PASS,
+with 29 checks passing (`runs/release10.rst`). The hand-off set is the GDS,
+LEF, Liberty and SPEF at SS and FF, the routed netlist with its scan chains,
+the SDC of both modes, the pin order, the clock arrivals at SS and FF, the
+scan chain list and a manifest. Its Liberty models and the macro clock
+figures rest on the SRAMs' typical-only views and are estimates. Later
+commits add only records and documents.
 
 ## Using the repository
 
