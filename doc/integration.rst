@@ -518,6 +518,15 @@ scan chain list        each chain's ``scan_in`` and ``scan_out``, clock, length
                        and flops in order
 =====================  ==========================================================
 
+Each Liberty view was written in a session that loaded only its own
+corner's libraries, and from the functional constraints without the port
+driving cells, so no arc carries the other corner's delays or a driver's
+delay. The clock-to-output arc of ``resp_valid``, for example, starts at
+524 ps in the SS view and at 294 ps in the FF view. Inside the block, hold
+has 9.8 ps of slack at FF (sign-off run signoff03). Chip-level flat timing
+should be used to confirm hold across the boundary, since the block's
+models do not see the chip's clock tree or its coupling.
+
 The views leave out the following.
 
 * The SRAM macros have no layout of their own. The GDS places them as empty
