@@ -44,7 +44,7 @@ write_def $layout_dir/route.def
 
 # Timing on extracted wires; the database is written before, since extraction drops the
 # router's patches
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
