@@ -32,6 +32,12 @@ Clock        Period                      Logic
 In the shift mode both clocks run at 10 ns and ``scan_en`` is high. Everything
 below describes the functional mode, with ``scan_en`` low.
 
+The periods above are the fastest that the block is built for. Either clock
+may run slower, at any ratio to the other, and the function stays the same.
+Only the APB transfers take longer when ``clk`` is slow, as the APB section
+gives. This covers, for example, ``clk`` on a reference clock of 25 MHz
+before the core's PLL locks, with ``pclk`` at 100 MHz.
+
 
 Ports
 =====
@@ -919,7 +925,10 @@ alike, so it never raises ``fault_lockstep`` by itself.
   checker side of the compare (the checker's ``tag_we[0]``) for one cycle.
   ``fault_lockstep`` is high no later than the edge of ``pclk`` at which the
   write's ``apb_pready`` is sampled, and stays high until ``rst_n``. Bit [2]
-  then reads 0.
+  then reads 0. This holds while the ``clk`` period is below 0.75 of the
+  ``pclk`` period, which includes the specified clocks. With a slower
+  ``clk`` (see the APB section for other ratios), ``fault_lockstep`` is high
+  no later than the fourth rising edge of ``clk`` after that ``pclk`` edge.
 
 
 APB
@@ -934,12 +943,35 @@ captures them in ``pclk`` flops, passes the access to the ``clk`` domain with
 a four-phase request and acknowledge, and ends the access phase when the
 acknowledge returns. ``apb_pready`` is high for exactly one cycle of
 ``pclk`` per transfer, and ``apb_pready``, ``apb_pslverr`` and
-``apb_prdata`` are zero in every other cycle. A lone transfer completes in
-the fifth cycle of its access phase. Every transfer ends within 8 cycles of
+``apb_prdata`` are zero in every other cycle. A transfer is lone when its
+setup phase follows at least four idle cycles of ``pclk`` (``apb_psel``
+low) after the previous transfer's last cycle, with no ``presetn`` between
+them. A lone transfer completes in the fifth cycle of its access phase. Every transfer ends within 8 cycles of
 ``pclk`` after its access phase starts, whether the ``clk`` domain runs or is
 in reset, while ``presetn`` is high. The one exception is the first transfer
 after a ``presetn`` that cut a handshake, which ends within 12 cycles,
 because the cut handshake is finished first.
+
+These cycle counts hold at the specified clocks. At other ratios the
+handshake takes a number of ``clk`` cycles and a number of ``pclk`` cycles,
+and the counts become the following, with ``Tc`` and ``Tp`` the periods of
+``clk`` and ``pclk`` and ``r`` = ``Tc`` / ``Tp``. The counts above are the
+case r < 0.2. A transfer is then lone after 4 + floor(3r) idle cycles.
+
+====================================================  ==========================================
+Transfer                                              Completes in access-phase cycle
+====================================================  ==========================================
+lone, ``clk`` domain running                          5 + floor(4r) to 5 + floor(5r)
+lone, ``clk`` domain in reset                         5 + floor(2r) to 5 + floor(3r)
+any, while ``presetn`` is high                        at most 8 + floor(3r) + floor(5r)
+first after a ``presetn`` that cut a handshake        at most 12 + floor(3r) + 2 floor(5r)
+====================================================  ==========================================
+
+For example, with ``clk`` at 40 ns and ``pclk`` at 10 ns (r = 4) a lone
+transfer completes in cycle 21 to 25. Both clocks must toggle for a transfer
+to complete, also while the ``clk`` domain is in reset. Two-flop synchronizers
+in silicon can take one more edge of either clock than these counts, which
+come from the RTL.
 
 The ``clk`` side captures address, data and direction once, into a register
 enabled by the synchronized request. The main copy reads that register

@@ -983,7 +983,15 @@ by their plusargs: ``test=workload``, ``test=random`` (seeds 1 and 2),
 ``test=collide``, ``test=ecc``, ``test=tag``, ``test=lockstep``,
 ``test=core_reset``, ``test=apb_reset``, ``test=apb``, ``test=replay`` and
 ``test=victim`` (victim choice by pseudo-LRU in every set, with a tag reread
-that fails after the victim's drains). The workload prints ``lookups_per_kcycle``, ``hit_latency_cycles``,
+that fails after the victim's drains). Seven more runs take the APB
+registers, a ``presetn`` that cuts a transfer and lockstep injection to
+other clock ratios, with ``pclk`` at 10 ns: ``test=apb_registers`` with
+``clk`` at 40 ns, ``test=apb_cut`` with ``clk`` at 40 ns and 9 ns (and once
+with ``pclk`` at 100 ns and ``clk`` at 1.176 ns), and ``test=lockstep`` with
+``clk`` at 40 ns, 9 ns and 7 ns. Sign-off allows the bench twelve runs, so
+these seven stand in the sign-off configuration as an extra bench, which
+counts for coverage and mutants but not at a release. The workload prints
+``lookups_per_kcycle``, ``hit_latency_cycles``,
 ``replay_latency_cycles`` and ``corrected_latency_cycles``. Each design
 review finding has its test or run, as listed in Cheget-L1D design review.
 Our own scripts run a scan shift through every chain and a four-state
