@@ -63,3 +63,19 @@ reason = "the held transfer and the answer stay still from before their level ri
 # give 2.42 mW against their 1.5 mW and get nothing.
 [power]
 macro_mw.fakeram_256x64 = 0.077
+
+# Runs at other clock ratios
+[[extra_bench]]
+top = "cheget_l1d_tb"
+files = ["model/cheget_l1d_model_pkg.sv", "tb/cheget_l2_model.sv", "tb/cheget_apb_master.sv", "tb/cheget_l1d_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=apb_registers +clk_period_ns=40 +pclk_period_ns=10",
+  "+test=apb_cut +clk_period_ns=40 +pclk_period_ns=10",
+  "+test=apb_cut +clk_period_ns=9 +pclk_period_ns=10",
+  "+test=apb_cut +clk_period_ns=1.176 +pclk_period_ns=100 +cut_rounds=1",
+  "+test=lockstep +clk_period_ns=40 +pclk_period_ns=10",
+  "+test=lockstep +clk_period_ns=9 +pclk_period_ns=10",
+  "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10"
+]

@@ -22,6 +22,18 @@ BENCH_RUNS := \
   "+test=apb" \
   "+test=replay" \
   "+test=victim"
+
+# Runs at other ratios of the two clocks, apart from the twelve above. Their
+# periods win over +period_ns. Sign-off runs them as an extra bench in its
+# coverage and mutant checks, and not in its bench check.
+BENCH_RATIO_RUNS := \
+  "+test=apb_registers +clk_period_ns=40 +pclk_period_ns=10" \
+  "+test=apb_cut +clk_period_ns=40 +pclk_period_ns=10" \
+  "+test=apb_cut +clk_period_ns=9 +pclk_period_ns=10" \
+  "+test=apb_cut +clk_period_ns=1.176 +pclk_period_ns=100 +cut_rounds=1" \
+  "+test=lockstep +clk_period_ns=40 +pclk_period_ns=10" \
+  "+test=lockstep +clk_period_ns=9 +pclk_period_ns=10" \
+  "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10"
 BENCH_PERIOD ?= 1.176
 TEST ?= workload
 
@@ -36,20 +48,28 @@ $(BENCH_DIR)/obj/bench: $(BENCH_FILES) tb/cheget_l1d_tests.svh $(BENCH_RTL) $(BE
 .PHONY: bench bench-verilator bench-one bench-build gate-sim
 bench-build: $(BENCH_DIR)/obj/bench
 
+# One Verilator run of the plusargs in run, which sets failed when it fails
+bench_verilator_run = \
+  name=$$(echo $$run | sed -e 's/+//g' -e 's/ /,/g'); \
+  start=$$(date +%s.%N); \
+  $(BENCH_DIR)/obj/bench $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$$name.log 2>&1; \
+  end=$$(date +%s.%N); \
+  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/run.$$name.log | grep -v '^ *$$' | tail -1); \
+  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/run.$$name.log; then \
+    printf '%-26s pass %6.2f s\n' $$name $$(echo "$$end - $$start" | bc); \
+  else \
+    printf '%-26s FAIL %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/run.$$name.log)"; \
+    failed=1; \
+  fi
+
 bench-verilator: $(BENCH_DIR)/obj/bench
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  name=$$(echo $$run | sed -e 's/+//g' -e 's/ /,/g'); \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/bench $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$$name.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/run.$$name.log | grep -v '^ *$$' | tail -1); \
-	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/run.$$name.log; then \
-	    printf '%-26s pass %6.2f s\n' $$name $$(echo "$$end - $$start" | bc); \
-	  else \
-	    printf '%-26s FAIL %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/run.$$name.log)"; \
-	    failed=1; \
-	  fi; \
+	  $(bench_verilator_run); \
+	done; \
+	echo "At other clock ratios:"; \
+	for run in $(BENCH_RATIO_RUNS); do \
+	  $(bench_verilator_run); \
 	done; \
 	test $$failed = 0
 
@@ -74,17 +94,24 @@ bench:
 	@rm -f $(BENCH_4STATE_DIR)/run.*
 	@for run in $(BENCH_RUNS); do \
 	  echo "$$(echo $$run | sed -e 's/+//g' -e 's/ /,/g') $$run"; \
-	done > $(BENCH_4STATE_DIR)/runs.txt
+	done > $(BENCH_4STATE_DIR)/runs.main
+	@for run in $(BENCH_RATIO_RUNS); do \
+	  echo "$$(echo $$run | sed -e 's/+//g' -e 's/ /,/g') $$run"; \
+	done > $(BENCH_4STATE_DIR)/runs.ratio
+	@cat $(BENCH_4STATE_DIR)/runs.main $(BENCH_4STATE_DIR)/runs.ratio > $(BENCH_4STATE_DIR)/runs.txt
 	@start=$$(date +%s.%N); \
 	SIM="$(SIM)" $(SIM_BENCH) -j $(BENCH_JOBS) -I tb -timescale 1ns/1ps +period_ns=$(BENCH_PERIOD) \
 	  $(BENCH_4STATE_DIR) $(BENCH_TOP) $(BENCH_4STATE_DIR)/runs.txt $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES); \
 	end=$$(date +%s.%N); \
 	failed=0; \
-	while read -r name arguments; do \
-	  $(call bench_verdict,$(BENCH_4STATE_DIR)); \
-	  printf '%-26s %s%s\n' $$name $$verdict "$${reason:+  $$reason}"; \
-	  [ $$verdict = pass ] || failed=1; \
-	done < $(BENCH_4STATE_DIR)/runs.txt; \
+	for list in main ratio; do \
+	  [ $$list = main ] || echo "At other clock ratios:"; \
+	  while read -r name arguments; do \
+	    $(call bench_verdict,$(BENCH_4STATE_DIR)); \
+	    printf '%-26s %s%s\n' $$name $$verdict "$${reason:+  $$reason}"; \
+	    [ $$verdict = pass ] || failed=1; \
+	  done < $(BENCH_4STATE_DIR)/runs.$$list; \
+	done; \
 	printf '%d runs in %.1f s, logs in %s\n' $$(wc -l < $(BENCH_4STATE_DIR)/runs.txt) $$(echo "$$end - $$start" | bc) $(BENCH_4STATE_DIR); \
 	test $$failed = 0
 

@@ -13,16 +13,30 @@ module cheget_apb_master (
 );
 
   int access_limit = 8;
+  bit access_limit_given = 0;
   int longest_access = 0;
-  int access_histogram [16];
+  int access_histogram [128];
+
+  // Clock ratio r = Tc / Tp, and the state of the clk domain, both kept by
+  // the testbench
+  real ratio = 0.0;
+  bit core_running = 0;
+  int core_reset_edges = 0;
+  bit core_in_reset = 0;
+  int core_releases = 0;
 
   // A presetn that cuts a handshake lets the next transfer take longer
   bit handshake_cut = 0;
 
-  // Edges since the last transfer ended, with presetn high and no select;
-  // a transfer after four of them is lone and ends in its fifth cycle
+  // Edges since the last transfer ended, with presetn high and no select
   int idle_edges = 0;
   int lone_checked = 0;
+  int lone_in_reset_checked = 0;
+
+  // Edges of clk after the pclk edge that last sampled apb_pready, counted
+  // by the testbench
+  realtime ready_time = 0;
+  int clk_edges_after_ready = 0;
 
   always @(posedge pclk) begin
     if (!presetn || psel) idle_edges = 0;
@@ -33,14 +47,70 @@ module cheget_apb_master (
   int transfers = 0;
   bit busy = 0;
 
+  // Rising edges of pclk, set by the testbench
+  real pclk_first_rise_ns = 0.0;
+  real pclk_period_ns = 10.0;
+
   initial begin
-    void'($value$plusargs("apb_access_limit=%d", access_limit));
+    access_limit_given = $value$plusargs("apb_access_limit=%d", access_limit);
     psel = 0;
     penable = 0;
     pwrite = 0;
     paddr = '0;
     pwdata = '0;
   end
+
+  // Cycle counts of the access phase at ratio r. Below r = 0.2 every floor
+  // term is zero, which gives the counts at the specified clocks.
+  function automatic int floor_ratio(int factor);
+    return int'($floor(real'(factor) * ratio));
+  endfunction
+
+  function automatic int lone_first();
+    return 5 + floor_ratio(4);
+  endfunction
+
+  function automatic int lone_last();
+    return 5 + floor_ratio(5);
+  endfunction
+
+  function automatic int any_limit();
+    return access_limit_given ? access_limit : 8 + floor_ratio(3) + floor_ratio(5);
+  endfunction
+
+  function automatic int cut_limit();
+    return 12 + floor_ratio(3) + 2 * floor_ratio(5);
+  endfunction
+
+  // Idle edges after which a transfer is lone: one more than the 3 + floor(3r)
+  // cycles that the previous acknowledge may take to fall, which is what the
+  // limit of any transfer adds to that of a lone one
+  function automatic int lone_idle_edges();
+    return 4 + floor_ratio(3);
+  endfunction
+
+  // Below r = 0.2 a lone transfer ends in its fifth cycle whatever the clk
+  // domain does. Above, it has one window with the domain running and
+  // another with the domain in reset for the whole transfer.
+  function automatic bit lone_needs_core();
+    return floor_ratio(5) > 0;
+  endfunction
+
+  function automatic int lone_in_reset_first();
+    return 5 + floor_ratio(2);
+  endfunction
+
+  function automatic int lone_in_reset_last();
+    return 5 + floor_ratio(3);
+  endfunction
+
+  // True at the time of a rising edge of pclk, to the picosecond
+  function automatic bit at_pclk_edge();
+    real since;
+    since = $realtime - pclk_first_rise_ns;
+    since = since - pclk_period_ns * $floor(since / pclk_period_ns + 0.5);
+    return since > -0.0005 && since < 0.0005;
+  endfunction
 
   function automatic void fail(string reason);
     errors++;
@@ -87,8 +157,22 @@ module cheget_apb_master (
     int waited;
     int limit;
     bit lone;
+    bit lone_in_reset;
+    int reset_edges_before;
+    int releases_before;
+    int first;
+    int last;
     #(0.01);
-    lone = idle_edges >= 4 && !handshake_cut;
+
+    // A call made 0.01 ns ahead of a pclk edge would change the bus at that
+    // edge. The slave may then take the setup phase a cycle early, so the
+    // master waits until just after the edge.
+    if (at_pclk_edge()) #(hold_ns);
+
+    lone = idle_edges >= lone_idle_edges() && !handshake_cut && (core_running || !lone_needs_core());
+    lone_in_reset = idle_edges >= lone_idle_edges() && !handshake_cut && lone_needs_core() && core_in_reset;
+    reset_edges_before = core_reset_edges;
+    releases_before = core_releases;
     busy = 1;
     aborted = 0;
     rdata = '0;
@@ -112,7 +196,7 @@ module cheget_apb_master (
     #(hold_ns);
     penable = 1;
     waited = 0;
-    limit = handshake_cut ? 12 : access_limit;
+    limit = handshake_cut ? cut_limit() : any_limit();
     handshake_cut = 0;
     forever begin
       @(posedge pclk);
@@ -122,10 +206,29 @@ module cheget_apb_master (
         break;
       end
       if (pready) begin
-        if (lone && waited + 1 != 5) fail($sformatf("lone transfer at %h ended in cycle %0d of its access phase, not 5", addr, waited + 1));
-        if (lone) lone_checked++;
+        ready_time = $realtime;
+        clk_edges_after_ready = 0;
+        if (lone && lone_needs_core() && core_reset_edges != reset_edges_before) lone = 0;
+        if (lone_in_reset && core_releases != releases_before) lone_in_reset = 0;
+        if (lone) begin
+          first = lone_first();
+          last = lone_last();
+        end else begin
+          first = lone_in_reset_first();
+          last = lone_in_reset_last();
+        end
+        if ((lone || lone_in_reset) && (waited + 1 < first || waited + 1 > last)) begin
+          if (first == last)
+            fail($sformatf("lone transfer at %h ended in cycle %0d of its access phase, not %0d%s", addr, waited + 1, first,
+                           lone_in_reset ? ", with the clk domain in reset" : ""));
+          else
+            fail($sformatf("lone transfer at %h ended in cycle %0d of its access phase, not %0d to %0d%s", addr, waited + 1,
+                           first, last, lone_in_reset ? ", with the clk domain in reset" : ""));
+        end
+        if (lone || lone_in_reset) lone_checked++;
+        if (lone_in_reset) lone_in_reset_checked++;
         if (waited + 1 > longest_access) longest_access = waited + 1;
-        if (waited < 16) access_histogram[waited + 1]++;
+        if (waited + 1 < $size(access_histogram)) access_histogram[waited + 1]++;
         rdata = prdata;
         error = pslverr;
         if (^prdata === 1'bx && !write) fail($sformatf("apb_prdata unknown reading %h", addr));

@@ -208,9 +208,18 @@ module cheget_l1d_tb;
     $error("testbench check failed");
   endtask
 
+  // Clock periods. A run at another ratio of the clocks names its periods,
+  // which win over the period_ns that sign-off adds to every run.
+  function automatic void read_periods();
+    real pclk_period_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("clk_period_ns=%f", period_ns));
+    if ($value$plusargs("pclk_period_ns=%f", pclk_period_ns)) pclk_half_ns = pclk_period_ns / 2.0;
+  endfunction
+
   // Clocks
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
+    read_periods();
     forever begin
       #(period_ns / 2.0) clk = ~clk;
     end
@@ -249,9 +258,13 @@ module cheget_l1d_tb;
   always @(posedge clk) begin
     bit accepted;
     cycle++;
+    if ($realtime > u_apb.ready_time) u_apb.clk_edges_after_ready++;
 
     if (!rst_n) begin
       reset_edges++;
+      u_apb.core_running = 0;
+      u_apb.core_reset_edges++;
+      u_apb.core_in_reset = 1;
       check_in_reset();
       if (!in_reset) begin
         in_reset = 1;
@@ -271,8 +284,13 @@ module cheget_l1d_tb;
         in_reset = 0;
         reset_edges = 0;
         release_cycle = cycle;
+        u_apb.core_in_reset = 0;
+        u_apb.core_releases++;
       end
       monitor_edge();
+
+      // The clk side of the bridge runs once the reset synchronizer releases
+      if (cycle - release_cycle >= 3) u_apb.core_running = 1;
     end
 
     // Request handshake and the next request
@@ -796,11 +814,13 @@ module cheget_l1d_tb;
     begin
       string lengths;
       lengths = "";
-      for (int n = 1; n <= 12; n++) begin
+      for (int n = 1; n < $size(u_apb.access_histogram); n++) begin
         if (u_apb.access_histogram[n] > 0) lengths = {lengths, $sformatf(" %0dx%0d", u_apb.access_histogram[n], n)};
       end
       $display("APB access phases (count x cycles):%s, %0d lone; fill offered beside a held eviction in %0d cycles", lengths,
                u_apb.lone_checked, u_l2.fill_beside_held_eviction);
+      if (u_apb.lone_in_reset_checked > 0)
+        $display("lone transfers with the clk domain in reset: %0d", u_apb.lone_in_reset_checked);
     end
     $display("summary: %0d cycles, %0d loads, %0d stores, %0d responses, %0d replays, %0d L2 reads, %0d fills, %0d evictions, %0d/%0d corrected, %0d/%0d uncorrected cycles/events, %0d APB transfers",
              cycle, loads_accepted, stores_accepted, responses_seen, replays_seen, u_l2.reads_accepted, u_l2.fills_done,
@@ -841,8 +861,14 @@ module cheget_l1d_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    pclk_phase_ns = real'($urandom % 10000) / 1000.0;
+    read_periods();
+    u_apb.ratio = period_ns / (2.0 * pclk_half_ns);
+    u_apb.pclk_period_ns = 2.0 * pclk_half_ns;
+    pclk_phase_ns = real'($urandom % 10000) / 1000.0 * (pclk_half_ns / 5.0);
     $display("test %s seed %0d pclk phase %0.3f ns", test_name, seed, pclk_phase_ns);
+    u_apb.pclk_first_rise_ns = pclk_phase_ns + pclk_half_ns;
+    if (period_ns != 1.176 || pclk_half_ns != 5.0)
+      $display("clk %0.3f ns, pclk %0.3f ns, ratio %0.4f", period_ns, 2.0 * pclk_half_ns, u_apb.ratio);
     start_pclk();
     test_started = 1;
   end

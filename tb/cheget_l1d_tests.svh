@@ -591,16 +591,15 @@ endtask
 // Register map
 //----------------------------------------------------------------------------
 
-task automatic test_apb();
+bit [11:0] injection_registers [4] = '{REG_INJ_DATA_LO, REG_INJ_DATA_HI, REG_INJ_CHECK, REG_INJ_READ};
+
+task automatic apb_register_map();
   bit [11:0] unmapped [] = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC,
                              12'h001, 12'h002, 12'h007, 12'h00E, 12'h023, 12'h031};
   bit [11:0] read_only [] = '{REG_STATUS, REG_ERR_INFO, REG_ERR_ADDR_LO, REG_ERR_ADDR_HI};
   bit [11:0] read_write [] = '{REG_INJ_DATA_LO, REG_INJ_DATA_HI, REG_INJ_CHECK, REG_INJ_READ};
   bit [31:0] patterns [] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0001, 32'h8000_0000};
   bit [31:0] value;
-
-  start_watchdog(800);
-  power_on_reset();
 
   // Values after reset
   for (int a = 0; a <= 12'h30; a += 4) reg_read(12'(a), value);
@@ -640,10 +639,11 @@ task automatic test_apb();
       else reg_read(read_write[(order + 3 * i) % 4], value);
     end
   end
+endtask
 
-  test_counter_saturation();
-
-  // APB while the core is held in reset
+// APB while the core is held in reset
+task automatic apb_in_core_reset();
+  bit [31:0] value;
   set_rst_n(0);
   wait_cycles(6);
   core_in_reset_for_apb = 1;
@@ -654,6 +654,156 @@ task automatic test_apb();
   set_rst_n(1);
   wait_ready();
   for (int a = 0; a <= 12'h30; a += 4) reg_read(12'(a), value);
+endtask
+
+task automatic test_apb();
+  start_watchdog(800);
+  power_on_reset();
+  apb_register_map();
+  test_counter_saturation();
+  apb_in_core_reset();
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// APB at other clock ratios
+//----------------------------------------------------------------------------
+
+// Watchdog of the ratio tests, in time that scales with either period
+function automatic real ratio_watchdog_us(real clk_cycles, real pclk_cycles);
+  return (clk_cycles * period_ns + pclk_cycles * 2.0 * pclk_half_ns) / 1000.0;
+endfunction
+
+// Lone transfers, each after a random idle gap, so that the request meets
+// the clk edges at many phases
+task automatic lone_transfers(int rounds);
+  bit [31:0] value;
+  int lone_before;
+  lone_before = u_apb.lone_checked;
+  for (int i = 0; i < rounds; i++) begin
+    bit [11:0] register;
+    repeat (u_apb.lone_idle_edges() + int'($urandom % 7)) @(posedge pclk);
+    register = injection_registers[$urandom % 4];
+    if (($urandom % 2) == 0) reg_write(register, $urandom);
+    else reg_read(register, value);
+  end
+  if (u_apb.lone_checked - lone_before != rounds)
+    fail($sformatf("%0d of %0d transfers after an idle gap were checked as lone", u_apb.lone_checked - lone_before, rounds));
+endtask
+
+// Lone transfers while the core is held in reset, which end with PSLVERR
+task automatic lone_transfers_in_core_reset(int rounds);
+  set_rst_n(0);
+  wait_cycles(6);
+  core_in_reset_for_apb = 1;
+  lone_transfers(rounds);
+  core_in_reset_for_apb = 0;
+  set_rst_n(1);
+  wait_ready();
+endtask
+
+task automatic test_apb_registers();
+  start_watchdog(ratio_watchdog_us(5000, 40000));
+  power_on_reset();
+  apb_register_map();
+  lone_transfers(40);
+  apb_in_core_reset();
+  lone_transfers_in_core_reset(12);
+  finish_run();
+endtask
+
+// A transfer cut by presetn alone, then the first access after presetn, in
+// its first cycle, to another register. The cut write takes effect whole or
+// not at all, and nothing of it reaches the other registers.
+task automatic test_apb_cut();
+  bit [6:0] sets [$];
+  address_list_t pool;
+  bit [31:0] value;
+  bit [31:0] old_values [4];
+  bit error;
+  bit aborted;
+  bit [31:0] cut_value;
+  bit cut_error;
+  bit cut_aborted;
+  int span;
+  int rounds;
+
+  // Rounds of cut points, from the setup phase to one cycle after the
+  // slowest lone end. A run with a slow pclk may ask for fewer.
+  span = u_apb.lone_last() + 2;
+  rounds = 3;
+  void'($value$plusargs("cut_rounds=%d", rounds));
+
+  start_watchdog(ratio_watchdog_us(10000, 8000 * rounds));
+  power_on_reset();
+  l2_pressure(70, 10, 20);
+  sets.push_back(7'd100);
+  sets.push_back(7'd101);
+  pool = make_pool(sets, 5);
+  foreach (injection_registers[i]) reg_write(injection_registers[i], $urandom);
+  start_traffic(pool, 60);
+
+  for (int k = 0; k < rounds * span; k++) begin
+    int target;
+    int other;
+    bit cut_write;
+    bit first_write;
+    bit [31:0] written;
+    bit [31:0] if_written;
+    bit expect_error;
+
+    target = int'($urandom % 4);
+    other = (target + 1 + int'($urandom % 3)) % 4;
+    cut_write = ($urandom % 4) != 0;
+    written = $urandom;
+    foreach (injection_registers[i]) model.register_read(injection_registers[i], dut_ready, old_values[i], expect_error);
+    if (cut_write) begin
+      void'(model.register_write(injection_registers[target], written));
+      model.register_read(injection_registers[target], dut_ready, if_written, expect_error);
+      void'(model.register_write(injection_registers[target], old_values[target]));
+    end else begin
+      if_written = old_values[target];
+    end
+
+    fork
+      u_apb.transfer(cut_write, injection_registers[target], written, cut_value, cut_error, cut_aborted);
+    join_none
+    repeat (k % span) @(posedge pclk);
+    set_presetn(0);
+    repeat ($urandom % 3) @(posedge pclk);
+    set_presetn(1);
+    wait (!u_apb.busy);
+
+    // First access after presetn: mostly a read, which shows a cut write
+    // that landed on its address
+    first_write = ($urandom % 4) == 0;
+    if (first_write) begin
+      written = $urandom;
+      u_apb.transfer(1, injection_registers[other], written, value, error, aborted);
+      if (aborted || error) fail($sformatf("APB write of %h after presetn failed", injection_registers[other]));
+      void'(model.register_write(injection_registers[other], written));
+    end else begin
+      u_apb.transfer(0, injection_registers[other], '0, value, error, aborted);
+      if (aborted || error) fail($sformatf("APB read of %h after presetn failed", injection_registers[other]));
+      if (value !== old_values[other])
+        fail($sformatf("%h reads %h after a transfer to %h cut by presetn, expected %h", injection_registers[other], value,
+                       injection_registers[target], old_values[other]));
+    end
+
+    // The cut transfer's own register, then all four against the model
+    apb_call(0, injection_registers[target], '0, 1, value);
+    if (apb_result_error) fail($sformatf("APB read of %h failed", injection_registers[target]));
+    if (value !== old_values[target] && value !== if_written)
+      fail($sformatf("%h is %h after a %s cut by presetn, neither %h nor %h", injection_registers[target], value,
+                     cut_write ? "write" : "read", old_values[target], if_written));
+    void'(model.register_write(injection_registers[target], value));
+    foreach (injection_registers[i]) reg_read(injection_registers[i], value);
+    reg_read(REG_STATUS, value);
+  end
+
+  lone_transfers(8);
+  stop_traffic();
+  read_back(pool);
   finish_run();
 endtask
 
@@ -661,11 +811,30 @@ endtask
 // Lockstep injection
 //----------------------------------------------------------------------------
 
+// From r = 0.75 on, fault_lockstep may follow the pclk edge that samples
+// apb_pready by up to four clk edges. Each is checked just after it.
+task automatic wait_lockstep_fault();
+  forever begin
+    if (fault_lockstep === 1'b1) break;
+    if (u_apb.clk_edges_after_ready >= 4) begin
+      fail("fault_lockstep not high at the fourth clk edge after the injecting write completed");
+      return;
+    end
+    @(posedge clk);
+    #(period_ns / 10.0);
+  end
+  $display("fault_lockstep high %0d clk edges after the injecting write completed", u_apb.clk_edges_after_ready);
+endtask
+
 task automatic inject_lockstep();
   bit [31:0] value;
   lockstep_allowed = 1;
   reg_write(REG_INJ_CTRL, 32'h4);
-  if (fault_lockstep !== 1'b1) fail("fault_lockstep not high when the injecting write completed");
+  if (u_apb.ratio < 0.75) begin
+    if (fault_lockstep !== 1'b1) fail("fault_lockstep not high when the injecting write completed");
+  end else begin
+    wait_lockstep_fault();
+  end
   model.inj_ctrl[2] = 0;
   reg_read(REG_INJ_CTRL, value);
   wait_cycles(50);
@@ -674,8 +843,11 @@ endtask
 task automatic test_lockstep();
   bit [6:0] sets [$];
   address_list_t pool;
+  real watchdog_us;
 
-  start_watchdog(100);
+  // 100 us at the specified clocks, longer with a slow clk
+  watchdog_us = ratio_watchdog_us(8000, 4000);
+  start_watchdog(watchdog_us > 100.0 ? watchdog_us : 100.0);
   power_on_reset();
   l2_pressure(70, 10, 20);
   sets.push_back(7'd110);
@@ -1496,8 +1668,21 @@ end
 
 initial begin
   wait (test_started);
-  if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb", "replay", "victim"})) begin
+  if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb",
+                          "apb_registers", "apb_cut", "replay", "victim"})) begin
     fail($sformatf("unknown test %s", test_name));
     $finish;
   end
+end
+
+// Later tests come last, so that the processes above keep their random
+// streams
+initial begin
+  wait (test_started);
+  if (test_name == "apb_registers") test_apb_registers();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "apb_cut") test_apb_cut();
 end
