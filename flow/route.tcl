@@ -43,8 +43,10 @@ write_db $layout_dir/route.odb
 write_def $layout_dir/route.def
 
 # Timing on extracted wires; the database is written before, since extraction drops the
-# router's patches
+# router's patches. The timer sees the extraction only once it is read back as SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/route.spef
+read_spef $layout_dir/route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
