@@ -119,8 +119,10 @@ Clocks
 
 The two clocks are asynchronous to each other. Every crossing between them
 is inside the block, in the APB bridge, so the chip needs no phase or
-frequency relation between them. Neither clock is divided or gated at the
-boundary.
+frequency relation between them. Either clock may run slower than the table
+gives, at any ratio to the other, and only the APB transfers then take
+longer (interface specification, sections Clocks and APB). Neither clock is
+divided or gated at the boundary.
 
 ===========  ======================  ==============  ========================================================
 Pin          Functional mode         Shift mode      Sinks
@@ -505,10 +507,14 @@ GDS                    the routed block with the standard-cell layout merged in
 LEF                    outline, signal pins, M9 supply straps as pins,
                        obstructions
 Liberty                timing model of the functional mode at SS and at FF
-netlist                the final Verilog netlist with the scan chains stitched
+netlist                the final Verilog netlist with the scan chains stitched,
+                       without supplies or physical-only cells, for simulation
+                       and timing
+physical netlist       the same netlist with ``VDD`` and ``VSS`` on every
+                       instance and every tap and fill cell, for the chip's LVS
 SPEF                   parasitics of the routed block, one file for each corner
-SDC                    constraints of the functional and the shift mode, as
-                       signed off
+SDC                    constraints of the functional and the shift mode at SS
+                       and at FF, one file each, which a timer reads alone
 pin order              every port with its edge, layer, centre and order along
                        the edge
 clock-arrival report   ``clk`` arrival at every macro clock pin, the spread in
@@ -522,7 +528,7 @@ Each Liberty view was written in a session that loaded only its own
 corner's libraries, and from the functional constraints without the port
 driving cells, so no arc carries the other corner's delays or a driver's
 delay. The clock-to-output arc of ``resp_valid``, for example, starts at
-524 ps in the SS view and at 294 ps in the FF view. Inside the block, hold
+520 ps in the SS view and at 291 ps in the FF view. Inside the block, hold
 has 9.8 ps of slack at FF (sign-off run signoff03). Chip-level flat timing
 should be used to confirm hold across the boundary, since the block's
 models do not see the chip's clock tree or its coupling.
@@ -538,19 +544,44 @@ The views leave out the following.
   cover paths inside the block, so the model may be tighter than the block.
 * The LEF obstructs M1 to M9 and the threshold-voltage layers over the whole
   outline, so no chip wiring crosses the block. It shows the M9 straps but
-  not the M8 straps, has no antenna figures, and marks ``clk`` and ``pclk``
-  as signal pins.
-* The netlist has no supply pins and no fill or tap cells.
-* The two SPEF files carry practically the same RC, because the platform has
-  one set of extraction rules, and ground each coupling capacitance. Sign-off
-  made its own extraction with couplings from the same rules, so the
-  clock-arrival report of the hand-off reads 70.3 ps of skew at SS where
-  sign-off's extraction gives 68.4 ps.
-* The constraints take the budget reference with a procedure of the
-  sign-off environment that finds the flop nearest the mean clock arrival.
-  Outside that environment the chip must set the reference from the
-  arrivals under `Clocks`_.
+  not the M8 straps and has no antenna figures. ``clk`` and ``pclk`` are
+  clock pins, ``VDD`` and ``VSS`` power and ground, and every other pin a
+  signal.
+* The block has no decap cells, so the physical netlist holds only logic,
+  clock, tap and fill cells and the 22 macros.
+* The two SPEF files carry the same RC, because the platform has one set of
+  extraction rules. They come from OpenROAD's extraction with the platform's
+  via resistances, as sign-off's does, and hold the same parasitics as
+  sign-off's, couplings included. Only the hierarchy divider in the header
+  differs.
+* OpenSTA with the kit's sequential Liberty as shipped passes no rising
+  clock edge through a clock gate while ``scan_en`` is high, because the
+  gate's falling arc has a ``when`` condition that is then constant. In the
+  shift mode it leaves about 9,300 registers untimed, and at SS every port
+  as well, since both SS reference registers sit behind clock gates. A chip
+  that times the shift mode in OpenSTA should read copies of those
+  libraries without that condition, which is always true in shift. The
+  functional mode is not affected.
 * There is no power intent file, since the block has one always-on supply.
+
+The constraints come as four files, one for each mode at SS and at FF. Each
+reads no other file. Its port budgets count from the clock pin of the
+register that sign-off found nearest the mean clock arrival at that corner
+(``-reference_pin``), and its clocks are propagated, because the block is
+timed with its own clock tree. In the release build these registers were
+the following.
+
+======  ===============================================  ============================
+Corner  ``clk`` reference register                       ``pclk`` reference register
+======  ===============================================  ============================
+SS      ``u_checker/u_fill.g_half[1].word[1][29]``       ``u_bridge/hold_wdata[5]``
+FF      ``u_lag/stage_two[172]``                         ``u_bridge/rdata[25]``
+======  ===============================================  ============================
+
+A fresh OpenSTA session that reads only the hand-off netlist, SPEF and SDC
+with the kit's and the macros' Liberty (``make handoff-timing``) gives the
+same worst slacks as sign-off, for each mode and corner and for each group
+of ports. The comparison is in the release record in ``runs/``.
 
 
 Status

@@ -6,12 +6,14 @@
 HANDOFF_RUN ?=
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
-HANDOFF_RECORD = $(BUILD)/signoff/cheget_l1d/report.json
+# HANDOFF_SIGNOFF is that run's folder, whose record must name this build's final DEF
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/cheget_l1d
+HANDOFF_RECORD = $(HANDOFF_SIGNOFF)/report.json
 # The GDS that sign-off's drc and lvs judge, with the configuration's variables put in
 HANDOFF_GDS := $(shell python3 -c 'import sys, string, tomllib; \
   config = tomllib.load(open(sys.argv[1], "rb")); \
   print(string.Template(config["files"]["gds"]).safe_substitute(config.get("vars", {})))' $(CONFIG) 2> /dev/null)
-HANDOFF_VIEWS = $(addprefix $(VIEWS_DIR)/cheget_l1d,.lef _ss.lib _ff.lib _ss.spef _ff.spef)
+HANDOFF_VIEWS = $(addprefix $(VIEWS_DIR)/cheget_l1d,.lef _ss.lib _ff.lib _ss.spef _ff.spef _physical.v)
 HANDOFF_CHAIN_LIST = $(LAYOUT_DIR)/cheget_l1d_scan_chains.txt
 HANDOFF_TIME_LIMIT = 1800
 
@@ -50,7 +52,16 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS)
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/cheget_l1d.gds
-	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/cheget_l1d.v $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)
+	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/cheget_l1d.v $(HANDOFF_DIR)
+
+	@for source in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+	  mode=$${source%%:*}; \
+	  for corner in ss ff; do \
+	    tclsh flow/handoff_sdc.tcl -mode $$mode -corner $$corner -sdc $${source#*:} -signoff $(HANDOFF_SIGNOFF) \
+	      -run $(HANDOFF_RUN) -layout $(LAYOUT_DIR)/final.def -netlist $(HANDOFF_DIR)/cheget_l1d.v \
+	      -out $(HANDOFF_DIR)/cheget_l1d_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
+	done
 
 	@HANDOFF_PIN_LIST=$(VIEWS_DIR)/cheget_l1d_pins.csv HANDOFF_PIN_ORDER=$(HANDOFF_DIR)/cheget_l1d_pins.csv \
 	  $(call handoff_session,flow/handoff_pins.tcl,pins)
@@ -76,3 +87,27 @@ handoff:
 	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_GDS=$(HANDOFF_GDS) \
 	  HANDOFF_RECORD=$(HANDOFF_RECORD) VIEWS_DIR=$(VIEWS_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 	  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) tclsh flow/handoff_manifest.tcl
+
+# Hand-off timing
+# A fresh OpenSTA session for each mode and corner reads the hand-off set and
+# the platform's Liberty alone, and its slacks are set against the sign-off run.
+HANDOFF_TIMING_DIR = $(BUILD)/handoff_timing
+
+.PHONY: handoff-timing
+handoff-timing:
+	rm -rf $(HANDOFF_TIMING_DIR)
+	mkdir -p $(HANDOFF_TIMING_DIR)
+	@for mode in func shift; do \
+	  for corner in ss ff; do \
+	    log=$(HANDOFF_TIMING_DIR)/$${mode}_$$corner.log; \
+	    HANDOFF_DIR=$(HANDOFF_DIR) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	      TIMING_SLACKS=$(HANDOFF_TIMING_DIR)/$${mode}_$$corner.tsv \
+	      timeout $(HANDOFF_TIME_LIMIT) sta -no_init -no_splash -exit -threads $(THREADS) flow/handoff_timing.tcl \
+	      > $$log 2>&1; \
+	    code=$$?; \
+	    grep -h "^handoff_timing\|^Error" $$log; \
+	    if [ $$code -ne 0 ]; then echo "handoff_timing: FAIL, $$mode $$corner (exit $$code, log $$log)"; exit 1; fi; \
+	  done; \
+	done
+	python3 flow/handoff_timing.py --signoff $(HANDOFF_SIGNOFF) --layout $(LAYOUT_DIR)/final.def \
+	  --timing $(HANDOFF_TIMING_DIR) --table $(HANDOFF_TIMING_DIR)/comparison.txt

@@ -50,10 +50,13 @@ set files [list \
   ${design}_ss.lib         "make views"   $views_dir/${design}_ss.lib \
   ${design}_ff.lib         "make views"   $views_dir/${design}_ff.lib \
   $design.v                "make views"   $views_dir/$design.v \
+  ${design}_physical.v     "make views"   $views_dir/${design}_physical.v \
   ${design}_ss.spef        "make views"   $views_dir/${design}_ss.spef \
   ${design}_ff.spef        "make views"   $views_dir/${design}_ff.spef \
-  ${design}_func.sdc       "committed"    $::env(FUNC_SDC) \
-  ${design}_shift.sdc      "committed"    $::env(SHIFT_SDC) \
+  ${design}_func_ss.sdc    "make handoff" "$::env(FUNC_SDC) and the SS reference pins of $run" \
+  ${design}_func_ff.sdc    "make handoff" "$::env(FUNC_SDC) and the FF reference pins of $run" \
+  ${design}_shift_ss.sdc   "make handoff" "$::env(SHIFT_SDC) and the SS reference pins of $run" \
+  ${design}_shift_ff.sdc   "make handoff" "$::env(SHIFT_SDC) and the FF reference pins of $run" \
   ${design}_pins.csv       "make handoff" "$views_dir/${design}_pins.csv and $layout_dir/final.odb" \
   ${design}_scan_chains.txt "make handoff" "$layout_dir/${design}_scan_chains.txt and $design.v" \
   ${design}_clock_arrivals_ss.rpt "make handoff" "$layout_dir/final.def and ${design}_ss.spef" \
@@ -104,6 +107,27 @@ if {![regexp "(^|\n)module $design\[ (\]" [head $handoff_dir/$design.v]]} {
   fail "$handoff_dir/$design.v does not begin with module $design"
 }
 
+# Physical netlist
+# Every placed instance, fill and taps included, connects both supplies.
+set def_head [head $layout_dir/final.def 1000000]
+if {![regexp -line {^COMPONENTS (\d+) ;} $def_head -> placed]} {
+  fail "$layout_dir/final.def has no COMPONENTS count in its first megabyte"
+}
+set physical [contents $handoff_dir/${design}_physical.v]
+if {![regexp "(^|\n)module $design\[ (\]" $physical]} {
+  fail "$handoff_dir/${design}_physical.v does not hold module $design"
+}
+foreach supply {VDD VSS} {
+  if {![regexp -line "^ *inout $supply;" $physical]} {
+    fail "$handoff_dir/${design}_physical.v has no supply port $supply"
+  }
+  set connected [regexp -all "\\.$supply\\($supply\\)" $physical]
+  if {$connected != $placed} {
+    fail "$handoff_dir/${design}_physical.v connects $supply on $connected instances, not on the $placed of final.def"
+  }
+}
+unset physical
+
 # Scan chains and clock arrivals
 set chain_text [contents $handoff_dir/${design}_scan_chains.txt]
 set chain_rows [regexp -all -line {^\d+ +scan_in\[\d+\] +scan_out\[\d+\] } $chain_text]
@@ -143,11 +167,20 @@ foreach check {drc lvs} {
 }
 set verdict [dict get $record verdict]
 
-# SDC files that read other files
-set sourced {}
-foreach name [list ${design}_func.sdc ${design}_shift.sdc] {
-  foreach {line file} [regexp -all -inline -line {^\s*source\s+(\S+)} [contents $handoff_dir/$name]] {
-    lappend sourced "$name sources $file."
+# SDC files that a timer reads alone
+foreach mode {func shift} {
+  foreach corner {ss ff} {
+    set path $handoff_dir/${design}_${mode}_$corner.sdc
+    set text [contents $path]
+    if {![regexp -line {^# Written by flow/handoff_sdc.tcl } [head $path 1024]]} {
+      fail "$path does not say that flow/handoff_sdc.tcl wrote it"
+    }
+    if {[regexp -line {^\s*source\s|at_mean_arrival|\{\*\}} $text line]} {
+      fail "$path still needs the sign-off environment: $line"
+    }
+    if {![regexp {\-reference_pin} $text] || ![regexp -line {^set_propagated_clock } $text]} {
+      fail "$path has no reference pin or no propagated clocks"
+    }
   }
 }
 
@@ -187,19 +220,19 @@ puts $manifest "The SRAM macros have typical-only timing views, which stand in a
   models at both corners are therefore estimates, and so are the clock arrivals at the macro clock pins and\
   the skew and insertion figures that include them."
 puts $manifest ""
-puts $manifest "The SPEF files come from the layout flow's own extraction, with each coupling capacitance grounded\
-  in its net. The platform has one set of extraction rules, so the SS and FF files hold the same\
-  extraction. The clock-arrival reports read these files. Sign-off extracts again, with couplings, so\
-  its clock and timing figures can differ slightly from these."
+puts $manifest "The SPEF files come from OpenROAD's extraction with the platform's via resistances, as sign-off's\
+  does, and carry the coupling capacitances. The platform has one set of extraction rules, so the SS and FF\
+  files hold the same extraction. The clock-arrival reports read these files."
+puts $manifest ""
+puts $manifest "The physical netlist is for LVS: it connects VDD and VSS on every instance and holds the tap and\
+  fill cells. The logical netlist, without them, is for simulation and timing."
 puts $manifest ""
 puts $manifest [join $clock_lines " "]
 puts $manifest ""
-foreach line $sourced {
-  puts $manifest $line
-}
-if {[llength $sourced] > 0} {
-  puts $manifest ""
-}
+puts $manifest "Each SDC file holds one mode at one corner, and reads no other file. Its port budgets count from the\
+  clock pin of the register that $run found nearest the mean clock arrival at that corner, so the SS and\
+  FF files of a mode differ in those pins alone."
+puts $manifest ""
 puts $manifest "In the pin list, order counts from 1 along each edge: the west edge from north to south, the north\
   and south edges from west to east."
 puts $manifest ""
