@@ -48,7 +48,7 @@ The release run signoff04, at commit 9f3a3f3, gave the same figures.
 | Corrected word latency | <= 10 cycles | 9 | sign-off `goals` |
 | DRC, LVS, routing | clean | 0 violations | sign-off `drc`, `lvs`, `routing` |
 | Coverage | 90% | lines 98.5%, branches 97.4% | sign-off `coverage` |
-| Mutants | 85% and 70% | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Mutants | 85% and 70% | 29 of 30, 18 of 20 (30 and 19 with the extra bench) | sign-off `mutants` |
 | Scan shift, 17 chains | no mismatch | passes | `make scan-shift` |
 | Reset, four states | no control output unknown | passes | `make reset-check` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff03 |
@@ -76,36 +76,38 @@ Open:
 * The drop of 1.65% and 2.10% holds only for the assumed bump array (50 um
   per rail, 16 um pads, `doc/integration.rst`), which chip integration has
   yet to confirm. The worst points are clusters of clock leaf buffers.
-* Three mutants survive (`runs/mutants01.rst`): the reset value of the
-  pseudo-LRU bits in the checker copy and two inversions in the APB bridge's
-  hold logic, argued unobservable at the ports, with no test that kills them.
+* One mutant survives, the reset value of the pseudo-LRU bits in the
+  checker copy. It is an equivalent mutant: no victim choice reads a bit
+  before a fill has written it (`runs/mutants01.rst`). The two bridge
+  mutants that also survived are caught by the bench runs at other clock
+  ratios (`runs/mutants02.rst`). Those seven runs stand in an extra bench,
+  because sign-off allows the bench twelve runs, and sign-off does not count
+  an extra bench at a release, so there the two still survive.
 * Six scan outputs are unknown in functional mode in the gate-level run,
   because their chains end on data flops without reset (`runs/gate01.rst`).
 * Sign-off's DRC deck ran on 88 of the die's 437 windows, its default.
-* The SDC files take the port budgets' reference clock arrival from a
-  procedure of the sign-off environment, so a chip flow without it must set
-  that reference itself (`doc/integration.rst`).
+* OpenSTA with the kit's sequential Liberty as shipped leaves every register
+  behind a clock gate untimed in the shift mode. A chip that times shift in
+  OpenSTA must open the gate's condition, as `make handoff-timing` does on
+  its own copies (`doc/integration.rst`, Views).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 9f3a3f3 (tag v1.0). From a clean checkout of that
-commit, `make signoff` ended SIGNOFF PASS (run signoff04, the same figures as
-signoff03) with all five own checks passing, `make handoff
-HANDOFF_RUN=signoff04` built the hand-off set, and `signoff run
-signoff/cheget_l1d.toml --release` on the same build also ended SIGNOFF PASS,
-with 29 checks passing (`runs/release10.rst`). The hand-off set is the GDS,
-LEF, Liberty and SPEF at SS and FF, the routed netlist with its scan chains,
-the SDC of both modes, the pin order, the clock arrivals at SS and FF, the
-scan chain list and a manifest. Its Liberty models and the macro clock
-figures rest on the SRAMs' typical-only views and are estimates. Later
-commits add only records and documents.
+Each release is a commit, built from a clean checkout by `make signoff`, then
+`make handoff` and `signoff run signoff/cheget_l1d.toml --release` on the same
+build. The hand-off set's Liberty models and macro clock figures rest on the
+SRAMs' typical-only views and are estimates.
+
+| Release | Commit | Sign-off run | Verdict, whole run and `--release` | Record |
+|---|---|---|---|---|
+| 1.0 | 9f3a3f3 | signoff04 | SIGNOFF PASS, SIGNOFF PASS | `runs/release10.rst` |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks (run by `.ci/run`): sign-off's function checks, the flow through global placement with its gates, equivalence of the placed netlist, the early sign-off, the reset check and the scan shift |
-| `make bench` | the 12 testbench runs in the four-state simulator |
+| `make bench` | the 12 testbench runs and the 7 runs at other clock ratios in the four-state simulator |
 | `make bench-verilator`, `make bench-one TEST=ecc` | the same runs in Verilator, as sign-off runs them, or one of them |
 | `make gate-sim` | the workload from reset on the routed netlist, in four states, with a watch on every control output |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
@@ -113,7 +115,8 @@ commits add only records and documents.
 | `make views` | LEF, Liberty and SPEF at SS and FF, netlist, SDC and pin list of the routed layout |
 | `make signoff` | the whole sign-off, then `make check-targets` |
 | `make check-targets` | the project's own checks of the targets that sign-off does not measure: scan shift, clock arrivals, skew and insertion at SS and FF, hold-buffer area and SLVT share, the floorplan check and the four-state reset check |
-| `make handoff HANDOFF_RUN=signoff03` | the hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, clock arrivals, scan chains and a manifest, after `make signoff` |
+| `make handoff HANDOFF_RUN=signoff05` | the hand-off set in `build/handoff/`, after `make signoff`: GDS, LEF, Liberty and SPEF at SS and FF, the logical and the physical netlist, an SDC for each mode at SS and FF, pin order, clock arrivals, scan chains and a manifest |
+| `make handoff-timing` | times the hand-off set alone in OpenSTA and compares every mode, corner and port group with the sign-off run |
 | `make cell-budget` | where the cells go, at synthesis and in the routed design |
 
 Every make call needs `FLOW_HOME`, the OpenROAD flow scripts folder that holds
