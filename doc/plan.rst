@@ -988,9 +988,13 @@ registers, a ``presetn`` that cuts a transfer and lockstep injection to
 other clock ratios, with ``pclk`` at 10 ns: ``test=apb_registers`` with
 ``clk`` at 40 ns, ``test=apb_cut`` with ``clk`` at 40 ns and 9 ns (and once
 with ``pclk`` at 100 ns and ``clk`` at 1.176 ns), and ``test=lockstep`` with
-``clk`` at 40 ns, 9 ns and 7 ns. Sign-off allows the bench twelve runs, so
-these seven stand in the sign-off configuration as an extra bench, which
-counts for coverage and mutants but not at a release. The workload prints
+``clk`` at 40 ns, 9 ns and 7 ns. Two more runs hold directed cases:
+``test=recovery`` (tag, check-byte and data errors beside buffered stores,
+corrections in two ways before a miss) and ``test=inject_targets`` (read
+injection aimed at every way, bank and row half, where only the target may
+fail). Sign-off allows the bench twelve runs, so these nine stand in the
+sign-off configuration as an extra bench, which counts for coverage and
+mutants but not at a release. The workload prints
 ``lookups_per_kcycle``, ``hit_latency_cycles``,
 ``replay_latency_cycles`` and ``corrected_latency_cycles``. Each design
 review finding has its test or run, as listed in Cheget-L1D design review.

@@ -77,5 +77,7 @@ plusargs = [
   "+test=apb_cut +clk_period_ns=1.176 +pclk_period_ns=100 +cut_rounds=1",
   "+test=lockstep +clk_period_ns=40 +pclk_period_ns=10",
   "+test=lockstep +clk_period_ns=9 +pclk_period_ns=10",
-  "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10"
+  "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10",
+  "+test=recovery",
+  "+test=inject_targets"
 ]

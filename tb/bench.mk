@@ -23,17 +23,20 @@ BENCH_RUNS := \
   "+test=replay" \
   "+test=victim"
 
-# Runs at other ratios of the two clocks, apart from the twelve above. Their
-# periods win over +period_ns. Sign-off runs them as an extra bench in its
-# coverage and mutant checks, and not in its bench check.
-BENCH_RATIO_RUNS := \
+# Extra runs, apart from the twelve above: runs at other ratios of the two
+# clocks, whose periods win over +period_ns, and directed cases. Sign-off runs
+# them as an extra bench in its coverage and mutant checks, and not in its
+# bench check.
+BENCH_EXTRA_RUNS := \
   "+test=apb_registers +clk_period_ns=40 +pclk_period_ns=10" \
   "+test=apb_cut +clk_period_ns=40 +pclk_period_ns=10" \
   "+test=apb_cut +clk_period_ns=9 +pclk_period_ns=10" \
   "+test=apb_cut +clk_period_ns=1.176 +pclk_period_ns=100 +cut_rounds=1" \
   "+test=lockstep +clk_period_ns=40 +pclk_period_ns=10" \
   "+test=lockstep +clk_period_ns=9 +pclk_period_ns=10" \
-  "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10"
+  "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10" \
+  "+test=recovery" \
+  "+test=inject_targets"
 BENCH_PERIOD ?= 1.176
 TEST ?= workload
 
@@ -67,8 +70,8 @@ bench-verilator: $(BENCH_DIR)/obj/bench
 	for run in $(BENCH_RUNS); do \
 	  $(bench_verilator_run); \
 	done; \
-	echo "At other clock ratios:"; \
-	for run in $(BENCH_RATIO_RUNS); do \
+	echo "Extra runs:"; \
+	for run in $(BENCH_EXTRA_RUNS); do \
 	  $(bench_verilator_run); \
 	done; \
 	test $$failed = 0
@@ -95,17 +98,17 @@ bench:
 	@for run in $(BENCH_RUNS); do \
 	  echo "$$(echo $$run | sed -e 's/+//g' -e 's/ /,/g') $$run"; \
 	done > $(BENCH_4STATE_DIR)/runs.main
-	@for run in $(BENCH_RATIO_RUNS); do \
+	@for run in $(BENCH_EXTRA_RUNS); do \
 	  echo "$$(echo $$run | sed -e 's/+//g' -e 's/ /,/g') $$run"; \
-	done > $(BENCH_4STATE_DIR)/runs.ratio
-	@cat $(BENCH_4STATE_DIR)/runs.main $(BENCH_4STATE_DIR)/runs.ratio > $(BENCH_4STATE_DIR)/runs.txt
+	done > $(BENCH_4STATE_DIR)/runs.extra
+	@cat $(BENCH_4STATE_DIR)/runs.main $(BENCH_4STATE_DIR)/runs.extra > $(BENCH_4STATE_DIR)/runs.txt
 	@start=$$(date +%s.%N); \
 	SIM="$(SIM)" $(SIM_BENCH) -j $(BENCH_JOBS) -I tb -timescale 1ns/1ps +period_ns=$(BENCH_PERIOD) \
 	  $(BENCH_4STATE_DIR) $(BENCH_TOP) $(BENCH_4STATE_DIR)/runs.txt $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES); \
 	end=$$(date +%s.%N); \
 	failed=0; \
-	for list in main ratio; do \
-	  [ $$list = main ] || echo "At other clock ratios:"; \
+	for list in main extra; do \
+	  [ $$list = main ] || echo "Extra runs:"; \
 	  while read -r name arguments; do \
 	    $(call bench_verdict,$(BENCH_4STATE_DIR)); \
 	    printf '%-26s %s%s\n' $$name $$verdict "$${reason:+  $$reason}"; \

@@ -1606,6 +1606,190 @@ task automatic test_counter_saturation();
 endtask
 
 //----------------------------------------------------------------------------
+// Read injection hits its own macro and row only
+//----------------------------------------------------------------------------
+
+// One stuck bit, then the same word in each of the four ways. Only the way
+// of the target reports an event.
+task automatic stuck_bit_in_one_way(bit [39:0] lines [4], int kind, int way, int word_index, int bit_index);
+  bit [39:0] word;
+  word = lines[way] | {34'd0, 3'(word_index), 3'd0};
+  reg_write(REG_INJ_READ, read_target(kind, way, word[4:3], word[12:5], kind == 0 ? bit_index : 8 * word[4:3] + bit_index));
+  reg_write(REG_INJ_CTRL, 32'h2);
+  for (int w = 0; w < 4; w++) lone_load(lines[w] | {34'd0, 3'(word_index), 3'd0}, 8'hFF, kind == 0 && w == way);
+  release_stuck_bit();
+endtask
+
+task automatic test_inject_targets();
+  bit [39:0] lines [4];
+  bit [39:0] high_lines [4];
+
+  start_watchdog(100);
+  power_on_reset();
+  l2_smooth();
+  faults_allowed = 1;
+
+  // Two sets, the second with the top bit of the data row set
+  for (int w = 0; w < 4; w++) begin
+    lines[w] = make_addr(27'h3A5_0000 + 27'(w), 7'd37, 3'd0, 3'd0);
+    high_lines[w] = make_addr(27'h3A6_0000 + 27'(w), 7'd101, 3'd0, 3'd0);
+    load(lines[w], 8'hFF, 0);
+    load(high_lines[w], 8'hFF, 0);
+  end
+  wait_quiet(20);
+  for (int w = 0; w < 4; w++) begin
+    if (model.way_of(lines[w]) != w) fail($sformatf("line %h filled way %0d, not %0d", lines[w], model.way_of(lines[w]), w));
+    if (model.way_of(high_lines[w]) != w)
+      fail($sformatf("line %h filled way %0d, not %0d", high_lines[w], model.way_of(high_lines[w]), w));
+  end
+
+  // Data macros, each way in two banks
+  phase_start();
+  for (int w = 0; w < 4; w++) begin
+    stuck_bit_in_one_way(lines, 0, w, 4 * (w % 2), 3 + w);
+    stuck_bit_in_one_way(high_lines, 0, w, 4 * (w / 2) + 1 + w, 60 - w);
+  end
+  phase_end("data stuck bit in one way", 8, 0);
+
+  // Check macros
+  phase_start();
+  for (int w = 0; w < 4; w++) begin
+    stuck_bit_in_one_way(lines, 1, w, 7 - w, w + 2);
+    stuck_bit_in_one_way(high_lines, 1, w, w + 4, 7 - w);
+  end
+  phase_end("check stuck bit in one way", 8, 0);
+
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
+// Recovery paths that only one copy or one store-buffer entry takes
+//----------------------------------------------------------------------------
+
+// Each store-buffer entry alone names a clean line whose tag then fails
+// parity. Stores to a line of another set fill the entries below it first,
+// and busy hits keep all of them from draining.
+task automatic recovery_named_by_entry(int entry);
+  bit [39:0] x;
+  bit [39:0] other;
+  bit [39:0] busy_line;
+  bit [63:0] old;
+  int way;
+
+  phase_start();
+  x = make_addr(27'h0C1_0000 + 27'(entry), 7'(70 + entry), 3'd0, 3'd0);
+  other = make_addr(27'h0C2_0000 + 27'(entry), 7'(80 + entry), 3'd0, 3'd0);
+  busy_line = make_addr(27'h0C3_0000, 7'd90, 3'd0, 3'd0);
+  load(x);
+  load(x ^ 40'h0200_0000_00);
+  load(other);
+  load(busy_line);
+  wait_quiet(10);
+  way = model.way_of(x);
+  old = model.word_value(x[39:3] | 37'h1);
+  start_busy(busy_line);
+  wait_cycles(5);
+  for (int i = 0; i < entry; i++) store(other | {34'd0, 3'(i), 3'd0}, 64'h5A5A_0000_0000_0000 | 64'(i), 8'hFF, 0);
+  store(x | 40'h8, 64'h0123_4567_89AB_CDEF, 8'hFF, 0);
+  model.buffered[x[39:6]] = 1;
+  stick_tag_bit(7'(70 + entry), way, 3);
+  load(x | 40'h8, 8'hFF, 0);
+  wait_cycles(60);
+  stop_busy();
+  wait_quiet(60);
+  for (int i = 0; i < entry; i++) begin
+    if (!model.drain(other | {34'd0, 3'(i), 3'd0})) fail("model: the drain of the other line was expected to write");
+  end
+  if (model.drain(x | 40'h8, way)) fail("model: the drain was expected to fail");
+  model.image[x[39:3] | 37'h1] = old;
+  model.dirty[70 + entry][way] = 0;
+  phase_end($sformatf("clean line named by store-buffer entry %0d", entry), 0, 2);
+  tag_case_reset();
+endtask
+
+task automatic test_recovery();
+  bit [39:0] row [4];
+  bit [39:0] word;
+  bit [39:0] stored;
+  bit [39:0] hot;
+
+  start_watchdog(100);
+  power_on_reset();
+  l2_smooth();
+  faults_allowed = 1;
+
+  for (int entry = 0; entry < 4; entry++) recovery_named_by_entry(entry);
+
+  // A single-bit error in data bit 14, whose column 0x2A has bit 6 clear,
+  // corrected by the load's write-back
+  phase_start();
+  word = make_addr(27'h0D1_0000, 7'd100, 3'd2, 3'd0);
+  load(word);
+  wait_quiet(10);
+  inject_by_drain(word, 64'h1 << 14, 8'h00);
+  lone_load(word, 8'hFF, 1);
+  lone_load(word, 8'hFF, 0);
+  phase_end("single error in data bit 14", 1, 0);
+
+  // Clean way 1 fails parity and is invalidated, with tag bit 25 clear. The
+  // tag-clear write recomputes the parity of that half.
+  phase_start();
+  row[0] = make_addr(27'h0D2_0000, 7'd101, 3'd0, 3'd0);
+  row[1] = make_addr(27'h0D2_0001, 7'd101, 3'd0, 3'd0);
+  load(row[0]);
+  load(row[1]);
+  wait_quiet(10);
+  if (model.way_of(row[1]) != 1) fail($sformatf("line %h filled way %0d, not 1", row[1], model.way_of(row[1])));
+  stick_tag_bit(7'd101, 1, 4);
+  lone_load(row[1] | 40'h10, 8'hFF, 0);
+  phase_end("clean way 1, tag bit", 1, 0);
+  tag_case_reset();
+
+  // A check-byte write-back granted while a store waits in the buffer: the
+  // drain must not start in the write-back's read cycle
+  phase_start();
+  word = make_addr(27'h0D3_0000, 7'd102, 3'd5, 3'd0);
+  stored = make_addr(27'h0D3_0001, 7'd103, 3'd1, 3'd0);
+  hot = make_addr(27'h0D3_0002, 7'd104, 3'd0, 3'd0);
+  load(word);
+  load(stored);
+  load(hot);
+  wait_quiet(10);
+  reg_write(REG_INJ_READ, read_target(1, model.way_of(word), 0, word[12:5], 8 * word[4:3] + 6));
+  reg_write(REG_INJ_CTRL, 32'h2);
+  store(stored, 64'hFEDC_BA98_7654_3210, 8'hFF, 0);
+  load(word, 8'hFF, 0);
+  for (int i = 0; i < 8; i++) load(hot | {34'd0, 3'(i), 3'd0}, 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(stored));
+  release_stuck_bit();
+  phase_end("check-byte write-back beside a buffered store", 1, 0);
+
+  // Two corrections in different ways, then a miss in the set of the second.
+  // The second correction's hit sets the pseudo-LRU bits, so the victim
+  // shows which way the reissued load retired on.
+  phase_start();
+  for (int w = 0; w < 4; w++) row[w] = make_addr(27'h0D4_0000 + 27'(w), 7'd105, 3'd0, 3'd0);
+  foreach (row[i]) load(row[i], 8'hFF, 0);
+  wait_quiet(10);
+  for (int w = 0; w < 4; w++) begin
+    if (model.way_of(row[w]) != w) fail($sformatf("line %h filled way %0d, not %0d", row[w], model.way_of(row[w]), w));
+  end
+  stick_data_bit(row[0] | 40'h18, 9);
+  lone_load(row[0] | 40'h18, 8'hFF, 1);
+  release_stuck_bit();
+  stick_data_bit(row[2] | 40'h20, 50);
+  lone_load(row[2] | 40'h20, 8'hFF, 1);
+  release_stuck_bit();
+  load(make_addr(27'h0D4_0004, 7'd105, 3'd0, 3'd0), 8'hFF, 0);
+  wait_quiet(20);
+  if (model.way_of(make_addr(27'h0D4_0004, 7'd105, 3'd0, 3'd0)) != 1) fail("model: way 1 was expected to be the victim");
+  phase_end("corrections in two ways, then a miss", 2, 0);
+
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
 // Dispatch: one process for each test, so that each is built on its own
 //----------------------------------------------------------------------------
 
@@ -1669,7 +1853,7 @@ end
 initial begin
   wait (test_started);
   if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb",
-                          "apb_registers", "apb_cut", "replay", "victim"})) begin
+                          "apb_registers", "apb_cut", "replay", "victim", "inject_targets", "recovery"})) begin
     fail($sformatf("unknown test %s", test_name));
     $finish;
   end
@@ -1685,4 +1869,14 @@ end
 initial begin
   wait (test_started);
   if (test_name == "apb_cut") test_apb_cut();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "inject_targets") test_inject_targets();
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "recovery") test_recovery();
 end
