@@ -24,3 +24,5 @@ clock01,2026-12-20,synthesis netlist of the frozen RTL (ef0ce72),final,86.4,0,9.
 signoff03,2026-12-20,clean checkout at 7898a1d (grid04 mesh and clock01 settings),signoff,86.4,0,9.8,0,0,23134,signoff03.rst
 signoff04,2026-12-20,clean checkout at 9f3a3f3 (release 1.0),signoff,86.4,0,9.8,0,0,23134,release10.rst
 release10,2026-12-20,the build of signoff04,signoff --release (SIGNOFF PASS),86.4,0,9.8,0,0,23134,release10.rst
+signoff05,2026-12-21,clean checkout at c6d0659 (release 1.0.1),signoff,86.4,0,9.8,0,0,23134,release101.rst
+release101,2026-12-21,the build of signoff05,signoff --release (SIGNOFF PASS),86.4,0,9.8,0,0,23134,release101.rst
