@@ -434,6 +434,6 @@ alone after commit 52c5e49, on the same seeds:
 Every check passed, and the survivors left are exactly the six argued
 above. By the design's own bench alone, which binds at a release, the draws
 stay at 93.3%, 90.0%, 93.3% and 90.0% over all modules and 90.0%, 100%, 100%
-and 90.0% in control logic. The default draw was not run again after the
-two new runs, which can only add catches to the 30 of 30 and 19 of 20 of
-signoff05.
+and 90.0% in control logic. The default draw, run again on the mutant
+check alone with the two new runs, still caught 30 of 30 and 19 of 20, with
+the pseudo-LRU reset value its only survivor.
