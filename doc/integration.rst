@@ -589,4 +589,6 @@ Status
 
 Every figure above is that of the sign-off run signoff03, a whole
 ``make signoff`` from a clean checkout at commit 7898a1d, which ended
-SIGNOFF PASS. The outline, the pin sides and the port budgets are fixed.
+SIGNOFF PASS. The run signoff05 of release 1.0.1 (commit c6d0659) rebuilt
+the same routed design and gave the same figures, and its hand-off set is
+the one described under `Views`_. The outline, the pin sides and the port budgets are fixed.
