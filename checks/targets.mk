@@ -69,8 +69,10 @@ cell-mix:
 # Outline, macros, keep-outs, regions, pins, chains and layers of the latest stage
 FLOORPLAN_LAYOUT = $(call latest_stage,place_2 detail_place cts route final)
 
+SCAN_SWAP_DEF = $(CHECKS_LAYOUT)/scan_swap.def
+
 floorplan-check:
-	checks/floorplan_check $(FLOORPLAN_LAYOUT) $(CHECKS_LAYOUT)/scan_swap.def
+	checks/floorplan_check $(FLOORPLAN_LAYOUT) $(SCAN_SWAP_DEF)
 
 # No control output unknown after reset, in four states on the RTL
 reset-check:
