@@ -9,8 +9,8 @@ cycle from the core's aligner, returns load data four cycles later, and moves
 lines to and from the L2 in 128-bit beats. Data words carry a (72,64) SECDED
 code and tags carry parity. A checker copy of the logic runs two cycles behind
 and is compared with the main copy. Three fault lines report to the safety
-island, and an APB port gives access to error counters, the address of the
-last error and error injection.
+island, and an APB port gives access to error counters, a record of the
+error that software must see, and error injection.
 
 The rules below are meant to be complete enough to write a testbench and a
 reference model from them alone. The internal design is described in
@@ -789,15 +789,15 @@ read 0 and ignore writes.
      - any value clears
    * - 0x00C
      - ERR_INFO
-     - RO
-     - [0] valid, set by the first event, [1] uncorrected, [2] tag (0 for
+     - RO, W clears
+     - [0] valid, set by a recorded event, [1] uncorrected, [2] tag (0 for
        data), [4:3] way, [15:8] syndrome (data errors, else 0)
      - 0
-     - PSLVERR
+     - any value clears ERR_INFO and both ERR_ADDR
    * - 0x010
      - ERR_ADDR_LO
      - RO
-     - address [31:0] of the last error. For data, the word address with
+     - address [31:0] of the recorded error. For data, the word address with
        [2:0] zero. For a tag, the line address of the request or drain that
        found it, with [5:0] zero.
      - 0
@@ -805,7 +805,7 @@ read 0 and ignore writes.
    * - 0x014
      - ERR_ADDR_HI
      - RO
-     - [7:0] address [39:32] of the last error
+     - [7:0] address [39:32] of the recorded error
      - 0
      - PSLVERR
    * - 0x020
@@ -846,7 +846,8 @@ Every other address, and every address with ``paddr[1:0]`` not zero, is
 unmapped. A read of an unmapped address returns 0 with PSLVERR, and a write
 to it or to a read-only register ends with PSLVERR and has no effect. A
 clearing write and events in the same cycle leave the counter at the number
-of those events.
+of those events. In the same way, a write of ERR_INFO and an event that the
+record takes in the same cycle leave that event recorded.
 
 Error events
 ------------
@@ -856,10 +857,24 @@ one way's tag half. A cycle can record several events, for example two ways
 that fail tag parity in one lookup, or a drain and an evicted word checked in
 the same cycle. The counters add every event, and the
 fault line of its kind is high in every cycle that records at least one, so
-events in consecutive cycles give one longer pulse. ERR_INFO and ERR_ADDR
-describe the last event. Among events of one cycle an uncorrected one wins,
-then one found by a lookup over one found by a drain, and a drain's over an
-eviction's. Among the tag halves found by one lookup, the lowest way wins.
+events in consecutive cycles give one longer pulse.
+
+ERR_INFO and the two ERR_ADDR registers form the error record. Each event
+replaces the record, except while the record holds an uncorrected event
+(valid and uncorrected both set). Such an event stays until software writes
+ERR_INFO or ``rst_n`` resets the block, so that the safety island reads the
+event behind a ``fault_uncorrected`` pulse even when corrected events follow
+it. Later events are still counted and still pulse the fault lines. Among
+events of one cycle an uncorrected one wins, then one found by a lookup over
+one found by a drain, and a drain's over an eviction's. Among the tag halves
+found by one lookup, the lowest way wins. For example, an uncorrected load
+error followed by a corrected one leaves ERR_ADDR at the first load's word,
+and a corrected error followed by an uncorrected one leaves it at the second.
+
+This is the behaviour from release 1.1 on. Up to release 1.0.1 every event
+replaced the record, so a corrected event could overwrite an uncorrected one
+before software read it, and ERR_INFO was read-only: a write of it ended with
+PSLVERR and had no effect.
 
 Tag parity events are counted per failing way. For example, a lookup in a
 set whose four ways all fail records 4 events. Its reissue ignores the four
@@ -1159,6 +1174,11 @@ Where the outcome is "free", the testbench must accept either order.
        the request reached the ``clk`` side (see `Core reset`_).
    * - Clearing write and a counter event in one cycle
      - The counter ends at the number of events of that cycle, usually 1.
+   * - Write of ERR_INFO and an event in one cycle
+     - The event is recorded.
+   * - Events while an uncorrected event is recorded
+     - Counted, and pulsed on the fault lines. The record keeps the
+       uncorrected event.
    * - Write injection armed while no fill or drain comes
      - Stays armed until the next fill or drain word.
    * - Two requests missing on one line, or one set
