@@ -26,3 +26,6 @@ signoff04,2026-12-20,clean checkout at 9f3a3f3 (release 1.0),signoff,86.4,0,9.8,
 release10,2026-12-20,the build of signoff04,signoff --release (SIGNOFF PASS),86.4,0,9.8,0,0,23134,release10.rst
 signoff05,2026-12-21,clean checkout at c6d0659 (release 1.0.1),signoff,86.4,0,9.8,0,0,23134,release101.rst
 release101,2026-12-21,the build of signoff05,signoff --release (SIGNOFF PASS),86.4,0,9.8,0,0,23134,release101.rst
+signoff06,2026-12-21,clean checkout at 36f6fc0 (release 1.1; configuration cheget_l1d),signoff,86.4,0,9.8,0,0,23134,eco01.rst
+eco01,2026-12-21,clean checkout at 36f6fc0 (release 1.1; ECO on the 1.0.1 routed database),signoff (cheget_l1d_eco),86.4,0,9.8,0,0,23137,eco01.rst
+release11,2026-12-21,the build of signoff06,signoff --release cheget_l1d_eco (SIGNOFF PASS),86.4,0,9.8,0,0,23137,eco01.rst
