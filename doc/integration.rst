@@ -142,10 +142,10 @@ parasitics and the 5% late derate.
 ===============================================  ===================  ================
 ``clk`` arrival (ps)                             SS (0.63 V, 100 C)   FF
 ===============================================  ===================  ================
-insertion (latest flop or macro)                 253.9                172.2
-mean over the flops                              228.8                149.6
+insertion (latest flop or macro)                 253.9                172.3
+mean over the flops                              228.8                149.7
 earliest flop                                    193.6                125.6
-macro clock pins                                 185.5 to 222.7       132.0 to 154.4
+macro clock pins                                 185.5 to 222.8       132.0 to 154.4
 skew over the flops and the macro clock pins     68.4                 46.7
 ===============================================  ===================  ================
 
@@ -153,8 +153,8 @@ The port budgets count from the flop nearest the mean arrival taken midway
 between the early and the late derate. Sign-off puts that reference at
 211.3 ps at SS and 138.7 ps at FF, and the chip's own interface flops should
 be balanced against it. The block's limits are 350 ps of insertion and 80 ps
-of skew. The ``pclk`` registers are reached between 75.4 and 85.8 ps at SS
-and between 44.3 and 57.5 ps at FF.
+of skew. The ``pclk`` registers are reached between 75.4 and 85.9 ps at SS
+and between 44.3 and 57.6 ps at FF.
 
 
 Port budgets
@@ -491,7 +491,7 @@ with the chip's own feed points.
        1.5 mW or more
 
 With these feed points the drop is 1.65% (11.6 mV) on ``VDD`` and 2.10% (14.7 mV) on ``VSS``
-(run signoff03), both within 3%. The worst points are at clusters of clock leaf
+(run signoff06, as in signoff03), both within 3%. The worst points are at clusters of clock leaf
 buffers in the logic, where the rails reach a stack every 5.4 um. The macro
 power comes from typical-only views, so the power and the drop are
 estimates.
@@ -529,7 +529,7 @@ corner's libraries, and from the functional constraints without the port
 driving cells, so no arc carries the other corner's delays or a driver's
 delay. The clock-to-output arc of ``resp_valid``, for example, starts at
 520 ps in the SS view and at 291 ps in the FF view. Inside the block, hold
-has 9.8 ps of slack at FF (sign-off run signoff03). Chip-level flat timing
+has 9.8 ps of slack at FF (sign-off run signoff06). Chip-level flat timing
 should be used to confirm hold across the boundary, since the block's
 models do not see the chip's clock tree or its coupling.
 
@@ -568,14 +568,14 @@ The constraints come as four files, one for each mode at SS and at FF. Each
 reads no other file. Its port budgets count from the clock pin of the
 register that sign-off found nearest the mean clock arrival at that corner
 (``-reference_pin``), and its clocks are propagated, because the block is
-timed with its own clock tree. In the release build these registers were
-the following.
+timed with its own clock tree. In the build of release 1.1 these registers
+were the following.
 
 ======  ===============================================  ============================
 Corner  ``clk`` reference register                       ``pclk`` reference register
 ======  ===============================================  ============================
-SS      ``u_checker/u_fill.g_half[1].word[1][29]``       ``u_bridge/hold_wdata[5]``
-FF      ``u_lag/stage_two[172]``                         ``u_bridge/rdata[25]``
+SS      ``u_lag/stage_one[20]``                          ``u_bridge/hold_wdata[5]``
+FF      ``u_compare/main_delay_two[181]``                ``u_bridge/hold_wdata[8]``
 ======  ===============================================  ============================
 
 A fresh OpenSTA session that reads only the hand-off netlist, SPEF and SDC
@@ -587,8 +587,14 @@ of ports. The comparison is in the release record in ``runs/``.
 Status
 ======
 
-Every figure above is that of the sign-off run signoff03, a whole
-``make signoff`` from a clean checkout at commit 7898a1d, which ended
-SIGNOFF PASS. The run signoff05 of release 1.0.1 (commit c6d0659) rebuilt
-the same routed design and gave the same figures, and its hand-off set is
-the one described under `Views`_. The outline, the pin sides and the port budgets are fixed.
+The block is handed off at release 1.1 (commit 36f6fc0), whose error
+registers keep an uncorrected event until software clears them (interface
+specification, Registers). It was made as an ECO on the routed database of
+release 1.0.1 that added 30 cells in free sites and moved none, so the
+outline, the pins, the clock tree and the power grid are those of 1.0.1.
+The whole ``make signoff`` of run signoff06 signed off both layouts with
+SIGNOFF PASS, and every figure above is that of the ECO's layout in that
+run. The figures of release 1.0.1 (runs signoff03 to signoff05) differ by
+0.1 ps at most in the clock table, and the hand-off set described under
+`Views`_ is that of release 1.1. ``make handoff-1.0.1`` still builds the set
+of release 1.0.1. The outline, the pin sides and the port budgets are fixed.
