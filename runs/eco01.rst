@@ -1,6 +1,6 @@
-=====================================
+======================================
 eco01: release 1.1 as a functional ECO
-=====================================
+======================================
 
 Release 1.1 changes one rule of the register file. Up to release 1.0.1 the
 error record (ERR_INFO, ERR_ADDR_LO, ERR_ADDR_HI) described the last event,
@@ -93,17 +93,17 @@ twelve runs of the design file cover them. Each prints its own line. With
 the patched testbench and model, in both simulators and with the seeds 1 to
 5 and 7:
 
-====  ===========================================  ===============================  ============
-Case  Sequence                                     1.0.1 RTL                        Patched RTL
-====  ===========================================  ===============================  ============
-a     uncorrected, then corrected: address held    FAIL, 5 checks                   PASS
-b     two uncorrected: the first held              FAIL, 11 checks                  PASS
-c     corrected, then uncorrected: replaced        FAIL, 7 checks (its first clear) PASS
-d     clear, then the next event                   FAIL, 8 checks                   PASS
-e     clear and an event in the same cycle         FAIL, 15 checks                  PASS
-f     read after a write of any value, no PSLVERR  FAIL, 35 checks                  PASS
-g     core reset with an event held                FAIL, 4 checks (hold after it)   PASS
-====  ===========================================  ===============================  ============
+====  ===========================================  ==================================  ============
+Case  Sequence                                     1.0.1 RTL                           Patched RTL
+====  ===========================================  ==================================  ============
+a     uncorrected, then corrected: address held    FAIL, 5 checks                      PASS
+b     two uncorrected: the first held              FAIL, 11 checks                     PASS
+c     corrected, then uncorrected: replaced        FAIL, 7 checks (its first clear)    PASS
+d     clear, then the next event                   FAIL, 8 checks                      PASS
+e     clear and an event in the same cycle         FAIL, 15 checks                     PASS
+f     read after a write of any value, no PSLVERR  FAIL, 35 checks                     PASS
+g     core reset with an event held                FAIL, 4 checks (the hold after it)  PASS
+====  ===========================================  ==================================  ============
 
 Case c fails on 1.0.1 only at its opening clear, because replacing a
 corrected event is what 1.0.1 did too; case g fails only at its last step,
@@ -184,29 +184,33 @@ Before and after
 Sign-off figures of signoff06 for each mode and corner, and the own checks
 that the same make ran. TNS is 0 everywhere, since no slack is negative.
 
-==================================  =====================  =====================
-Figure                              1.0.1                  1.1 (ECO)
-==================================  =====================  =====================
-setup, func SS / TT / FF (ps)       +86.4 / +241.7 / +299.6  +86.4 / +242.6 / +300.8
-hold, func SS / TT / FF (ps)        +28.8 / +18.5 / +9.8   +28.0 / +18.5 / +9.8
-setup, shift SS / TT / FF (ns)      +5.402 / +5.590 / +5.688  +5.402 / +5.590 / +5.687
-hold, shift SS / TT / FF (ps)       +28.8 / +18.5 / +9.8   +28.0 / +18.5 / +9.8
-standard cells                      64,489                 64,519
-hold buffers, share of cell area    6,269, 5.24%           6,269, 5.23%
-SLVT cells                          4,560 (7.07%)          4,562 (7.07%)
-cell area (um2)                     9,771.0                9,774.1
-skew, SS / FF (ps)                  68.4 / 46.7            68.4 / 46.7
-insertion, SS / FF (ps)             253.9 / 172.2          253.9 / 172.3
-drop, VDD / VSS                     1.65% / 2.10%          1.65% / 2.10%
-power (mW)                          75.88                  75.88
-DRC, router violations              0, 0                   0, 0
-stock DRC markers in the draw       71,756 in 17 rules     71,783 in 18 rules
-==================================  =====================  =====================
+================================  ========================  ========================
+Figure                            1.0.1                     1.1 (ECO)
+================================  ========================  ========================
+setup, func SS / TT / FF (ps)     +86.4 / +241.7 / +299.6   +86.4 / +242.6 / +300.8
+hold, func SS / TT / FF (ps)      +28.8 / +18.5 / +9.8      +28.0 / +18.5 / +9.8
+setup, shift SS / TT / FF (ns)    +5.402 / +5.590 / +5.688  +5.402 / +5.590 / +5.687
+hold, shift SS / TT / FF (ps)     +28.8 / +18.5 / +9.8      +28.0 / +18.5 / +9.8
+standard cells                    64,489                    64,519
+hold buffers, share of cell area  6,269, 5.24%              6,269, 5.23%
+SLVT cells                        4,560 (7.07%)             4,562 (7.07%)
+cell area (um2)                   9,771.0                   9,774.1
+skew, SS / FF (ps)                68.4 / 46.7               68.4 / 46.7
+insertion, SS / FF (ps)           253.9 / 172.2             253.9 / 172.3
+drop, VDD / VSS                   1.65% / 2.10%             1.65% / 2.10%
+power (mW)                        75.88                     75.88
+DRC, router violations            0, 0                      0, 0
+stock DRC markers in the draw     71,756 in 17 rules        71,783 in 18 rules
+================================  ========================  ========================
 
-The SS hold slack that moved, from 28.8 to 28.0 ps, is the worst hold path
-at SS of the whole block, an L2 input into the lag, whose neighbouring wires
-the router laid again. The stock markers are those of rules that stock
-blocks break too; sign-off judges none of them.
+The SS hold slack that moved, from 28.8 to 28.0 ps, is the same path, the
+input ``l2_fill_data[94]`` into the lag, whose delay from the port and whose
+capture clock are unchanged. Its input delay counts from the register
+nearest the mean clock arrival, and that reference moved from
+``u_checker/u_fill.g_half[1].word[1][29]`` (194.6 ps) to
+``u_lag/stage_one[20]`` (193.8 ps), as the mean arrival moved by less than
+0.1 ps. The stock markers are those of rules that stock blocks break too,
+and sign-off judges none of them.
 
 Release run
 -----------
