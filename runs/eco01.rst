@@ -35,18 +35,16 @@ may move or go, so the change could not be made in metal alone: the stage
 writes the gates of the patch by hand and places them in the sites that
 fill held. In each copy it adds:
 
-==================  ===================================  =================================
-Gates               Function                             Inputs
-==================  ===================================  =================================
-``clear_*`` (6)     ``no_clear``, low for a write of     access registers' buffer trees,
-                    ERR_INFO (0x00C)                     at the taps nearest the record
-``held``            valid and uncorrected                the record's own flops
-``no_record``       not (reset released, any_held and    ``held``, ``no_clear``, any_held,
-                    (not held or clear))                 the copy's reset
-``record``          its inverse                          ``no_record``
-``no_update``       enable term without reset            any_held, ``held``, ``no_clear``
-``error``           PSLVERR masked for the write         old error data, ``no_clear``
-==================  ===================================  =================================
+=============================  ======================================================  ==============================================================
+Gates                          Function                                                Inputs
+=============================  ======================================================  ==============================================================
+``clear_*`` (6), ``no_clear``  ``no_clear``, low for a write of ERR_INFO (0x00C)       access registers' buffer trees, at the taps nearest the record
+``held``                       valid and uncorrected                                   the record's own flops
+``no_record``                  not (reset released, any_held and (not held or clear))  ``held``, ``no_clear``, any_held, the copy's reset
+``record``                     its inverse                                             ``no_record``
+``no_update``                  enable term without reset                               any_held, ``held``, ``no_clear``
+``error``                      PSLVERR masked for the write                            old error data, ``no_clear``
+=============================  ======================================================  ==============================================================
 
 The checker copy adds ``update`` (its clock gates' enable gate takes
 any_held through an inverter) and ``keep``, for its two record flops that
@@ -63,8 +61,8 @@ patched RTL's synthesis is the reference that proves this netlist (below).
 The stage locks every start cell, legalizes the 26 gates in their copy's
 region, routes them globally and repairs slew, load, setup and hold with
 every start cell and net held by dont_touch, so that only the new logic may
-change. Repair sized 12 of the new gates and added 4 buffers on the two
-nets of high fanout. The nets whose pins changed are routed again; fill is
+change. Repair resized new gates (2 for slew and load, 12 for setup) and
+added 4 buffers on two of the new nets; hold needed nothing. The nets whose pins changed are routed again; fill is
 restored and the GDS streamed.
 
 The stage's own timing on its extraction, with both corners loaded, gave
