@@ -132,8 +132,8 @@ Item                             ``cheget_l1d`` (1.0.1)      ``cheget_l1d_eco`` 
 verdict                          SIGNOFF PASS, 28 passed     SIGNOFF PASS, 29 passed
 own checks                       5 of 5                      5 of 5
 frozen                           not applicable              6 of 6, no change
-cells added, removed, resized,   -                           30, 0, 0, 0
-moved
+cells added and removed          -                           30, 0
+cells resized and moved          -                           0, 0
 nets rerouted                    -                           89
 mutants, all and control         30 of 30, 19 of 20          30 of 30, 19 of 20
 coverage, lines and branches     98.5%, 97.4%                98.5%, 97.4%
