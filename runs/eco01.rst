@@ -65,6 +65,15 @@ change. Repair resized new gates (2 for slew and load, 12 for setup) and
 added 4 buffers on two of the new nets; hold needed nothing. The nets whose pins changed are routed again; fill is
 restored and the GDS streamed.
 
+The stage finds each structure by query and stops with an error on one
+that its rules do not cover. At its end it checks that no start cell moved,
+went or changed master, and that every new cell stands in its copy's region.
+Both checks were seen to fail once on a bad input, in scratch copies of the
+stage: with one start cell moved by 0.216 um before the end ("eco: start
+cells moved or removed", exit 1), and with ``u_main/eco_clear_high_gate``
+put into the checker's group ("eco: new cells outside their copy's region",
+exit 1).
+
 The stage's own timing on its extraction, with both corners loaded, gave
 +74.2 ps of setup and +8.9 ps of hold. The new logic's worst setup path runs
 from the bridge's ``reg_req`` through the decoder, ``no_record`` and the
