@@ -44,7 +44,7 @@
    finish_run();
  endtask
  
-@@ -1790,6 +1793,328 @@
+@@ -1790,6 +1793,366 @@
  endtask
  
  //----------------------------------------------------------------------------
@@ -62,14 +62,21 @@
 +  return errors + u_apb.errors + u_l2.errors;
 +endfunction
 +
-+// The read injection goes on last, because a write of INJ_CTRL that arms a
-+// write injection clears it
++// Three lines ahead of each record line fill ways 0 to 2 of its set, so that
++// the record shows way 3. The read injection goes on last, because a write of
++// INJ_CTRL that arms a write injection clears it.
 +task automatic prepare_record_words(int doubles);
 +  bit [39:0] lines [2];
 +  lines[0] = make_addr(27'h0E1_0E10, 7'd66, 3'd0, 3'd0);
 +  lines[1] = make_addr(27'h0E1_0E11, 7'd67, 3'd0, 3'd0);
-+  foreach (lines[i]) load(lines[i]);
++  foreach (lines[i]) begin
++    for (int w = 0; w < 3; w++) load(make_addr(27'h0E1_0E20 + 27'(w), 7'(66 + i), 3'd0, 3'd0));
++    load(lines[i]);
++  end
 +  wait_quiet(10);
++  foreach (lines[i]) begin
++    if (model.way_of(lines[i]) != 3) fail($sformatf("record line %h filled way %0d, not 3", lines[i], model.way_of(lines[i])));
++  end
 +  for (int i = 0; i < doubles; i++) begin
 +    double_words[i] = lines[i % 2] | {34'd0, 3'(i), 3'd0};
 +    double_flips[i] = (64'h1 << i) | (64'h1 << (13 * i + 11));
@@ -77,6 +84,21 @@
 +  end
 +  single_word = lines[1] | 40'h38;
 +  stick_data_bit(single_word, single_bit);
++endtask
++
++// A tag parity event on a clean line in way 3, which invalidates the line
++// and fetches it again
++bit [39:0] tag_line;
++
++task automatic record_tag_event();
++  tag_line = make_addr(27'h0E1_0E40, 7'd68, 3'd0, 3'd0);
++  for (int w = 0; w < 3; w++) load(make_addr(27'h0E1_0E20 + 27'(w), 7'd68, 3'd0, 3'd0));
++  load(tag_line);
++  wait_quiet(10);
++  if (model.way_of(tag_line) != 3) fail($sformatf("tag line %h filled way %0d, not 3", tag_line, model.way_of(tag_line)));
++  stick_tag_bit(7'd68, 3, 4);
++  lone_load(tag_line | 40'h10, 8'hFF, 0);
++  release_stuck_bit();
 +endtask
 +
 +function automatic bit [31:0] data_error_info(bit uncorrected, bit [39:0] word, bit [63:0] flip);
@@ -178,6 +200,8 @@
 +  STEP_HOLDS_NOTHING,
 +  STEP_WRITE_BESIDE_EVENTS,
 +  STEP_CORE_RESET,
++  STEP_TAG_EVENT,
++  STEP_HOLDS_TAG,
 +  STEP_VERDICT
 +} record_step_kind_t;
 +
@@ -273,13 +297,21 @@
 +  record_step(STEP_CORRECTED);
 +  record_step(STEP_HOLDS_UNCORRECTED, 0);
 +  record_step(STEP_VERDICT, 6);
++
++  // h: a clear also ends a record of a tag event
++  record_step(STEP_CLEAR, 0, $urandom);
++  record_step(STEP_TAG_EVENT);
++  record_step(STEP_HOLDS_TAG);
++  record_step(STEP_CLEAR, 0, $urandom);
++  record_step(STEP_HOLDS_NOTHING);
++  record_step(STEP_VERDICT, 7);
 +endfunction
 +
 +task automatic run_record_cases();
-+  string cases [7] = '{"uncorrected, then corrected", "two uncorrected", "corrected, then uncorrected",
++  string cases [8] = '{"uncorrected, then corrected", "two uncorrected", "corrected, then uncorrected",
 +                       "clear, then the next event", "clear and an event in the same cycle",
-+                       "read after a write of any value", "core reset with an event held"};
-+  string letters = "abcdefg";
++                       "read after a write of any value", "core reset with an event held", "clear of a tag event"};
++  string letters = "abcdefgh";
 +  int errors_before;
 +  int step_number;
 +  int case_index;
@@ -316,6 +348,12 @@
 +        check = 1;
 +        info = data_error_info(0, single_word, 64'h1 << single_bit);
 +        addr = {single_word[39:3], 3'd0};
++      end
++      STEP_TAG_EVENT: record_tag_event();
++      STEP_HOLDS_TAG: begin
++        check = 1;
++        info = {16'd0, 8'd0, 3'd0, 2'd3, 1'b1, 1'b0, 1'b1};
++        addr = {tag_line[39:6], 6'd0};
 +      end
 +      STEP_HOLDS_NOTHING: begin
 +        check = 1;
@@ -373,7 +411,7 @@
  // Dispatch: one process for each test, so that each is built on its own
  //----------------------------------------------------------------------------
  
-@@ -1853,7 +2178,7 @@
+@@ -1853,7 +2216,7 @@
  initial begin
    wait (test_started);
    if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb",
@@ -382,7 +420,7 @@
      fail($sformatf("unknown test %s", test_name));
      $finish;
    end
-@@ -1880,3 +2205,14 @@
+@@ -1880,3 +2243,14 @@
    wait (test_started);
    if (test_name == "recovery") test_recovery();
  end
