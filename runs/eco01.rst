@@ -94,11 +94,13 @@ copies.
 Tests
 =====
 
-The seven directed cases run in ``+test=err_hold`` (an extra run of the
-ECO's configuration) and again at the end of ``+test=apb``, so that the
-twelve runs of the design file cover them. Each prints its own line. With
-the patched testbench and model, in both simulators and with the seeds 1 to
-5 and 7:
+The directed cases run in ``+test=err_hold`` (an extra run of the ECO's
+configuration) and again at the end of ``+test=apb``, so that the twelve
+runs of the design file cover them. Each prints its own line. The release
+commit has cases a to g; case h, and way 3 in the records of the others,
+came after a seeded mutant draw (see Seeded mutant draws). With the patched
+testbench and model of the release, in both simulators and with the seeds 1
+to 5 and 7:
 
 ====  ===========================================  ==================================  ============
 Case  Sequence                                     1.0.1 RTL                           Patched RTL
@@ -111,6 +113,10 @@ e     clear and an event in the same cycle         FAIL, 15 checks              
 f     read after a write of any value, no PSLVERR  FAIL, 35 checks                     PASS
 g     core reset with an event held                FAIL, 4 checks (the hold after it)  PASS
 ====  ===========================================  ==================================  ============
+
+With the later testbench all eight cases fail on the 1.0.1 RTL (case h, a
+clear of a tag event, with 8 checks) and pass on the patched RTL, in both
+simulators, with the same counts for a to g.
 
 Case c fails on 1.0.1 only at its opening clear, because replacing a
 corrected event is what 1.0.1 did too; case g fails only at its last step,
@@ -276,6 +282,60 @@ the bridge's access registers (``u_bridge/_0033_`` to ``_0044_``, the new
 taps of the main copy's decoder), ``scan_in[0]`` and three neighbouring nets
 cross. They hold no new cell, and the draws ran on the layout of the working
 build, whose DEF is the same file as that of signoff06.
+
+Seeded mutant draws
+===================
+
+After the release run, two seeded draws of the mutant check ran on the
+patched design (``--only mutants --seed S``, seeds 31 and 32, with the extra
+bench), as probes.
+
+==========  ================  ================  ==================================
+Seed        All               Control           Verdict
+==========  ================  ================  ==================================
+31          27 of 30 (90%)    14 of 20 (70%)    pass, at the control bar
+32          24 of 30 (80%)    18 of 20 (90%)    FAIL: all under 85%
+==========  ================  ================  ==================================
+
+One survivor lies in the logic that release 1.1 changed: seed 31's mutant
+100, ``info_clear`` stuck at 0 as the condition of the clear in the checker
+copy's ``info_way``. The directed cases never clear a record whose way is
+not 0, so the checker's stale way never reaches its read data, which the
+lockstep compare would see. The cases were then strengthened (commit
+4bc8870): the record lines fill way 3, the corrected event is aimed at way
+3, and a new case h records a corrected tag event (ERR_INFO 0x1D) and clears
+it, so every field of the record is nonzero at some clear and each clear is
+followed by reads. Seed 31 again then caught mutant 100 with ``+test=apb``,
+a run of the design file (control 15 of 20, and 75% by the design's own
+bench, against 70% before); the other survivors of that draw were the same.
+At the same commit the function checks of the ECO's configuration passed
+again (``--only lock,design,bench,coverage,mutants,gatesim``): bench 16 of
+16, coverage 98.5% and 97.4%, gatesim 24 of 24, mutants 30 of 30 and 19 of
+20 with mutant 90 the only survivor.
+
+The other survivors lie in logic that 1.1 does not change, and stand open:
+
+* seed 31: 4, bit 1 of the write-back count's sum stuck at 0; 15, bit 13 of
+  the main copy's check-macro address stuck at 0 at ``u_check_w1``; 17, the
+  pseudo-LRU reset value in the main copy; 91, ``preset_n`` stuck at 1 in
+  the bridge's PSLVERR; 92, ``kind == OP_TAG_CLEAR`` stuck at 0 in the
+  checker's drain grant; 93, ``q_valid`` stuck at 1 in the checker's
+  correction select; 98, ``q_load`` stuck at 1 in the checker's
+  ``q_ignore``; 104, ``evict_state == EVICT_CORRECT`` stuck at 1 in the
+  checker's fill check bits.
+* seed 32: 1, the parity ``^body`` stuck at 0 in the checker's
+  ``rmw_write``; 11, the pseudo-LRU reset value in the checker copy (the
+  equivalent mutant 90 of the default draw); 18, one group's difference
+  stuck at 0 in the compare's ``group_mismatch``; 25, an address bit of the
+  main copy's pseudo-LRU write; 27, ``rmw_half[28]`` inverted in the main
+  copy's ``tag_info_line_valid``; 31, ``cancel_reason[0]`` stuck at 0 in the
+  checker's ``correction_ptr``; 103, the victim tag-wait condition stuck at
+  1 in the checker's ``ignore_ptr``; 109, a weight term of the main copy's
+  SECDED decoder inverted.
+
+Seed 32's draw misses the bar for all mutants, 24 of 30 against 26. Its
+survivors have no test yet. Mutant 18 in particular shows that no run
+gives a mismatch that only one group of the lockstep compare would catch.
 
 Not run
 =======

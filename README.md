@@ -82,8 +82,9 @@ copy; the RTL of `rtl/` stays that of release 1.0.1.
 Closed: the specification (`doc/`), the two protocol models (`make model`),
 the RTL at full size, the testbench (in Verilator for sign-off and in the
 four-state simulator), the layout, the ECO of release 1.1 (`flow/eco.tcl`)
-and the whole sign-off of both layouts (signoff06). The seven directed
-cases of 1.1 fail on the 1.0.1 RTL and pass on the patched one, and the
+and the whole sign-off of both layouts (signoff06). The directed cases of
+1.1 (seven in the release, eight since commit 4bc8870) fail on the 1.0.1
+RTL and pass on the patched one, and the
 equivalence check proves the ECO's netlist equal to the patched RTL. Every
 finding of the design review is closed (`doc/design_review.rst`).
 
@@ -102,6 +103,13 @@ Open:
   runs stand in an extra bench, because sign-off allows the bench twelve
   runs, and sign-off does not count an extra bench at a release, so there
   the mutants that only they catch still survive.
+* Two seeded mutant draws on the patched design, run after the release as
+  probes: seed 31 passed the bars, and its one survivor in the changed logic
+  is caught since commit 4bc8870; seed 32 missed the bar for all mutants
+  (24 of 30). Of their 16 survivors in logic that 1.1 does not change, one
+  is the equivalent pseudo-LRU mutant and the others have no test yet,
+  among them a mismatch that only one group of the lockstep compare would
+  catch (`runs/eco01.rst`).
 * Six scan outputs are unknown in functional mode in the gate-level run,
   because their chains end on data flops without reset (`runs/gate01.rst`).
 * Sign-off's DRC deck judges 88 of the die's 437 windows a draw. The
@@ -135,8 +143,10 @@ Release 1.1 is the ECO of `runs/eco01.rst` on the routed database of
 1.0.1, signed off with its own configuration. `make signoff` rebuilds both
 layouts and took 92 minutes, and the 1.0.1 layout still gives its own
 figures. The hand-off set of 1.1, timed alone in OpenSTA, gives every slack
-of the ECO's sign-off run to 0.1 ps. Commits after 36f6fc0 add only the
-tools page, the records and the documents. CI now also runs lock, design
+of the ECO's sign-off run to 0.1 ps. Commits after 36f6fc0 add the tools
+page, the records and the documents, and one change of the testbench patch
+(4bc8870), a stronger directed case that a seeded mutant draw called for;
+with it the function checks of the ECO's configuration passed again. CI now also runs lock, design
 and bench on the ECO's configuration: that step took 165 s, and the whole
 CI 21 minutes on a machine that a sign-off run was loading at the time.
 
