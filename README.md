@@ -146,9 +146,10 @@ figures. The hand-off set of 1.1, timed alone in OpenSTA, gives every slack
 of the ECO's sign-off run to 0.1 ps. Commits after 36f6fc0 add the tools
 page, the records and the documents, and one change of the testbench patch
 (4bc8870), a stronger directed case that a seeded mutant draw called for;
-with it the function checks of the ECO's configuration passed again. CI now also runs lock, design
-and bench on the ECO's configuration: that step took 165 s, and the whole
-CI 21 minutes on a machine that a sign-off run was loading at the time.
+with it the function checks of the ECO's configuration passed again. CI
+now also runs lock, design and bench on the ECO's configuration: from a
+fresh clone of 1a73d15 with an empty HOME that step took 101 s and the whole
+CI 12 minutes (9 of 9 steps).
 
 Release 1.0.1 has the same routed design as 1.0 (routed netlist hash
 f55d1163). It adds SDC files that a timer reads alone, one for each mode at
