@@ -994,7 +994,15 @@ corrections in two ways before a miss) and ``test=inject_targets`` (read
 injection aimed at every way, bank and row half, where only the target may
 fail). Sign-off allows the bench twelve runs, so these nine stand in the
 sign-off configuration as an extra bench, which counts for coverage and
-mutants but not at a release. The workload prints
+mutants but not at a release. A release counts only the twelve, so they take
+the same cases in as phases. After its own cases, a run of
+``test=lockstep`` or ``test=apb_reset`` at the specified clocks asserts both
+resets, gives the clocks new periods and releases the resets as at power-on,
+once for each ratio of the extra runs. ``test=lockstep`` then repeats its
+injections, and ``test=apb_reset`` runs the register walk and the cut
+transfers. ``test=tag`` ends with the cases of ``test=recovery``, and
+``test=ecc`` with those of ``test=inject_targets`` after a core reset. The
+workload prints
 ``lookups_per_kcycle``, ``hit_latency_cycles``,
 ``replay_latency_cycles`` and ``corrected_latency_cycles``. Each design
 review finding has its test or run, as listed in Cheget-L1D design review.

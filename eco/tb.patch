@@ -1,6 +1,6 @@
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -36,7 +36,8 @@
+@@ -38,7 +38,8 @@
    "+test=lockstep +clk_period_ns=9 +pclk_period_ns=10" \
    "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10" \
    "+test=recovery" \
@@ -12,7 +12,7 @@
  
 --- a/tb/cheget_l1d_tests.svh
 +++ b/tb/cheget_l1d_tests.svh
-@@ -596,7 +596,7 @@
+@@ -644,7 +644,7 @@
  task automatic apb_register_map();
    bit [11:0] unmapped [] = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC,
                               12'h001, 12'h002, 12'h007, 12'h00E, 12'h023, 12'h031};
@@ -21,7 +21,7 @@
    bit [11:0] read_write [] = '{REG_INJ_DATA_LO, REG_INJ_DATA_HI, REG_INJ_CHECK, REG_INJ_READ};
    bit [31:0] patterns [] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0001, 32'h8000_0000};
    bit [31:0] value;
-@@ -619,11 +619,13 @@
+@@ -667,11 +667,13 @@
    reg_write(REG_INJ_CTRL, 32'h0);
    reg_read(REG_INJ_CTRL, value);
  
@@ -36,7 +36,7 @@
    foreach (unmapped[u]) begin
      reg_write(unmapped[u], $urandom);
      reg_read(unmapped[u], value);
-@@ -662,6 +664,7 @@
+@@ -710,6 +712,7 @@
    apb_register_map();
    test_counter_saturation();
    apb_in_core_reset();
@@ -44,7 +44,7 @@
    finish_run();
  endtask
  
-@@ -1790,6 +1793,366 @@
+@@ -1889,6 +1892,366 @@
  endtask
  
  //----------------------------------------------------------------------------
@@ -411,7 +411,7 @@
  // Dispatch: one process for each test, so that each is built on its own
  //----------------------------------------------------------------------------
  
-@@ -1853,7 +2216,7 @@
+@@ -1952,7 +2315,7 @@
  initial begin
    wait (test_started);
    if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb",
@@ -420,9 +420,9 @@
      fail($sformatf("unknown test %s", test_name));
      $finish;
    end
-@@ -1880,3 +2243,14 @@
-   wait (test_started);
-   if (test_name == "recovery") test_recovery();
+@@ -1994,3 +2357,14 @@
+     shared_served++;
+   end
  end
 +
 +initial begin

@@ -26,7 +26,9 @@ BENCH_RUNS := \
 # Extra runs, apart from the twelve above: runs at other ratios of the two
 # clocks, whose periods win over +period_ns, and directed cases. Sign-off runs
 # them as an extra bench in its coverage and mutant checks, and not in its
-# bench check.
+# bench check or at a release. So the twelve run the same cases as phases of
+# their own: test=lockstep and test=apb_reset go on at the other ratios, and
+# test=tag and test=ecc end with the cases of recovery and inject_targets.
 BENCH_EXTRA_RUNS := \
   "+test=apb_registers +clk_period_ns=40 +pclk_period_ns=10" \
   "+test=apb_cut +clk_period_ns=40 +pclk_period_ns=10" \
@@ -40,7 +42,7 @@ BENCH_EXTRA_RUNS := \
 BENCH_PERIOD ?= 1.176
 TEST ?= workload
 
-$(BENCH_DIR)/obj/bench: $(BENCH_FILES) tb/cheget_l1d_tests.svh $(BENCH_RTL) $(BENCH_CELLS)
+$(BENCH_DIR)/obj/bench: $(BENCH_FILES) $(wildcard tb/*.svh) $(BENCH_RTL) $(BENCH_CELLS)
 	rm -rf $(BENCH_DIR)/obj
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

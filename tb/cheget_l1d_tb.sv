@@ -210,11 +210,16 @@ module cheget_l1d_tb;
 
   // Clock periods. A run at another ratio of the clocks names its periods,
   // which win over the period_ns that sign-off adds to every run.
+  bit periods_named = 0;
+
   function automatic void read_periods();
     real pclk_period_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("clk_period_ns=%f", period_ns));
-    if ($value$plusargs("pclk_period_ns=%f", pclk_period_ns)) pclk_half_ns = pclk_period_ns / 2.0;
+    if ($value$plusargs("clk_period_ns=%f", period_ns)) periods_named = 1;
+    if ($value$plusargs("pclk_period_ns=%f", pclk_period_ns)) begin
+      pclk_half_ns = pclk_period_ns / 2.0;
+      periods_named = 1;
+    end
   endfunction
 
   // Clocks
@@ -236,12 +241,21 @@ module cheget_l1d_tb;
     join_none
   endtask
 
-  // Watchdog, armed by each test with its own limit
+  // Watchdog, armed by each test with its own limit. A test that changes the
+  // clocks arms it again for each phase, which moves the deadline.
+  realtime watchdog_end = 0;
+  real watchdog_limit_us = 0;
+
   task automatic start_watchdog(real limit_us);
+    bit armed;
+    armed = watchdog_end > 0;
+    watchdog_end = $realtime + limit_us * 1000.0;
+    watchdog_limit_us = limit_us;
+    if (armed) return;
     fork
       begin
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+        while (watchdog_end - $realtime > 0.001) #(watchdog_end - $realtime);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_limit_us));
         $finish;
       end
     join_none
@@ -777,6 +791,32 @@ module cheget_l1d_tb;
   task automatic reg_write(bit [11:0] addr, bit [31:0] value);
     bit [31:0] unused;
     apb_call(1, addr, value, 0, unused);
+  endtask
+
+  // New periods for both clocks, with both domains in reset. The generators
+  // take a new period at their next half cycle, so the APB master learns the
+  // ratio and the phase of pclk only once both clocks have run a whole cycle
+  // at the new periods. The release then follows the power-on reset.
+  task automatic change_clocks(real clk_ns, real pclk_ns);
+    wait_quiet(10);
+    wait (apb_served == apb_posted && !u_apb.busy);
+    set_rst_n(0);
+    set_presetn(0);
+    period_ns = clk_ns;
+    pclk_half_ns = pclk_ns / 2.0;
+    start_watchdog((2000.0 * clk_ns + 200.0 * pclk_ns) / 1000.0);
+    repeat (2) @(posedge clk);
+    repeat (2) @(posedge pclk);
+    u_apb.pclk_first_rise_ns = $realtime;
+    u_apb.pclk_period_ns = pclk_ns;
+    u_apb.ratio = clk_ns / pclk_ns;
+    $display("%0d: clk %0.3f ns, pclk %0.3f ns, ratio %0.4f", cycle, period_ns, pclk_ns, u_apb.ratio);
+    repeat (4) @(posedge pclk);
+    set_presetn(1);
+    @(posedge clk);
+    #(off_edge()) rst_n = 1;
+    wait_ready();
+    @(posedge clk);
   endtask
 
   task automatic check_counters();

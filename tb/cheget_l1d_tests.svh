@@ -84,6 +84,37 @@ task automatic make_dirty(address_list_t lines);
 endtask
 
 //----------------------------------------------------------------------------
+// Cases that more than one test runs
+//----------------------------------------------------------------------------
+
+// One process runs them for every test that asks, so that each is built once
+typedef enum {
+  SHARED_REGISTER_WALK,
+  SHARED_CUTS,
+  SHARED_RECOVERY,
+  SHARED_INJECT_TARGETS
+} shared_cases_t;
+
+typedef struct {
+  shared_cases_t cases;
+  int rounds;
+} shared_request_t;
+
+shared_request_t shared_requests [$];
+int shared_posted = 0;
+int shared_served = 0;
+
+task automatic shared_cases(shared_cases_t cases, int rounds = 0);
+  shared_request_t request;
+  int ticket;
+  request.cases = cases;
+  request.rounds = rounds;
+  ticket = ++shared_posted;
+  shared_requests.push_back(request);
+  wait (shared_served >= ticket);
+endtask
+
+//----------------------------------------------------------------------------
 // Cases found by the protocol models (tests/cases/model_*.txt)
 //----------------------------------------------------------------------------
 
@@ -584,6 +615,23 @@ task automatic test_apb_reset();
   reg_read(REG_CORR_COUNT, value);
   stop_traffic();
   read_back(pool);
+  presetn_in_error_cycle();
+
+  // A run at the specified clocks goes on at other ratios: the register walk
+  // and the cuts with clk at 40 ns (r = 4), the cuts with clk at 9 ns
+  // (r = 0.9), and one round of them with pclk at 100 ns
+  if (!periods_named) begin
+    change_clocks(40.0, 10.0);
+    start_watchdog(ratio_watchdog_us(15000, 64000));
+    shared_cases(SHARED_REGISTER_WALK);
+    shared_cases(SHARED_CUTS, 3);
+    change_clocks(9.0, 10.0);
+    start_watchdog(ratio_watchdog_us(10000, 24000));
+    shared_cases(SHARED_CUTS, 3);
+    change_clocks(1.176, 100.0);
+    start_watchdog(ratio_watchdog_us(10000, 8000));
+    shared_cases(SHARED_CUTS, 1);
+  end
   finish_run();
 endtask
 
@@ -702,20 +750,26 @@ task automatic lone_transfers_in_core_reset(int rounds);
   wait_ready();
 endtask
 
-task automatic test_apb_registers();
-  start_watchdog(ratio_watchdog_us(5000, 40000));
-  power_on_reset();
+task automatic register_walk_cases();
   apb_register_map();
   lone_transfers(40);
   apb_in_core_reset();
   lone_transfers_in_core_reset(12);
+endtask
+
+task automatic test_apb_registers();
+  start_watchdog(ratio_watchdog_us(5000, 40000));
+  power_on_reset();
+  shared_cases(SHARED_REGISTER_WALK);
   finish_run();
 endtask
 
 // A transfer cut by presetn alone, then the first access after presetn, in
 // its first cycle, to another register. The cut write takes effect whole or
-// not at all, and nothing of it reaches the other registers.
-task automatic test_apb_cut();
+// not at all, and nothing of it reaches the other registers. The cut points
+// run from the setup phase to one cycle after the slowest lone end, once in
+// each round.
+task automatic cut_cases(int rounds);
   bit [6:0] sets [$];
   address_list_t pool;
   bit [31:0] value;
@@ -726,16 +780,8 @@ task automatic test_apb_cut();
   bit cut_error;
   bit cut_aborted;
   int span;
-  int rounds;
 
-  // Rounds of cut points, from the setup phase to one cycle after the
-  // slowest lone end. A run with a slow pclk may ask for fewer.
   span = u_apb.lone_last() + 2;
-  rounds = 3;
-  void'($value$plusargs("cut_rounds=%d", rounds));
-
-  start_watchdog(ratio_watchdog_us(10000, 8000 * rounds));
-  power_on_reset();
   l2_pressure(70, 10, 20);
   sets.push_back(7'd100);
   sets.push_back(7'd101);
@@ -804,6 +850,16 @@ task automatic test_apb_cut();
   lone_transfers(8);
   stop_traffic();
   read_back(pool);
+endtask
+
+// A run with a slow pclk may ask for fewer rounds
+task automatic test_apb_cut();
+  int rounds;
+  rounds = 3;
+  void'($value$plusargs("cut_rounds=%d", rounds));
+  start_watchdog(ratio_watchdog_us(10000, 8000 * rounds));
+  power_on_reset();
+  shared_cases(SHARED_CUTS, rounds);
   finish_run();
 endtask
 
@@ -840,15 +896,17 @@ task automatic inject_lockstep();
   wait_cycles(50);
 endtask
 
-task automatic test_lockstep();
-  bit [6:0] sets [$];
-  address_list_t pool;
+// 100 us at the specified clocks, longer with a slow clk
+task automatic start_lockstep_watchdog();
   real watchdog_us;
-
-  // 100 us at the specified clocks, longer with a slow clk
   watchdog_us = ratio_watchdog_us(8000, 4000);
   start_watchdog(watchdog_us > 100.0 ? watchdog_us : 100.0);
-  power_on_reset();
+endtask
+
+// Two injections under traffic, each followed by a core reset
+task automatic lockstep_cases();
+  bit [6:0] sets [$];
+  address_list_t pool;
   l2_pressure(70, 10, 20);
   sets.push_back(7'd110);
   pool = make_pool(sets, 5);
@@ -865,6 +923,21 @@ task automatic test_lockstep();
   read_back(pool);
   core_reset(4, 0);
   wait_cycles(100);
+endtask
+
+// A run at the specified clocks goes on with clk at 40, 9 and 7 ns against
+// pclk at 10 ns (r = 4, 0.9 and 0.7)
+task automatic test_lockstep();
+  real clk_periods [3] = '{40.0, 9.0, 7.0};
+  start_lockstep_watchdog();
+  power_on_reset();
+  for (int phase = 0; phase <= (periods_named ? 0 : 3); phase++) begin
+    if (phase > 0) begin
+      change_clocks(clk_periods[phase - 1], 10.0);
+      start_lockstep_watchdog();
+    end
+    lockstep_cases();
+  end
   finish_run();
 endtask
 
@@ -979,6 +1052,8 @@ task automatic stop_busy();
   busy_on = 0;
   @(posedge clk);
 endtask
+
+`include "cheget_l1d_cases_main.svh"
 
 //----------------------------------------------------------------------------
 // Data errors: single, double, check byte, stuck bits, drains and evictions
@@ -1193,6 +1268,13 @@ task automatic test_ecc();
   end
   release_stuck_bit();
   phase_end("a stuck bit in every data and check macro", 20, 0);
+  check_rows_sixteen_sets_apart();
+  check_errors_back_to_back();
+  errors_with_empty_low_nibble();
+
+  // Read injection aimed at one way, on a cache cleared by a core reset
+  core_reset(4, 0);
+  shared_cases(SHARED_INJECT_TARGETS);
 
   finish_run();
 endtask
@@ -1439,9 +1521,19 @@ task automatic test_tag();
   if (model.way_of(row[1]) >= 0) fail("model: way 1 was expected to be the victim");
   phase_end("victim that fails parity after its drain", 0, 3);
   tag_case_reset();
+  invalid_dirty_victim();
+
+  // Recovery paths that only one copy or one store-buffer entry takes, on
+  // the cache that the reset cleared
+  shared_cases(SHARED_RECOVERY);
+
+  // Tag-clear writes of each way, as the lockstep compare sees them
+  odd_tag_clear_cases();
 
   finish_run();
 endtask
+
+`include "cheget_l1d_cases_checker.svh"
 
 //----------------------------------------------------------------------------
 // Victim choice in every set
@@ -1475,6 +1567,7 @@ task automatic test_victim();
     if (s % 16 == 15) wait_quiet(0);
   end
   wait_quiet(20);
+  victim_after_reset();
   finish_run();
 endtask
 
@@ -1620,12 +1713,10 @@ task automatic stuck_bit_in_one_way(bit [39:0] lines [4], int kind, int way, int
   release_stuck_bit();
 endtask
 
-task automatic test_inject_targets();
+task automatic inject_target_cases();
   bit [39:0] lines [4];
   bit [39:0] high_lines [4];
 
-  start_watchdog(100);
-  power_on_reset();
   l2_smooth();
   faults_allowed = 1;
 
@@ -1658,7 +1749,12 @@ task automatic test_inject_targets();
     stuck_bit_in_one_way(high_lines, 1, w, w + 4, 7 - w);
   end
   phase_end("check stuck bit in one way", 8, 0);
+endtask
 
+task automatic test_inject_targets();
+  start_watchdog(100);
+  power_on_reset();
+  shared_cases(SHARED_INJECT_TARGETS);
   finish_run();
 endtask
 
@@ -1707,14 +1803,12 @@ task automatic recovery_named_by_entry(int entry);
   tag_case_reset();
 endtask
 
-task automatic test_recovery();
+task automatic recovery_cases();
   bit [39:0] row [4];
   bit [39:0] word;
   bit [39:0] stored;
   bit [39:0] hot;
 
-  start_watchdog(100);
-  power_on_reset();
   l2_smooth();
   faults_allowed = 1;
 
@@ -1785,7 +1879,12 @@ task automatic test_recovery();
   wait_quiet(20);
   if (model.way_of(make_addr(27'h0D4_0004, 7'd105, 3'd0, 3'd0)) != 1) fail("model: way 1 was expected to be the victim");
   phase_end("corrections in two ways, then a miss", 2, 0);
+endtask
 
+task automatic test_recovery();
+  start_watchdog(100);
+  power_on_reset();
+  shared_cases(SHARED_RECOVERY);
   finish_run();
 endtask
 
@@ -1879,4 +1978,19 @@ end
 initial begin
   wait (test_started);
   if (test_name == "recovery") test_recovery();
+end
+
+initial begin
+  forever begin
+    shared_request_t request;
+    wait (shared_requests.size() > 0);
+    request = shared_requests.pop_front();
+    case (request.cases)
+      SHARED_REGISTER_WALK: register_walk_cases();
+      SHARED_CUTS: cut_cases(request.rounds);
+      SHARED_RECOVERY: recovery_cases();
+      SHARED_INJECT_TARGETS: inject_target_cases();
+    endcase
+    shared_served++;
+  end
 end
