@@ -1,12 +1,19 @@
 #!/usr/bin/env python3
-"""DRC windows of the ECO: which hold a new cell or a rerouted wire, and which
-of those the deck judged in the given sign-off runs.
+"""DRC windows judged by sign-off's deck in the given sign-off runs.
 
-runs/drc_windows.py START.def ECO.def RUN_FOLDER... (run with $PYTHON_EXE,
-which has the klayout module). The die is cut into the deck's 23 x 19 grid of
-windows, and a window of a run is placed on that grid by the middle of its
-first-metal shapes. Prints the table that runs/eco01.rst quotes."""
+runs/drc_windows.py START.def ECO.def RUN_FOLDER...
+    the windows that hold a new cell or a rerouted wire of the ECO, and which
+    of them the runs judged (the table of runs/eco01.rst)
+runs/drc_windows.py --die DESIGN.def RUN_FOLDER...
+    every window of the die: which runs judged it, and the markers that fell
+    in it, those of rules that stock blocks break and the others (the map of
+    runs/release111.rst)
+
+Run with $PYTHON_EXE, which has the klayout module. The die is cut into the
+deck's 23 x 19 grid of windows, and a window of a run is placed on that grid
+by the middle of its vias."""
 import glob
+import json
 import re
 import sys
 
@@ -14,7 +21,10 @@ import klayout.db as kdb
 
 COLUMNS, ROWS = 23, 19
 GDS_SCALE = 4000.0  # the kit's GDS is drawn at four times the DEF size, in nm
-PROBE_LAYERS = [(21, 0), (25, 0), (1, 0)]
+# V1 to V8: small shapes, each written because it touches the window, where
+# a wire or a supply rail can reach far beyond it and the tap that the deck
+# adds for the latch-up rule (no via) can lie in another window
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 
 
 def read_def(path):
@@ -75,23 +85,100 @@ def judged_windows(folder, die):
     windows = set()
     for path in glob.glob(f"{folder}/drc/window*.gds"):
         if not glob.glob(path[:-4] + ".lyrdb"):
-            continue
+            sys.exit(f"{path}: the deck wrote no report for this window")
         layout = kdb.Layout()
         layout.read(path)
         top = layout.top_cell()
-        for layer in PROBE_LAYERS:
+        box = kdb.Box()
+        for layer in VIA_LAYERS:
             index = layout.find_layer(*layer)
-            if index is None:
-                continue
-            box = kdb.Region(top.begin_shapes_rec(index)).bbox()
-            if box.empty():
-                continue
-            windows.add(window_of(box.center().x / GDS_SCALE, box.center().y / GDS_SCALE, die))
-            break
+            if index is not None:
+                box += kdb.Region(top.begin_shapes_rec(index)).bbox()
+        if box.empty():
+            sys.exit(f"{path}: no via to place the window by")
+        window = window_of(box.center().x / GDS_SCALE, box.center().y / GDS_SCALE, die)
+        if window in windows:
+            sys.exit(f"{path}: placed on window {window}, which another window of the run holds")
+        windows.add(window)
     return windows
 
 
+def failing_rules(folder):
+    """Rules that the run's drc check failed on, from its report."""
+    with open(f"{folder}/report.json") as file:
+        report = json.load(file)
+    check = report["checks"].get("drc")
+    if check is None or check["status"] not in ("pass", "fail"):
+        sys.exit(f"{folder}: the drc check did not run to a verdict")
+    return {item["name"][5:] for item in check["items"] if item["name"].startswith("rule/") and item["status"] != "pass"}
+
+
+def markers(folder, die, windows):
+    """(window, rule) of each marker in the run's violations.txt: the judged
+    window that holds the middle of its box, else one that its box touches."""
+    found = []
+    with open(f"{folder}/drc/violations.txt") as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit(f"{folder}/drc/violations.txt: line not read: {line.strip()}")
+            x0, y0, x1, y1 = (float(value) for value in fields[1:])
+            middle = window_of((x0 + x1) / 2, (y0 + y1) / 2, die)
+            if middle not in windows:
+                low, high = window_of(x0 - 0.01, y0 - 0.01, die), window_of(x1 + 0.01, y1 + 0.01, die)
+                touched = [(column, row) for column in range(low[0], high[0] + 1) for row in range(low[1], high[1] + 1)]
+                middle = next((window for window in touched if window in windows), None)
+                if middle is None:
+                    sys.exit(f"{folder}/drc/violations.txt: marker touches no judged window: {line.strip()}")
+            found.append((middle, fields[0]))
+    return found
+
+
+def die_map(design_def, folders):
+    units, die, _, _ = read_def(design_def)
+    judged_by, stock, other = {}, {}, {}
+    print(f"{'run':<10} {'windows':>7} {'new':>4} {'union':>5} {'stock markers':>13} {'other':>5}")
+    union = set()
+    for folder in folders:
+        name = folder.rstrip("/").split("/")[-1]
+        windows = judged_windows(folder, die)
+        if not windows:
+            sys.exit(f"{folder}: no judged window found")
+        failing = failing_rules(folder)
+        counted = [0, 0]
+        for window, rule in markers(folder, die, windows):
+            if rule in failing:
+                other[window] = other.get(window, 0) + 1
+                counted[1] += 1
+            else:
+                stock[window] = stock.get(window, 0) + 1
+                counted[0] += 1
+        new = windows - union
+        union |= windows
+        for window in windows:
+            judged_by.setdefault(window, []).append(name)
+        print(f"{name:<10} {len(windows):7d} {len(new):4d} {len(union):5d} {counted[0]:13d} {counted[1]:5d}")
+    print()
+    print("Draws that judged each window (row 18 at the top, column 0 at the left; . none, + ten or more):")
+    for row in reversed(range(ROWS)):
+        cells = [judged_by.get((column, row), []) for column in range(COLUMNS)]
+        print(f"{row:3d} " + "".join("." if not runs else "+" if len(runs) > 9 else str(len(runs)) for runs in cells))
+    print("    " + "".join(str(column % 10) for column in range(COLUMNS)))
+    print()
+    for column in range(COLUMNS):
+        for row in range(ROWS):
+            runs = judged_by.get((column, row), [])
+            print(f"window col {column:2d} row {row:2d}: stock markers {stock.get((column, row), 0):6d}, "
+                  f"other {other.get((column, row), 0):3d}, judged by {', '.join(runs) or 'none'}")
+    missing = COLUMNS * ROWS - len(judged_by)
+    print(f"judged {len(judged_by)} of {COLUMNS * ROWS} windows; not judged: {missing}; "
+          f"markers outside the stock rules: {sum(other.values())}")
+
+
 def main():
+    if sys.argv[1] == "--die":
+        die_map(sys.argv[2], sys.argv[3:])
+        return
     start_def, eco_def, folders = sys.argv[1], sys.argv[2], sys.argv[3:]
     units, die, start_cells, start_nets = read_def(start_def)
     _, _, eco_cells, eco_nets = read_def(eco_def)
