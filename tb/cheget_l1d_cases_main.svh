@@ -265,9 +265,9 @@ task automatic victim_beside_unused_half(bit [6:0] set);
 endtask
 
 // Before the reset a hit on way 2 sets p[2] in each set. Each set takes about
-// a thousand cycles, so we take four.
+// a thousand cycles, so we take six.
 task automatic victim_after_reset();
-  bit [6:0] sets [4] = '{7'd66, 7'd82, 7'd99, 7'd118};
+  bit [6:0] sets [6] = '{7'd44, 7'd66, 7'd82, 7'd99, 7'd118, 7'd119};
 
   faults_allowed = 1;
   core_reset(4, 0);
@@ -279,4 +279,154 @@ task automatic victim_after_reset();
   core_reset(4, 0);
   foreach (sets[i]) victim_beside_unused_half(sets[i]);
   core_reset(4, 0);
+endtask
+
+//----------------------------------------------------------------------------
+// Data rows
+//----------------------------------------------------------------------------
+
+// Sets 100 and 108 differ only in bit 4 of the data row. The words that set
+// 100 holds in bank 2 of way 3 must still read clean after set 108 has filled
+// way 3.
+task automatic data_rows_eight_sets_apart();
+  bit [39:0] lines [8];
+
+  phase_start();
+  for (int i = 0; i < 8; i++) lines[i] = make_addr(27'h1C8_0D00 + 27'(i), i < 4 ? 7'd100 : 7'd108, 3'd0, 3'd0);
+  foreach (lines[i]) load(lines[i], 8'hFF, 0);
+  wait_quiet(10);
+  foreach (lines[i]) begin
+    if (model.way_of(lines[i]) != i % 4) fail($sformatf("line %h filled way %0d, not %0d", lines[i], model.way_of(lines[i]), i % 4));
+  end
+
+  // Words 2 and 6 of way 3
+  foreach (lines[i]) begin
+    if (i % 4 == 3) begin
+      lone_load(lines[i] | 40'h10, 8'hFF, 0);
+      lone_load(lines[i] | 40'h30, 8'hFF, 0);
+    end
+  end
+  phase_end("bank 2 of way 3 eight sets apart", 0, 0);
+endtask
+
+//----------------------------------------------------------------------------
+// Four uncorrected events in one cycle
+//----------------------------------------------------------------------------
+
+// A load that finds ways 0, 1 and 2 of set 53 dirty and failing parity is in
+// C in the same cycle as the drain of a word with a double-bit error, so four
+// uncorrected events come at once and the lookup's is recorded. Ways 0 and 2
+// keep dirty_a flipped from the drains of their partners, and a stuck bit
+// fails way 1. The drain is granted in the first idle cycle, just after the
+// load has gone in as the last of the busy hits.
+task automatic lookup_and_drain_in_one_cycle();
+  bit [39:0] row [4];
+  bit [39:0] busy_line;
+  bit [39:0] double_word;
+  bit [39:0] incoming;
+  int pulses_before;
+
+  faults_allowed = 1;
+  phase_start();
+  for (int w = 0; w < 4; w++) row[w] = make_addr(27'h0F5_0000 + 27'(w), 7'd53, 3'd0, 3'd0);
+  busy_line = make_addr(27'h0F5_0010, 7'd62, 3'd0, 3'd0);
+  double_word = make_addr(27'h0F5_0020, 7'd54, 3'd3, 3'd0);
+  incoming = make_addr(27'h0F5_0008, 7'd53, 3'd0, 3'd0);
+  foreach (row[i]) load(row[i], 8'hFF, 0);
+  load(busy_line);
+  load(double_word);
+  wait_quiet(10);
+  foreach (row[i]) begin
+    if (model.way_of(row[i]) != i) fail($sformatf("line %h filled way %0d, not %0d", row[i], model.way_of(row[i]), i));
+  end
+
+  // Drains of ways 1 and 3 copy ways 0 and 2 with dirty_a flipped. The
+  // lookup of the second store already finds way 0 failing.
+  for (int w = 0; w < 4; w += 2) begin
+    start_busy(busy_line);
+    wait_cycles(5);
+    store(row[w + 1] | 40'h8, random_data(), 8'hFF, 0);
+    model.buffered[row[w + 1][39:6]] = 1;
+    stick_tag_bit(7'd53, w, 29);
+    stop_busy();
+    wait_quiet(40);
+    if (!model.drain(row[w + 1] | 40'h8, w + 1)) fail($sformatf("model: the drain of way %0d was expected to write", w + 1));
+    release_stuck_bit();
+  end
+  inject_by_drain(double_word, 64'h3 << 20, 8'h00);
+
+  // Release 1.1 keeps an uncorrected record until this write, which the
+  // earlier release refuses with PSLVERR.
+  reg_write(REG_ERR_INFO, 32'h0);
+
+  // Store held by busy hits, then the load last
+  stick_tag_bit(7'd53, 1, 0);
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(double_word, random_data(), 8'hFF, 0);
+  wait_cycles(20);
+  pulses_before = uncorrected_pulses;
+  stop_busy();
+  load(incoming, 8'hFF, 0);
+  wait_quiet(40);
+  if (uncorrected_pulses - pulses_before != 1)
+    fail($sformatf("%0d cycles of fault_uncorrected where the lookup and the drain were to meet in one", uncorrected_pulses - pulses_before));
+  if (model.drain(double_word)) fail("model: the drain of the double-bit error was expected to write nothing");
+
+  // Record of the lookup, way 0 winning
+  model.err_info = 32'h7;
+  model.err_addr = {incoming[39:6], 6'd0};
+  phase_end("three failing ways and a double-bit drain in one cycle", 0, 5);
+  tag_case_reset();
+endtask
+
+//----------------------------------------------------------------------------
+// Victim that fails on its first tag read
+//----------------------------------------------------------------------------
+
+// The victim way 0 reads good at the lookup of the miss and fails only when
+// its tag is read after the drain of its own store, on a request that has no
+// ignored way yet. Way 0 is stored with tag bit 9 flipped and read through a
+// stuck bit 9 until that drain writes it good. The reissue must then ignore
+// way 0 alone, so way 1 is evicted and only one event is recorded.
+task automatic victim_fails_first_on_way_zero();
+  bit [39:0] row [4];
+  bit [39:0] busy_line;
+  bit [39:0] incoming;
+
+  faults_allowed = 1;
+  phase_start();
+  for (int w = 0; w < 4; w++) row[w] = make_addr(27'h0F6_0000 + 27'(w), 7'd43, 3'd0, 3'd0);
+  busy_line = make_addr(27'h0F6_0010, 7'd63, 3'd0, 3'd0);
+  incoming = make_addr(27'h0F6_0008, 7'd43, 3'd0, 3'd0);
+  foreach (row[i]) load(row[i], 8'hFF, 0);
+  load(busy_line);
+  wait_quiet(10);
+  foreach (row[i]) begin
+    if (model.way_of(row[i]) != i) fail($sformatf("line %h filled way %0d, not %0d", row[i], model.way_of(row[i]), i));
+  end
+
+  // The drain of way 1 copies way 0 with bit 9 flipped
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(row[1] | 40'h8, random_data(), 8'hFF, 0);
+  model.buffered[row[1][39:6]] = 1;
+  stick_tag_bit(7'd43, 0, 9);
+  stop_busy();
+  wait_quiet(40);
+  if (!model.drain(row[1] | 40'h8, 1)) fail("model: the drain of way 1 was expected to write");
+
+  // Hits on ways 0, 1 and 2 leave the bits at way 0, then the miss
+  store(row[0] | 40'h10, random_data(), 8'hFF, 0);
+  model.held.push_back(row[0] | 40'h10);
+  load(row[1] | 40'h18, 8'hFF, 0);
+  load(row[2] | 40'h18, 8'hFF, 0);
+  load(incoming, 8'hFF, 0);
+  wait_quiet(60);
+  if (model.held.size() != 0) fail("model: the store to way 0 was expected to drain for the victim");
+  if (model.way_of(incoming) != 1) fail($sformatf("model: way 1 was expected to take %h", incoming));
+  lone_load(row[2] | 40'h20, 8'hFF, 0);
+  release_stuck_bit();
+  phase_end("victim way 0 failing on its first tag read", 0, 1);
+  tag_case_reset();
 endtask

@@ -1271,6 +1271,9 @@ task automatic test_ecc();
   check_rows_sixteen_sets_apart();
   check_errors_back_to_back();
   errors_with_empty_low_nibble();
+  data_rows_eight_sets_apart();
+  evicted_weight_five_errors();
+  forwarded_bytes_over_error();
 
   // Read injection aimed at one way, on a cache cleared by a core reset
   core_reset(4, 0);
@@ -1529,6 +1532,9 @@ task automatic test_tag();
 
   // Tag-clear writes of each way, as the lockstep compare sees them
   odd_tag_clear_cases();
+  victim_fails_first_on_way_zero();
+  lookup_and_drain_in_one_cycle();
+  merge_from_refilled_way();
 
   finish_run();
 endtask
