@@ -44,7 +44,7 @@
    finish_run();
  endtask
  
-@@ -1889,6 +1892,366 @@
+@@ -1895,6 +1898,366 @@
  endtask
  
  //----------------------------------------------------------------------------
@@ -411,7 +411,7 @@
  // Dispatch: one process for each test, so that each is built on its own
  //----------------------------------------------------------------------------
  
-@@ -1952,7 +2315,7 @@
+@@ -1958,7 +2321,7 @@
  initial begin
    wait (test_started);
    if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb",
@@ -420,7 +420,7 @@
      fail($sformatf("unknown test %s", test_name));
      $finish;
    end
-@@ -1994,3 +2357,14 @@
+@@ -2000,3 +2363,14 @@
      shared_served++;
    end
  end
