@@ -135,7 +135,12 @@ def markers(folder, die, windows):
 
 
 def die_map(design_def, folders):
-    units, die, _, _ = read_def(design_def)
+    units, die, components, _ = read_def(design_def)
+    logic = {}
+    for master, x, y in components.values():
+        if not master.startswith(("FILLER", "TAPCELL", "fakeram")):
+            window = window_of(x, y, die)
+            logic[window] = logic.get(window, 0) + 1
     judged_by, stock, other = {}, {}, {}
     print(f"{'run':<10} {'windows':>7} {'new':>4} {'union':>5} {'stock markers':>13} {'other':>5}")
     union = set()
@@ -168,9 +173,12 @@ def die_map(design_def, folders):
     for column in range(COLUMNS):
         for row in range(ROWS):
             runs = judged_by.get((column, row), [])
-            print(f"window col {column:2d} row {row:2d}: stock markers {stock.get((column, row), 0):6d}, "
+            print(f"window col {column:2d} row {row:2d}: logic cells {logic.get((column, row), 0):4d}, "
+                  f"stock markers {stock.get((column, row), 0):6d}, "
                   f"other {other.get((column, row), 0):3d}, judged by {', '.join(runs) or 'none'}")
     missing = COLUMNS * ROWS - len(judged_by)
+    print(f"windows with logic cells: {len(logic)}, judged {sum(1 for window in logic if window in judged_by)}; "
+          f"windows without: {COLUMNS * ROWS - len(logic)}, judged {sum(1 for window in judged_by if window not in logic)}")
     print(f"judged {len(judged_by)} of {COLUMNS * ROWS} windows; not judged: {missing}; "
           f"markers outside the stock rules: {sum(other.values())}")
 

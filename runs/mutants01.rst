@@ -53,3 +53,12 @@ transfer starts, where the inverted value is right, as long as the ``clk``
 side answers within one ``pclk`` period, which it does at the specified
 clocks. With ``pclk`` at 3 ns the existing APB checks catch them, but that
 clock is outside the specification.
+
+Correction (release 1.1.1): the argument for the pseudo-LRU reset value does
+not hold. A tag clear copies the partner half of the tag word as it was
+read, so a read injection that lands between a parity cancel's lookup and
+its clear read can leave a way that was never filled stored as valid and
+dirty with good parity. The next victim choice in that set then reads a bit
+that no fill has written since the reset. The case ``victim_after_reset``
+of ``test=victim`` does this and catches the mutant in both copies
+(``runs/release111.rst``).

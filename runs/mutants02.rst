@@ -128,7 +128,8 @@ own bench counts, and there the two stay survivors. The bars are met either
 way.
 Mutant 90, the reset value of the checker's pseudo-LRU bits, still survives
 and keeps its argument from mutants01: no victim choice reads a bit before a
-fill has written it.
+fill has written it. (That argument was later found wrong, see the
+correction at the end of ``runs/mutants01.rst``.)
 
 Lockstep injection now runs at other ratios as well. Cheget-L1D interface
 (Registers, Lockstep injection) keeps the old bound, ``fault_lockstep`` high

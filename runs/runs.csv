@@ -29,3 +29,7 @@ release101,2026-12-21,the build of signoff05,signoff --release (SIGNOFF PASS),86
 signoff06,2026-12-21,clean checkout at 36f6fc0 (release 1.1; configuration cheget_l1d),signoff,86.4,0,9.8,0,0,23134,eco01.rst
 eco01,2026-12-21,clean checkout at 36f6fc0 (release 1.1; ECO on the 1.0.1 routed database),signoff (cheget_l1d_eco),86.4,0,9.8,0,0,23137,eco01.rst
 release11,2026-12-21,the build of signoff06,signoff --release cheget_l1d_eco (SIGNOFF PASS),86.4,0,9.8,0,0,23137,eco01.rst
+signoff07,2026-12-21,clean checkout at 5229a46 (release 1.1.1; configuration cheget_l1d),signoff,86.4,0,9.8,0,0,23134,release111.rst
+signoff07-eco,2026-12-21,clean checkout at 5229a46 (release 1.1.1; ECO layout of release 1.1),signoff (cheget_l1d_eco),86.4,0,9.8,0,0,23137,release111.rst
+release111,2026-12-21,the build of signoff07,signoff --release cheget_l1d_eco (SIGNOFF PASS),86.4,0,9.8,0,0,23137,release111.rst
+drc111,2026-12-21,the ECO layout of release 1.1 (DEF ec2cf066),signoff --only drc (20 seeded draws; 294 of 437 windows with release111's draw),,,,,0,23137,release111.rst

@@ -9,8 +9,9 @@ raise a fault. A checker copy of the whole cache logic runs two cycles behind
 the main copy and is compared with it. The block is built in ASAP7 at 850 MHz
 with 22 SRAM macros, and is signed off. Release 1.1 keeps an uncorrected
 event in the error registers until software clears them; it was made as an
-ECO on the routed database of release 1.0.1, and both layouts ended SIGNOFF
-PASS in the whole sign-off run signoff06.
+ECO on the routed database of release 1.0.1. Release 1.1.1 keeps that
+layout and adds tests, and both layouts ended SIGNOFF PASS in its whole
+sign-off run signoff07.
 
 ![Routed Cheget-L1D: macros in the east, main region north, checker region south](doc/images/routed.png)
 
@@ -25,14 +26,16 @@ compare, in the south region.
 
 ## Targets and results
 
-Figures are those of the block as handed off at release 1.1: the ECO's
+Figures are those of the block as handed off at release 1.1.1: the ECO's
 configuration (`signoff/cheget_l1d_eco.toml`) in the whole sign-off run
-signoff06 (`runs/eco01.rst`), a `make signoff` from a clean checkout at
-commit 36f6fc0, and the project's own checks that the same make ran on the
+signoff07 (`runs/release111.rst`), a `make signoff` from a clean checkout at
+commit 5229a46, and the project's own checks that the same make ran on the
 ECO's layout. Both configurations ended SIGNOFF PASS with an empty pending
-list, and all five own checks passed on both layouts. The released layout of
-1.0.1 gave the same figures as in signoff05, and where the ECO's differ from
-them the table gives the 1.0.1 figure in brackets.
+list, and all five own checks passed on both layouts. The layouts are those
+of release 1.1 (signoff06, `runs/eco01.rst`) and gave the same layout
+figures. The released layout of 1.0.1 gave the same figures as in
+signoff05, and where the ECO's differ from them the table gives the 1.0.1
+figure in brackets.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,13 +58,13 @@ them the table gives the 1.0.1 figure in brackets.
 | Replay flag latency | <= 6 cycles | 5 | sign-off `goals` |
 | Corrected word latency | <= 10 cycles | 9 | sign-off `goals` |
 | DRC, LVS, routing | clean | 0 violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage | 90% | lines 98.5%, branches 97.4% | sign-off `coverage` |
-| Mutants | 85% and 70% | 30 of 30, 19 of 20 (29 and 18 at a release, which leaves out the extra bench) | sign-off `mutants` |
+| Coverage | 90% | lines 98.67%, branches 97.59% | sign-off `coverage` |
+| Mutants | 85% and 70% | 30 of 30, 20 of 20, by the design's own twelve runs alone too | sign-off `mutants` |
 | ECO: start cells moved, removed, resized | 0 | 0, 0, 0 | sign-off `frozen`, `goals` |
 | ECO: cells added, nets rerouted | at most 42 and 338 | 30 and 89 | sign-off `goals` |
 | Scan shift, 17 chains | no mismatch | passes | `make scan-shift` |
 | Reset, four states | no control output unknown | passes | `make reset-check` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both configurations | signoff06 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both configurations | signoff07 |
 
 The cell count is an estimate, not a sign-off target. The synthesized count
 meets it, and layout adds 6,269 hold buffers, 9,502 repair buffers, 769 clock
@@ -82,44 +85,38 @@ copy; the RTL of `rtl/` stays that of release 1.0.1.
 Closed: the specification (`doc/`), the two protocol models (`make model`),
 the RTL at full size, the testbench (in Verilator for sign-off and in the
 four-state simulator), the layout, the ECO of release 1.1 (`flow/eco.tcl`)
-and the whole sign-off of both layouts (signoff06). The directed cases of
-1.1 (seven in the release, eight since commit 4bc8870) fail on the 1.0.1
-RTL and pass on the patched one, and the
-equivalence check proves the ECO's netlist equal to the patched RTL. Every
-finding of the design review is closed (`doc/design_review.rst`).
+and the whole sign-off of both layouts (signoff07). The directed cases of
+1.1 fail on the 1.0.1 RTL and pass on the patched one, and the equivalence
+check proves the ECO's netlist equal to the patched RTL. Since release
+1.1.1 the twelve runs of the design file run every case of the extra bench
+as phases (`runs/mutants04.rst`), so a release counts the same mutant
+catches as the whole run, and every survivor of seven mutant draws on the
+ECO's configuration (the default draw and seeds 31 to 36) is caught by a
+directed case or argued (`runs/release111.rst`). Every finding of the
+design review is closed (`doc/design_review.rst`).
 
 Open:
 
 * The drop of 1.65% and 2.10% holds only for the assumed bump array (50 um
   per rail, 16 um pads, `doc/integration.rst`), which chip integration has
   yet to confirm. The worst points are clusters of clock leaf buffers.
-* In sign-off's own draw one mutant survives, the reset value of the
-  pseudo-LRU bits in the checker copy. It is an equivalent mutant: no victim
-  choice reads a bit before a fill has written it (`runs/mutants01.rst`).
-  The two bridge mutants that also survived are caught by the bench runs at
-  other clock ratios (`runs/mutants02.rst`). Four seeded draws left 13 more
-  survivors: directed runs catch seven, and six are argued to change no
-  port beyond what the interface allows (`runs/release101.rst`). These nine
-  runs stand in an extra bench, because sign-off allows the bench twelve
-  runs, and sign-off does not count an extra bench at a release, so there
-  the mutants that only they catch still survive.
-* Two seeded mutant draws on the patched design, run after the release as
-  probes: seed 31 passed the bars, and its one survivor in the changed logic
-  is caught since commit 4bc8870; seed 32 missed the bar for all mutants
-  (24 of 30). Of their 16 survivors in logic that 1.1 does not change, one
-  is the equivalent pseudo-LRU mutant and the others have no test yet,
-  among them a mismatch that only one group of the lockstep compare would
-  catch (`runs/eco01.rst`).
+* Mutant survivors that rest on an argument and not on a test: in the
+  seeded draws on release 1.1.1, seed 31 #92, #93, #98, #104; seed 32 #18,
+  #31, #103; seed 33 #101, #111; seed 34 #11, #13; seed 36 #10, #23, #96,
+  #108 (`runs/release111.rst`), and the six of release 1.0.1's seeded draws
+  (`runs/release101.rst`). No formal proof of these arguments was run. The
+  pseudo-LRU case covers six of the 128 sets, so a draw that loses the reset
+  of another set's bits leaves a survivor that a longer case would catch.
+  The pseudo-LRU reset mutant was called equivalent up to release 1.1; that
+  argument was wrong, and the case `victim_after_reset` now catches it.
+* Sign-off's DRC deck judges 88 of the die's 437 windows a draw, and favours
+  windows with many signal wires. 21 draws on the layout of 1.1 judged 294
+  windows, 239 of the 242 that hold logic cells, with no marker outside the
+  stock rules. 143 windows have not been judged: 140 over the macros, which
+  most draws pass over, and three in the logic (`runs/release111.rst`),
+  among them the one window of the ECO's changes that no draw judged.
 * Six scan outputs are unknown in functional mode in the gate-level run,
   because their chains end on data flops without reset (`runs/gate01.rst`).
-* Sign-off's DRC deck judges 88 of the die's 437 windows a draw. The
-  release's draw and four seeded draws found no marker outside the stock
-  rules, over about 220 different windows, half of the die
-  (`runs/release101.rst`). The other half has not been checked. On the
-  ECO's layout eight draws judged 73 of the 78 windows that hold a new cell
-  or a rerouted wire, with no marker outside the stock rules; five windows
-  on the west edge, crossed only by the new taps of the bridge's access
-  registers, were not judged (`runs/eco01.rst`).
 * OpenSTA with the kit's sequential Liberty as shipped leaves every register
   behind a clock gate untimed in the shift mode. A chip that times shift in
   OpenSTA must open the gate's condition, as `make handoff-timing` does on
@@ -138,6 +135,15 @@ typical-only views and are estimates.
 | 1.0 | 9f3a3f3 | signoff04 | SIGNOFF PASS, SIGNOFF PASS | `runs/release10.rst` |
 | 1.0.1 | c6d0659 | signoff05 | SIGNOFF PASS, SIGNOFF PASS | `runs/release101.rst` |
 | 1.1 | 36f6fc0 | signoff06 (`cheget_l1d` and `cheget_l1d_eco`) | SIGNOFF PASS for both, SIGNOFF PASS for the ECO | `runs/eco01.rst` |
+| 1.1.1 | 5229a46 | signoff07 (`cheget_l1d` and `cheget_l1d_eco`) | SIGNOFF PASS for both, SIGNOFF PASS for the ECO | `runs/release111.rst` |
+
+Release 1.1.1 keeps the layouts of 1.1 (hashes f55d1163 and 6a9b9e08) and
+changes only the testbench: the twelve runs take in the extra bench, and
+directed cases answer the survivors of seeded mutant draws. `make signoff`
+took 54 minutes. Its hand-off set is that of 1.1, since no file of it
+changes. CI from a fresh clone of 5229a46 with an empty HOME passed 9 of 9
+steps in 6 minutes, beside one DRC draw. Later commits add the records and
+documents.
 
 Release 1.1 is the ECO of `runs/eco01.rst` on the routed database of
 1.0.1, signed off with its own configuration. `make signoff` rebuilds both
