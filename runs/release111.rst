@@ -590,7 +590,9 @@ rerouted 89.
 
 ``signoff run signoff/cheget_l1d_eco.toml --release`` on the same build
 (run release111) gave SIGNOFF PASS (30 passed, record 19 of 19, 11 minutes), with mutants of 30 of 30 and 20 of 20,
-equal to the whole run's. No figure that ``runs/signoff.csv`` records moved
+equal to the whole run's. The same with ``signoff/cheget_l1d.toml``, the
+layout of release 1.0.1 with the new testbench, gave SIGNOFF PASS (29
+passed, 30 of 30 and 20 of 20). No figure that ``runs/signoff.csv`` records moved
 (the bench figures, areas, exceptions, power, slacks, cell and endpoint
 counts and wire length are those of signoff06), so no new record was
 written. Sign-off refuses ``--record`` together with ``--release``.
@@ -610,5 +612,3 @@ What was not run
   layout, the netlists and the constraints are those of release 1.1.
 * ``make model`` (the protocol models are unchanged) and ``make gate-sim``
   (sign-off's gatesim ran every run on both netlists).
-* A ``--release`` run of the base configuration ``cheget_l1d``; its whole
-  run passed in signoff07.

@@ -33,3 +33,4 @@ signoff07,2026-12-21,clean checkout at 5229a46 (release 1.1.1; configuration che
 signoff07-eco,2026-12-21,clean checkout at 5229a46 (release 1.1.1; ECO layout of release 1.1),signoff (cheget_l1d_eco),86.4,0,9.8,0,0,23137,release111.rst
 release111,2026-12-21,the build of signoff07,signoff --release cheget_l1d_eco (SIGNOFF PASS),86.4,0,9.8,0,0,23137,release111.rst
 drc111,2026-12-21,the ECO layout of release 1.1 (DEF ec2cf066),signoff --only drc (20 seeded draws; 294 of 437 windows with release111's draw),,,,,0,23137,release111.rst
+release111-base,2026-12-21,the build of signoff07,signoff --release cheget_l1d (SIGNOFF PASS),86.4,0,9.8,0,0,23134,release111.rst
