@@ -608,7 +608,8 @@ What was not run
 * The DRC windows that no draw judged (above), among them window (0, 2)
   of the west edge, which the ECO's rerouted bridge nets cross.
 * A formal proof of the arguments for the mutants that survive.
-* The hand-off set was not built again: no file of it changes, because the
-  layout, the netlists and the constraints are those of release 1.1.
+* The hand-off set was not built again. Its files are built from the
+  layout, the netlists and the constraints of release 1.1, which did not
+  change; only its manifest would name the new commit and run.
 * ``make model`` (the protocol models are unchanged) and ``make gate-sim``
   (sign-off's gatesim ran every run on both netlists).
