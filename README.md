@@ -141,7 +141,7 @@ Release 1.1.1 keeps the layouts of 1.1 (hashes f55d1163 and 6a9b9e08) and
 changes only the testbench: the twelve runs take in the extra bench, and
 directed cases answer the survivors of seeded mutant draws. `make signoff`
 took 54 minutes. Its hand-off set is that of 1.1, built from the same
-layout, netlists and constraints (`make handoff HANDOFF_RUN=signoff06`). CI from a fresh clone of 5229a46 with an empty HOME passed 9 of 9
+layout, netlists and constraints. CI from a fresh clone of 5229a46 with an empty HOME passed 9 of 9
 steps in 6 minutes, beside one DRC draw. Later commits add the records and
 documents.
 
