@@ -114,7 +114,6 @@ include flow/handoff.mk
 -include tb/bench.mk
 include checks/ci.mk
 include checks/targets.mk
-include eco/eco.mk
 
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -130,15 +129,12 @@ EARLY_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/detail_place.def) $(SYNTH_NE
 early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
-# The whole sign-off, then our own checks of the targets it does not measure,
-# for the released layout and then for its ECO (eco/eco.mk). The feed points of
-# the drop check follow the final layout's M9 straps, which the ECO keeps. The
+# The whole sign-off, then our own checks of the targets it does not measure.
+# The feed points of the drop check follow the final layout's M9 straps. The
 # clock report reads the parasitics that the sign-off run extracted.
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.odb views eco-synth eco-layout eco-views
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.odb views
 	checks/power_sources.py $(LAYOUT_DIR)/final.def > signoff/power_sources.toml
 	signoff run $(CONFIG) --record; \
 	status=$$?; \
 	$(MAKE) check-targets || status=1; \
-	signoff run $(ECO_CONFIG) --record || status=1; \
-	$(MAKE) eco-check-targets || status=1; \
 	exit $$status

@@ -31,7 +31,6 @@ step() {
 }
 
 step function make ci-function
-step eco_function make ci-eco-function
 step place make ci-place
 step gate make ci-gate
 step floorplan make ci-floorplan

@@ -1,6 +1,6 @@
 # Hand-off set for chip integration
 
-.PHONY: handoff handoff-set
+.PHONY: handoff
 
 # HANDOFF_RUN names the sign-off run of this build, such as signoff03, for the manifest
 HANDOFF_RUN ?=
@@ -28,9 +28,8 @@ endef
 # The views are taken as make views left them. They are not rebuilt here,
 # because their rule would rerun every stage whose inputs have changed since.
 # A missed skew or insertion limit still gives the clock-arrival report, and
-# the manifest states the verdict. make handoff builds the set of the current
-# release (eco/eco.mk), handoff-set that of the layout that the variables name.
-handoff-set:
+# the manifest states the verdict.
+handoff:
 	@if [ -z "$(HANDOFF_RUN)" ]; then \
 	  echo "handoff: FAIL, HANDOFF_RUN is not set: name the sign-off run of this build (make handoff HANDOFF_RUN=signoff03)"; exit 1; \
 	fi
@@ -94,8 +93,8 @@ handoff-set:
 # the platform's Liberty alone, and its slacks are set against the sign-off run.
 HANDOFF_TIMING_DIR = $(BUILD)/handoff_timing
 
-.PHONY: handoff-timing handoff-timing-set
-handoff-timing-set:
+.PHONY: handoff-timing
+handoff-timing:
 	rm -rf $(HANDOFF_TIMING_DIR)
 	mkdir -p $(HANDOFF_TIMING_DIR)
 	@for mode in func shift; do \

@@ -1,4 +1,4 @@
-# Modes, macros, scan, crossings and power, shared by the release and its ECO
+# Modes, macros, scan, crossings and power
 
 # Modes
 [[mode]]

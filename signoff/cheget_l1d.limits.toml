@@ -102,3 +102,15 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 40740
+
+# Standard-cell power and area, in the frozen outline. The macros are left out
+# of the power, since their views charge every clock edge whatever the enable
+# and the drop check holds them at fixed figures.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9300

@@ -25,5 +25,6 @@ plusargs = [
   "+test=lockstep +clk_period_ns=9 +pclk_period_ns=10",
   "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10",
   "+test=recovery",
-  "+test=inject_targets"
+  "+test=inject_targets",
+  "+test=err_hold"
 ]

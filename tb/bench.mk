@@ -38,7 +38,8 @@ BENCH_EXTRA_RUNS := \
   "+test=lockstep +clk_period_ns=9 +pclk_period_ns=10" \
   "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10" \
   "+test=recovery" \
-  "+test=inject_targets"
+  "+test=inject_targets" \
+  "+test=err_hold"
 BENCH_PERIOD ?= 1.176
 TEST ?= workload
 
