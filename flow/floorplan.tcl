@@ -74,17 +74,16 @@ puts [format "floorplan: cells %.1f um2 with %d scan flops, macros %.1f um2, cor
 puts [format "floorplan: main copy %.1f um2, checker side %.1f um2, top level %.1f um2" \
   $main_area $checker_area [expr {$cell_area - $main_area - $checker_area}]]
 
-# Height from the data stack, width from the area, squared up to the aspect limit.
-# The stack pitch is a whole number of M4 pitches, so every macro's pins stay on track.
+# Height from the data stack. The width was set at RTL freeze from the area of
+# the frozen RTL at the target utilization (the plan's floorplan section), and
+# stays so that later RTL changes keep the outline.
 set stack_pitch [snap_up [expr {$data_height + $stack_gap}] $macro_y_grid]
 set stack_height [expr {3 * $stack_pitch + $data_height + 2 * $stack_end_margin}]
 set core_height [snap_up $stack_height $row_height]
-set core_width [expr {$core_area / $core_height}]
+set core_width $frozen_core_width
 if {$core_width > $max_aspect_ratio * $core_height} {
-  set core_height [snap_up [expr {sqrt($core_area / $max_aspect_ratio)}] $row_height]
-  set core_width [expr {$core_area / $core_height}]
+  error "floorplan: the frozen width of $core_width um breaks the aspect limit"
 }
-set core_width [snap_up $core_width $site_width]
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
 

@@ -46,6 +46,7 @@ set thread_count $::env(THREADS)
 # Floorplan
 set site asap7sc7p5t
 set target_utilization 0.56
+set frozen_core_width 220.536
 set max_aspect_ratio 1.5
 set routing_layers M2-M7
 set core_margin 2.16
