@@ -288,6 +288,7 @@ module cheget_l1d #(
   // Checker inputs, two cycles late
   cheget_lag u_lag (
     .clk                    (clk),
+    .scan_en                (scan_en),
     .rst_n                  (rst_sync_n),
     .req_valid              (req_valid),
     .req_write              (req_write),
@@ -306,6 +307,9 @@ module cheget_l1d #(
     .data_rdata             (data_rdata),
     .check_rdata            (check_rdata),
     .tag_rdata              (tag_rdata),
+    .data_ce                (main_data_ce),
+    .check_ce               (main_check_ce),
+    .tag_ce                 (main_tag_ce),
     .delayed_rst_n          (delayed_rst_n),
     .delayed_req_valid      (delayed_req_valid),
     .delayed_req_write      (delayed_req_write),

@@ -158,3 +158,25 @@ gate-sim:
 	fi; \
 	printf '%-26s %s %6.1f s%s\n' gate,$$name $$verdict $$(echo "$$end - $$start" | bc) "$${reason:+  $$reason}"; \
 	test $$verdict = pass
+
+# Proof that the gated lag holds what a plain delay line holds, wherever that
+# line holds valid read data. The variant that feeds the lag its enables one
+# cycle late must fail, or the proof shows nothing.
+LAG_PROOF_DIR = $(or $(BUILD),build)/lag_proof
+LAG_PROOF = tests/cases/lag_gating/lag_gating.sby
+.PHONY: lag-proof
+
+lag-proof:
+	rm -rf $(LAG_PROOF_DIR)
+	mkdir -p $(LAG_PROOF_DIR)
+	@timeout 1200 sby -f -d $(LAG_PROOF_DIR)/gated $(LAG_PROOF) gated > $(LAG_PROOF_DIR)/gated.log 2>&1; \
+	gated=$$?; \
+	timeout 1200 sby -f -d $(LAG_PROOF_DIR)/broken $(LAG_PROOF) broken > $(LAG_PROOF_DIR)/broken.log 2>&1; \
+	broken=$$?; \
+	grep -h "DONE" $(LAG_PROOF_DIR)/gated.log $(LAG_PROOF_DIR)/broken.log; \
+	if [ $$gated -eq 0 ] && grep -q "DONE (PASS" $(LAG_PROOF_DIR)/gated.log && [ $$broken -eq 2 ] && grep -q "DONE (FAIL" $(LAG_PROOF_DIR)/broken.log; then \
+	  echo "lag-proof: PASS, the gated lag is proved, and the broken variant fails"; \
+	else \
+	  echo "lag-proof: FAIL (gated exit $$gated, broken exit $$broken, logs in $(LAG_PROOF_DIR))"; \
+	  exit 1; \
+	fi
