@@ -1,5 +1,5 @@
 // Lockstep compare of the main copy, delayed by two cycles, with the checker.
-// Both sides are registered first, the differences are ORed in groups into a
+// The difference of the two sides is registered first, ORed in groups into a
 // second register stage, and the sticky fault flop takes the OR of the groups,
 // so a mismatch reaches fault_lockstep three edges after the cycle it shows in.
 module cheget_compare #(
@@ -20,8 +20,7 @@ module cheget_compare #(
 
   logic [WIDTH-1:0]  main_delay_one;
   logic [WIDTH-1:0]  main_delay_two;
-  logic [WIDTH-1:0]  main_held;
-  logic [WIDTH-1:0]  checker_held;
+  logic [WIDTH-1:0]  difference_held;
   logic              inject_delay_one;
   logic              inject_delay_two;
   logic              enable;
@@ -32,14 +31,13 @@ module cheget_compare #(
   always_ff @(posedge clk) begin
     main_delay_one <= main_signals;
     main_delay_two <= main_delay_one;
-    main_held <= main_delay_two;
     inject_delay_one <= inject;
     inject_delay_two <= inject_delay_one;
   end
 
-  // Checker side, with the injected flip on bit 0
+  // Difference of the two sides, with the injected flip on bit 0 of the checker side
   always_ff @(posedge clk) begin
-    checker_held <= checker_signals ^ WIDTH'(inject_delay_two);
+    difference_held <= main_delay_two ^ checker_signals ^ WIDTH'(inject_delay_two);
   end
 
   // Compare enable, once the checker has left reset
@@ -52,7 +50,7 @@ module cheget_compare #(
   end
 
   // Group ORs
-  assign difference = PADDED'(main_held ^ checker_held);
+  assign difference = PADDED'(difference_held);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
