@@ -84,6 +84,7 @@ $(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/detail_place.odb))
 $(eval $(call layout_stage,route,route,$(LAYOUT_DIR)/cts.odb))
 $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route.odb))
 SUM_FILES_final += flow/gds_merge.py
+SUM_FILES_cts += flow/scan_order.tcl
 
 floorplan: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/detail_place.odb

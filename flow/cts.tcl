@@ -144,6 +144,8 @@ foreach pin $macro_pins {
 }
 puts "cts: $added delay buffers on the macro branches"
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Port budgets follow the tree, so the constraints are read again
 read_timing_constraints
 

@@ -237,6 +237,8 @@ foreach index [lsort -integer [dict keys $ordered]] {
 }
 close $listing
 close $report
+# The clock-tree stage orders the chains again and rewrites the listing, from this copy
+file copy -force $layout_dir/${design}_scan_chains.txt $layout_dir/${design}_scan_stitch.txt
 global_connect
 
 write_db $layout_dir/scan_stitch.odb
