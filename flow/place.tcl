@@ -19,7 +19,11 @@ if {$pass == 1} {
     error "place: the constraints leave endpoints untimed"
   }
   buffer_ports -inputs -outputs -buffer_cell $port_buffer
-  global_placement -density $placement_density -timing_driven -routability_driven
+  # The buffers and sizes of the placer's timing passes are not kept: made at an
+  # overflow of 0.3, they were 4,242 of the design's 6,083 repair buffers, and
+  # the repair on the legal places adds what the final places need
+  global_placement -density $placement_density -timing_driven -routability_driven \
+    -keep_resize_below_overflow 0
 
   # Legal places already here, so that the checks of the floorplan can judge this stage
   source [file join [file dirname [info script]] buffer_regions.tcl]
