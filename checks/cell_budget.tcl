@@ -97,7 +97,7 @@ proc group_of {inst} {
   if {[regexp {^hold[0-9]+$} $leaf]} {
     return hold
   }
-  if {[regexp {^(clkbuf|clkload|clock_macro)_} $name]} {
+  if {[regexp {^(clkbuf|clkload|clock_macro|clock_leaf)_} $name]} {
     return clock
   }
   if {[regexp {^scan_out\[[0-9]+\]_buffer$} $name]} {

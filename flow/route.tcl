@@ -14,17 +14,101 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on the global routes: slew and load first, then setup, then hold. The functional
-# constraints hold scan_en at 0, and the timer then reports no slew on its tree, which
-# reached 391 ps at the SE pins against 320 on the extracted layout, so its case is lifted
-# for this repair, with a margin on slew. Hold keeps a wider margin than after the tree,
-# because sign-off read the L2 inputs into the lag 7 ps worse than these wires did.
+# Repair on the global routes: setup, then hold, then slew and load. Hold keeps a wider
+# margin than after the tree, because sign-off read the L2 inputs into the lag 7 ps worse
+# than these wires did. The functional constraints hold scan_en at 0, and the timer then
+# reports no slew on its tree, which reached 391 ps at the SE pins against 320 on the
+# extracted layout, so its case is lifted for the slew repair, with a margin on slew. That
+# repair comes last, because setup repair sizes cells for area too and shrank the tree's
+# buffers, which no constrained path passes, to 359 ps at the SE pins.
 global_route -start_incremental
+
+# Clock trim on the global routes. The tree builder's estimate of its branches was off by up
+# to 44 ps once the branches had routes: the macro branches are long wires whose layers the
+# clock-tree stage could only guess, so the far column came out early, and leaves in the
+# crowded east of the checker region came out late. At SS on the routes, every leaf whose
+# earliest register lies more than clock_trim_window below the latest register, and every
+# macro earlier than the clock-tree stage's aim, gets delay buffers ahead of its own buffer
+# until it reaches that floor or aim.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc delay_ahead {input name} {
+  global block db clock_delay_buffer
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_buffer] ${name}_buffer]
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm Y] connect $net
+  lassign [[$input getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $input disconnect
+  $input connect $net
+}
+
+set trimmed_leaves 0
+set trimmed_macros 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -global_routing
+  set leaf_first {}
+  set register_arrivals {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] ss] {
+    if {[string match *u_macro* [get_full_name $pin]]} {
+      continue
+    }
+    lappend register_arrivals $time
+    set leaf [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $leaf_first $leaf] || $time < [dict get $leaf_first $leaf]} {
+      dict set leaf_first $leaf $time
+    }
+  }
+  if {$round == 0} {
+    set floor [expr {[tcl::mathfunc::max {*}$register_arrivals] - $clock_trim_window}]
+    set macro_aim [expr {max([mean $register_arrivals] - $macro_clock_lead, $floor + $clock_trim_tolerance)}]
+  }
+  set changed 0
+  dict for {leaf first} $leaf_first {
+    if {$first >= $floor} {
+      continue
+    }
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    delay_ahead $input clock_leaf_trim$trimmed_leaves
+    incr trimmed_leaves
+    set changed 1
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[clock_arrival [iterm_name [$inst findITerm clk]] ss] >= $macro_aim - $clock_trim_tolerance} {
+      continue
+    }
+    set name [lindex [split [plain_name $inst] /] 0]
+    delay_ahead [[$block findInst clock_macro_${name}_buffer] findITerm A] clock_macro_${name}_trim$trimmed_macros
+    incr trimmed_macros
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts [format "route: clock floor %.1f ps and macro aim %.1f ps at SS, %d leaf and %d macro delay buffers" \
+  $floor $macro_aim $trimmed_leaves $trimmed_macros]
+
+repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_buffer_removal
+repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -max_buffer_percent 25
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_buffer_removal
-repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -max_buffer_percent 25
 source [file join [file dirname [info script]] buffer_regions.tcl]
 detailed_placement
 check_placement -verbose

@@ -124,6 +124,10 @@ set clock_delay_buffer BUFx2_ASAP7_75t_R
 # macros was the worst setup path, and hold into the macros kept 50 ps at FF.
 set macro_clock_lead 15
 set macro_trunk_buffer BUFx16f_ASAP7_75t_SL
+# Clock trim on the global routes (ps at SS): the spread that the leaves may keep below the
+# latest register, and how far a macro may stay under its aim
+set clock_trim_window 62
+set clock_trim_tolerance 4
 
 # Timing repair after the tree (ps)
 set hold_uncertainty 10

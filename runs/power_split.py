@@ -46,7 +46,7 @@ def kind_of(name, master):
         return "hold buffer"
     if leaf.startswith(("input", "output")):
         return "port buffer"
-    if leaf.startswith(("clkbuf", "clock_macro")):
+    if leaf.startswith(("clkbuf", "clock_macro", "clock_leaf")):
         return "clock tree"
     if leaf.startswith(("rebuffer", "load_slew", "split", "wire", "max_cap", "max_length")):
         return "repair buffer"
