@@ -7,6 +7,9 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# The chains in the order that the clock-tree stage gave them, which this database holds
+file copy -force $layout_dir/${design}_scan_order.txt $layout_dir/${design}_scan_chains.txt
+
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells $physical_cells $layout_dir/final.v

@@ -85,7 +85,7 @@ proc drop_unloaded {net} {
 }
 
 set moved 0
-set listing [open $layout_dir/${design}_scan_chains.txt w]
+set listing [open $layout_dir/${design}_scan_order.txt w]
 puts $listing "chain position flop"
 set index 0
 foreach chain $scan_chains {

@@ -237,7 +237,8 @@ foreach index [lsort -integer [dict keys $ordered]] {
 }
 close $listing
 close $report
-# The clock-tree stage orders the chains again and rewrites the listing, from this copy
+# The clock-tree stage orders the chains again from this copy, and the final stage
+# writes that order over the listing
 file copy -force $layout_dir/${design}_scan_chains.txt $layout_dir/${design}_scan_stitch.txt
 global_connect
 
