@@ -14,6 +14,15 @@ their testbench runs.
 A row is closed when its test passes or when its run record in ``runs/``
 shows the figure. Every row is closed.
 
+The changes of release 1.2 (the gated lag, the compare's registered
+difference, the chain order after the tree and the layout settings) were
+reviewed in the same way, from the requirements, the plan and the changes,
+and R3-1 to R3-3 are what that review found. It also worked the lag through
+reads, writes, read injection, shift, capture and reset, proved the old and
+new compare equal on a narrow copy, and ran the bench with macro models that
+return new data in every cycle that does not follow a read, and found no
+fault there.
+
 
 First plan
 ==========
@@ -264,3 +273,50 @@ Revised plan
      - The pipeline model (``tests/cases/model_forced_drain.txt``) and
        ``test=collide``.
      - Closed: the pipeline model passes with the rule, and ``test=collide`` passes on the RTL of commit a370c83.
+
+
+Release 1.2
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 28 19 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - The clock-tree stage is run alone after a whole build, or stops after
+       it has ordered the chains. It had rewritten the chain listing, while
+       the routed and final DEFs still held the earlier order, so the scan
+       shift and the hand-off failed on a listing that their DEF did not
+       match.
+     - minor
+     - The clock-tree stage writes its order to a file of its own, and the
+       final stage copies it over the listing when it writes the database
+       that holds that order.
+     - ``make scan-shift`` and ``make handoff`` on the final DEF of the
+       release run.
+     - Closed: both pass in the release run (``runs/release12.rst``).
+   * - R3-2
+     - The interface specification says that the checker receives every
+       input of the main copy two cycles late. Since 1.2 the read data of a
+       macro is passed on only for the cycle after that macro was read, and
+       held otherwise, where it was undefined before.
+     - minor
+     - None in ``doc/interface.rst``, which release 1.2 leaves as it is: the
+       checker's inputs are not seen at the ports or registers, and the
+       read data outside its valid cycle is undefined in both versions. The
+       plan's Lockstep section gives the rule.
+     - ``make lag-proof`` and the bench.
+     - Closed: the proof and the bench pass.
+   * - R3-3
+     - The plan and the power record cite ``runs/release12.rst``, which did
+       not exist yet.
+     - minor
+     - The release record was written.
+     - ``runs/release12.rst``.
+     - Closed.

@@ -410,19 +410,39 @@ the core reset, and the read data of all 22 macros after read injection. The
 checker therefore computes what the main copy computed two cycles earlier,
 from the same values.
 
+A macro's read data is valid only in the cycle after the macro was enabled
+(the kit's model and ours drive it unknown otherwise), so the lag clocks each
+macro's slice only when it can hold valid data. A flop registers the 22 macro
+enables of the main copy, and its output enables a clock gate for that
+macro's slice of the first stage. A second flop delays that enable by one
+cycle for the second stage. For example, a load in cycle 10 reads the four
+data macros of bank 2: their read data is valid in cycle 11, their first-stage
+slices load it at the end of cycle 11 and their second-stage slices at the end
+of cycle 12, and the other twelve data slices keep what they hold. Wherever a
+plain delay line would hold valid read data, the gated one holds the same
+value. ``make lag-proof`` proves this by induction against a plain delay line
+(``tests/cases/lag_gating``), with the macros free to return any value after
+an enabled cycle and anything at all otherwise, which covers read injection
+too. The variant that gives the lag its enables one cycle late fails the
+proof. The port inputs of the lag load in every cycle as before.
+
 ``cheget_compare`` delays every output of ``u_main`` by two cycles and
 compares it with the checker's output. The compared set is every output of
 ``cheget_core``, which includes the block outputs, the register acknowledge
 and data, the injection controls and every macro-facing signal (address,
 enable, write enable, write data). The checker's macro outputs drive nothing
-else. Both sides are registered, the differences are ORed in groups of 32
-into a second register stage, and the sticky flop that drives
-``fault_lockstep`` takes the OR of the groups. A mismatch that shows in one
-cycle therefore reaches the pin three edges later, within the limit of 4
-cycles. Counted from the edge at which the main copy registers a wrong value,
-that is five edges, because the compare first waits out the two cycles of the
-lag. The compare is enabled once the checker has left reset, two cycles
-after ``u_main``.
+else. The difference of the delayed main side and the checker side is
+registered, ORed in groups of 32 into a second register stage, and the sticky
+flop that drives ``fault_lockstep`` takes the OR of the groups. A mismatch
+that shows in one cycle therefore reaches the pin three edges later, within
+the limit of 4 cycles. Counted from the edge at which the main copy registers
+a wrong value, that is five edges, because the compare first waits out the two
+cycles of the lag. The compare is enabled once the checker has left reset, two
+cycles after ``u_main``. Up to release 1.1.1 both sides were registered before
+the difference was taken. Release 1.2 registers the difference instead. In every
+cycle it equals the difference of the two registered sides, so
+``fault_lockstep`` rises in the same cycle as before, and 971 flops go
+(``runs/release12.rst``).
 
 Synthesis keeps the hierarchy of both copies and every register, so that no
 register of one copy is shared with the other. The clock tree is shared, and
@@ -500,14 +520,20 @@ that synthesis inferred to ``scan_en``. Each copy instantiates about 20 gates, f
 groups that share an enable and are often idle: the store-buffer entries, the
 replay-buffer entries, the two halves of the eviction buffer, the kept
 (corrected) word, the fill beat register and the injection registers.
-Synthesis may infer gates for other enabled registers. The lag and the
-compare delay stages are never gated, because they load every cycle.
+Synthesis may infer gates for other enabled registers. The lag has 44 gates
+of its own for the macros' read data (`Lockstep`_). Its port stages and the
+compare load in every cycle and are never gated.
 
 Every flop but the four of the two reset synchronizers is a scan flop. Those
 four clear asynchronously, and ASAP7 has no scan flop with an asynchronous
 clear. No chain ends on the first stage of a synchronizer. The flow
 swaps the flops after the floorplan and stitches the chains by location after the first global
-placement.
+placement. Once the clock tree is built, each chain keeps its flops and its ends
+but runs leaf by leaf: the flops on one leaf net of the tree follow each
+other, and the leaves follow the mean place of their flops in the stitched
+chain. A shift link inside one leaf keeps about 20 ps of hold slack at FF, and
+a link between two leaves missed hold whenever its capture clock came over
+10 ps after its launch clock (``runs/power01.rst``).
 
 =========  ========  =====================================================  ================
 Chains     Clock     Region and contents                                    Length (est.)
@@ -847,6 +873,20 @@ of insertion at SS. The lag and compare stages and the scan chain links are
 flop-to-flop paths with no logic, so their flops must share leaf buffers to
 keep their local skew low and avoid hold buffers on thousands of paths.
 
+The tree builder estimates its branches from placement, and the routes
+move them. In the first layouts of release 1.2 the far data column came out
+up to 44 ps earlier than estimated, because its long branches were routed on
+other layers than the estimate assumed, and leaves in the crowded east of the
+checker region came out late. The skew at SS was then 85 ps before any change
+of 1.2 and 114 ps with the gated lag. So the routing stage trims the tree on
+the global routes, before it repairs setup and hold: every leaf whose earliest
+register lies more than 62 ps below the latest register, and every macro that
+comes earlier than the clock-tree stage's aim, gets delay buffers
+(``BUFx2_ASAP7_75t_R``, about 12 ps each at SS) ahead of its own buffer. In
+the first such layout this took 74 leaf and 28 macro delay buffers and
+brought the skew at SS on the routes from 104.5 to 57.7 ps by the flow's own
+extraction (``runs/release12.rst``).
+
 Hold buffers and threshold voltage
 ----------------------------------
 
@@ -927,8 +967,8 @@ drive (``u_lag/hold11710``).
 Names                              Group
 =================================  ==========================================
 ``hold<N>``                        hold buffers
-``clkbuf_*``, ``clock_macro_*``    clock tree, with the macro trunk and its
-                                   delay buffers
+``clkbuf_*``, ``clock_macro_*``,   clock tree, with the macro trunk and the
+``clock_leaf_*``                   delay buffers of the macros and the leaves
 ``input<N>``, ``output<N>``        port buffers of placement
 ``rebuffer<N>``, ``load_slew<N>``  repair of setup, slew and load
 =================================  ==========================================
@@ -1072,3 +1112,13 @@ figure of 220.59 um in the specification's limits comes from an earlier
 trial floorplan). From
 now on an RTL change needs a reason from a report, a review or a failing
 test.
+
+Release 1.1 changed the error record as a patch on a copy (``runs/eco01.rst``),
+and release 1.2 folds that change into ``rtl/``. Release 1.2 also changes two
+units for power and area, each for a line of ``runs/power01.rst``. The lag's
+read-data stages, 2,560 flops and 3.81 mW clocked in every cycle, are gated by
+macro (`Lockstep`_), and the compare registers the difference of its two
+sides instead of both sides, 971 flops fewer. The outline stays as frozen: the
+floorplan takes the frozen core width (``frozen_core_width`` in
+``flow/settings.tcl``) and no longer sizes the core from the synthesized area,
+which would have widened the die by 0.5 um with the lag's gates.
