@@ -130,7 +130,13 @@ set tag_pitch [snap_up [expr {$tag_height + $stack_gap}] $macro_y_grid]
 set tag_block [expr {($tag_width + $pin_channel) * ($tag_pitch + $tag_height + 2 * $tag_halo_y)}]
 set main_share [expr {($main_area / $density + $tag_block) / \
   (($main_area + $checker_area) / $density + $tag_block)}]
-set channel_y0 [expr {$logic_y0 + [snap_up [expr {(1.0 - $main_share) * $free_height}] $row_height]}]
+set shared_y0 [expr {$logic_y0 + [snap_up [expr {(1.0 - $main_share) * $free_height}] $row_height]}]
+
+# The channel stays where the frozen RTL's areas put it, so that the regions and the west
+# pins, which spread from the channel, keep the places of release 1.1. The areas of 1.2
+# would move it south by the difference that the report gives.
+set channel_y0 $frozen_channel_y0
+puts [format "floorplan: channel frozen at y %.3f, the areas would put it at %.3f" $channel_y0 $shared_y0]
 set channel_y1 [expr {$channel_y0 + $region_channel}]
 dict set plan checker_box [list $logic_x0 $logic_y0 $strip_west $channel_y0]
 dict set plan main_box [list $logic_x0 $channel_y1 $strip_west $logic_y1]

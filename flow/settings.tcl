@@ -84,6 +84,7 @@ set tag_halo_x 0.216
 
 # Regions
 set region_channel 10.8
+set frozen_channel_y0 109.08
 set region_inset 3.24
 set macro_strip 6.48
 set main_region_cells {u_main/*}
