@@ -127,7 +127,7 @@ divided or gated at the boundary.
 ===========  ======================  ==============  ========================================================
 Pin          Functional mode         Shift mode      Sinks
 ===========  ======================  ==============  ========================================================
-``clk``      1.176 ns (850 MHz)      10 ns           13,846 flops and the clock pins of the 22 macros
+``clk``      1.176 ns (850 MHz)      10 ns           12,919 flops and the clock pins of the 22 macros
 ``pclk``     10 ns (100 MHz)         10 ns           88 flops (the APB side of the bridge and its reset
                                                      synchronizer)
 ===========  ======================  ==============  ========================================================
@@ -142,19 +142,19 @@ parasitics and the 5% late derate.
 ===============================================  ===================  ================
 ``clk`` arrival (ps)                             SS (0.63 V, 100 C)   FF
 ===============================================  ===================  ================
-insertion (latest flop or macro)                 253.9                172.3
-mean over the flops                              228.8                149.7
-earliest flop                                    193.6                125.6
-macro clock pins                                 185.5 to 222.8       132.0 to 154.4
-skew over the flops and the macro clock pins     68.4                 46.7
+insertion (latest flop or macro)                 290.9                196.8
+mean over the flops                              253.3                164.9
+earliest flop                                    219.2                143.0
+macro clock pins                                 232.7 to 253.2       151.2 to 168.9
+skew over the flops and the macro clock pins     71.7                 53.8
 ===============================================  ===================  ================
 
 The port budgets count from the flop nearest the mean arrival taken midway
 between the early and the late derate. Sign-off puts that reference at
-211.3 ps at SS and 138.7 ps at FF, and the chip's own interface flops should
+233.8 ps at SS and 152.7 ps at FF, and the chip's own interface flops should
 be balanced against it. The block's limits are 350 ps of insertion and 80 ps
-of skew. The ``pclk`` registers are reached between 75.4 and 85.9 ps at SS
-and between 44.3 and 57.6 ps at FF.
+of skew. The ``pclk`` registers are reached between 60.1 and 66.6 ps at SS
+and between 37.3 and 41.4 ps at FF.
 
 
 Port budgets
@@ -419,16 +419,17 @@ macro. In the functional mode ``scan_en`` must be low.
 Chains      Clock     Flops                                                        Length
 ==========  ========  ===========================================================  ====================
 0 to 7      ``clk``   main region (``u_main`` and a few read-injection flops)      418 each
-8 to 15     ``clk``   checker region (``u_checker``, ``u_lag``, ``u_compare``,     1,312 (even chains),
-                      the ``clk`` side of the bridge and a few read-injection      1,313 (odd chains)
+8 to 15     ``clk``   checker region (``u_checker``, ``u_lag``, ``u_compare``,     1,196 or 1,197
+                      the ``clk`` side of the bridge and a few read-injection
                       flops)
 16          ``pclk``  the APB side of the bridge                                   86
-all                                                                                13,930
+all                                                                                13,003
 ==========  ========  ===========================================================  ====================
 
-The longest chain needs 1,313 shift cycles, or 13.1 us at 100 MHz. The
-chains are stitched by placement, and the scan chain list of the layout
-gives the flops of each chain in order from ``scan_in`` to ``scan_out``.
+The longest chain needs 1,197 shift cycles, or 12.0 us at 100 MHz. The
+chains are stitched by placement and ordered again by leaf of the clock tree,
+and the scan chain list of the layout gives the flops of each chain in order
+from ``scan_in`` to ``scan_out``.
 
 
 Power
@@ -486,12 +487,12 @@ with the chip's own feed points.
      - three on each fed strap, at the bump's y and 5.33 um above and below
        it where the strap reaches, 143 on ``VDD`` and 108 on ``VSS``
    * - power
-     - 75.88 mW at 850 MHz with the activity of the sustained workload, every
+     - 71.27 mW at 850 MHz with the activity of the sustained workload, every
        256x64 macro counted at 2.5 mW or more and every other macro at
        1.5 mW or more
 
-With these feed points the drop is 1.65% (11.6 mV) on ``VDD`` and 2.10% (14.7 mV) on ``VSS``
-(run signoff06, as in signoff03), both within 3%. The worst points are at clusters of clock leaf
+With these feed points the drop is 1.65% (11.5 mV) on ``VDD`` and 1.92% (13.5 mV) on ``VSS``
+(power08, on the layout of release 1.2), both within 3%. The worst points are at clusters of clock leaf
 buffers in the logic, where the rails reach a stack every 5.4 um. The macro
 power comes from typical-only views, so the power and the drop are
 estimates.
@@ -528,8 +529,8 @@ Each Liberty view was written in a session that loaded only its own
 corner's libraries, and from the functional constraints without the port
 driving cells, so no arc carries the other corner's delays or a driver's
 delay. The clock-to-output arc of ``resp_valid``, for example, starts at
-520 ps in the SS view and at 291 ps in the FF view. Inside the block, hold
-has 9.8 ps of slack at FF (sign-off run signoff06). Chip-level flat timing
+504 ps in the SS view and at 282 ps in the FF view. Inside the block, hold
+has 5.4 ps of slack at FF (sign-off run signoff08). Chip-level flat timing
 should be used to confirm hold across the boundary, since the block's
 models do not see the chip's clock tree or its coupling.
 
@@ -568,15 +569,15 @@ The constraints come as four files, one for each mode at SS and at FF. Each
 reads no other file. Its port budgets count from the clock pin of the
 register that sign-off found nearest the mean clock arrival at that corner
 (``-reference_pin``), and its clocks are propagated, because the block is
-timed with its own clock tree. In the build of release 1.1 these registers
+timed with its own clock tree. In the build of release 1.2 these registers
 were the following.
 
-======  ===============================================  ============================
-Corner  ``clk`` reference register                       ``pclk`` reference register
-======  ===============================================  ============================
-SS      ``u_lag/stage_one[20]``                          ``u_bridge/hold_wdata[5]``
-FF      ``u_compare/main_delay_two[181]``                ``u_bridge/hold_wdata[8]``
-======  ===============================================  ============================
+======  =====================================================  ============================
+Corner  ``clk`` reference register                             ``pclk`` reference register
+======  =====================================================  ============================
+SS      ``u_checker/u_plru.bits[88][1]``                       ``u_bridge/hold_wdata[8]``
+FF      ``u_checker/u_fill.g_half[0].word[2][51]``             ``u_bridge/hold_wdata[22]``
+======  =====================================================  ============================
 
 A fresh OpenSTA session that reads only the hand-off netlist, SPEF and SDC
 with the kit's and the macros' Liberty (``make handoff-timing``) gives the
@@ -587,14 +588,15 @@ of ports. The comparison is in the release record in ``runs/``.
 Status
 ======
 
-The block is handed off at release 1.1 (commit 36f6fc0), whose error
-registers keep an uncorrected event until software clears them (interface
-specification, Registers). It was made as an ECO on the routed database of
-release 1.0.1 that added 30 cells in free sites and moved none, so the
-outline, the pins, the clock tree and the power grid are those of 1.0.1.
-The whole ``make signoff`` of run signoff06 signed off both layouts with
-SIGNOFF PASS, and every figure above is that of the ECO's layout in that
-run. The figures of release 1.0.1 (runs signoff03 to signoff05) differ by
-0.1 ps at most in the clock table, and the hand-off set described under
-`Views`_ is that of release 1.1. ``make handoff-1.0.1`` still builds the set
-of release 1.0.1. The outline, the pin sides and the port budgets are fixed.
+The block is handed off at release 1.2 (commit eea2034), a full rebuild in
+the frozen outline with the pins of release 1.1, whose error registers keep
+an uncorrected event until software clears them (interface specification,
+Registers). Release 1.2 changes nothing that is seen at the ports or the
+registers. It gates the lag's read-data stages and registers the compare's
+difference, which saves standard-cell power and area (``runs/release12.rst``),
+and its clock tree, placement and routing are new. The whole ``make signoff``
+of run signoff08 ended SIGNOFF PASS, and so did ``signoff run --release`` on
+the same build (run release12). Every figure above is that of this layout.
+The hand-off set described under `Views`_ was built from the release12 run's
+folder, which judged the same DEF. The outline, the pins, the pin sides and
+the port budgets are fixed.

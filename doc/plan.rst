@@ -930,31 +930,33 @@ hold buffers, the clock tree, repair buffers and port buffers. The count is
 an estimate and not a sign-off target, so the placed figure is reported here
 and in the README, and is not listed as a miss.
 
-The table below was made by ``make cell-budget`` on the routed layout of the
-sign-off run signoff03 (flow of commit 7898a1d) and the synthesized netlist of
-the frozen RTL (commit ef0ce72).
+The table below was made by ``make cell-budget`` on the routed layout of
+release 1.2 (sign-off run signoff08, commit eea2034). Release 1.0.1 placed
+64,489 cells (signoff03), and the changes of release 1.2 took 971 flops out of
+the compare and most of the hold and repair buffers out of the layout
+(``runs/release12.rst``).
 
 ==================================  ==========  ==========  ==========  ==========
-Group                               Synthesis               Routed (signoff03)
+Group                               Synthesis               Routed (signoff08)
 ----------------------------------  ----------------------  ----------------------
 \                                        Cells   Registers       Cells   Registers
 ==================================  ==========  ==========  ==========  ==========
-main copy (``u_main``)                  15,440       3,337      15,337       3,337
-checker copy (``u_checker``)            15,124       3,337      15,063       3,337
-lockstep lag (``u_lag``)                 6,292       3,146       6,272       3,146
-compare (``u_compare``)                  7,227       3,919       7,245       3,919
-APB bridge (``u_bridge``)                  466         169         461         169
-read injection (``u_read_flip``)         2,887          22       2,878          22
-top-level rest                              83           4          64           4
+main copy (``u_main``)                  15,524       3,337      15,519       3,337
+checker copy (``u_checker``)            15,142       3,337      15,155       3,337
+lockstep lag (``u_lag``)                 6,424       3,190       6,424       3,190
+compare (``u_compare``)                  5,211       2,948       5,223       2,948
+APB bridge (``u_bridge``)                  465         169         464         169
+read injection (``u_read_flip``)         2,878          22       2,878          22
+top-level rest                              87           4          88           4
 scan                                         0           0           0           0
-port buffers                                 0           0         629           0
-repair buffers                               0           0       9,502           0
-clock tree                                   0           0         769           0
-hold buffers                                 0           0       6,269           0
-standard cells                          47,519      13,934      64,489      13,934
-of which buffers and ties                  114                  11,221
+port buffers                                 0           0         633           0
+repair buffers                               0           0       3,604           0
+clock tree                                   0           0         795           0
+hold buffers                                 0           0       2,633           0
+standard cells                          45,731      13,007      53,416      13,007
+of which buffers and ties                  117                   7,163
 tap cells                                    0                   2,882
-fill cells                                   0                 360,586
+fill cells                                   0                 389,079
 SRAM macros                                 22                      22
 ==================================  ==========  ==========  ==========  ==========
 
@@ -981,21 +983,22 @@ macro wrapper and the cells at the top that gate the outputs with the reset.
 Scan adds no cells of its own. The flow swaps each flop for its scan twin
 under the same name, so a swapped flop stays in its group, and after the swap
 every register but the four flops of the reset synchronizers is a scan flop.
-In the routed design the synthesized groups hold 199 cells fewer, because
+In the routed design the synthesized groups hold 20 cells more, because
 repair replaced some of synthesis's buffers and inverters with its own and
 copied the tie cells for each load.
 
-Layout adds 16,970 cells, and repair buffers (9,502) and hold buffers (6,269)
+Layout adds 7,685 cells, and repair buffers (3,604) and hold buffers (2,633)
 make up most of them. The first estimate expected placement to add 10 to
-20%. At depth 4 it added 36%. The hold buffers take 5.24% of the cell area
-(``make cell-mix``), within the limit in `Hold buffers and threshold
-voltage`_.
+20%. At depth 4 it added 36% up to release 1.1.1 and adds 17% since release
+1.2. The hold buffers take 2.44% of the cell area (``make cell-mix``), within
+the limit in `Hold buffers and threshold voltage`_.
 
-The lockstep lag and compare together hold 13,519 cells and 7,065 flops after
-synthesis, more than the first estimate allowed for. The lag holds its 1,573
-bits in two stages, as planned. The compare delays the main side by two
-stages and then registers both sides again before the difference, so it holds
-its 971 bits four times, twice the flops of the first estimate.
+The lockstep lag and compare together hold 11,635 cells and 6,138 flops after
+synthesis. The lag holds its 1,573 bits in two stages, as planned, and 44
+flops that delay the macro enables for its clock gates. The compare delays
+the main side by two stages and registers the difference, so it holds its 971
+bits three times. Up to release 1.1.1 it registered both sides before the
+difference, and held them four times.
 
 Trial synthesis before RTL freeze at three store-buffer depths gave the
 counts below. Each entry costs about 590 cells in a copy, or about 1,180 in
@@ -1092,11 +1095,12 @@ Measured figures
 ================
 
 The estimates above were made before the first layout. The sign-off run
-signoff03 (flow of commit 7898a1d) replaces them with measured figures:
-setup +86.4 ps at SS, hold +9.8 ps at FF, skew 68.4 ps at SS and 46.7 ps at
-FF, insertion 253.9 ps at SS, hold buffers 5.24% of the cell area, SLVT
-7.07% of the cells, 64,489 placed cells and a static drop of 1.65% on
-``VDD`` and 2.10% on ``VSS``. The README's table gives all of them with
+signoff08 of release 1.2 (commit eea2034) replaces them with measured figures:
+setup +56.5 ps at SS, hold +5.4 ps at FF, skew 71.7 ps at SS and 53.8 ps at
+FF, insertion 290.9 ps at SS, hold buffers 2.44% of the cell area, SLVT
+3.57% of the cells, 53,416 placed cells, 16.52 mW of standard-cell power
+and 8,904.4 um2 of cell area on the workload, and a static drop of 1.65% on
+``VDD`` and 1.92% on ``VSS``. The README's table gives all of them with
 their sources. Power, drop and every path through a macro rest on the
 macros' typical-only views and stay estimates.
 

@@ -50,7 +50,7 @@ The flop clock pins are priced by the internal power of flops of the same master
 whose data never toggles in the workload, scaled by each flop's clock activity.
 They take 10.45 mW, and the clock tree that drives them 5.65 mW, so three
 quarters of the standard-cell power is spent on clock edges. The lag and the
-compare hold 7,065 of the 13,889 flops, and 8.4 mW of the 11.9 mW of flops, on
+compare hold 7,065 of the 13,934 flops, and 8.4 mW of the 11.9 mW of flops, on
 clocks that run in every cycle:
 
 * The lag's 3,146 flops cost 3.81 mW. 2,560 of them carry the read data of the 22
@@ -71,20 +71,20 @@ Area
 
    Standard-cell area by unit and kind (um2)
      unit              flop    clock gate  logic   clock tree  repair buffer  hold buffer  port buffer  total
-     main copy        1218.1   12.2        1303.0    0.0       267.0          186.8        1.2          2988.7
+     main copy        1218.1   12.2        1303.0    0.0       266.9          186.8        1.2          2988.6
      checker copy     1218.6   12.2        1282.2    0.0        66.6          145.1        0.3          2725.3
      lag              1146.8    0.0         136.8    0.0        25.5           96.2        0.1          1405.4
      compare          1428.6    0.0         278.2    0.0        26.3           70.6        0.0          1804.8
      read injection      8.1    0.0         348.5    0.0        38.5            0.1        0.0           395.2
-     APB bridge         45.3    1.9          20.5    0.0         4.9           22.6        5.0           100.4
-     top level           1.5    0.0           3.9  106.2        13.6           33.9       47.0           206.2
-     total            5067.0   26.3        3373.2  106.2       442.4          555.3       53.6          9625.9
+     APB bridge         61.7    1.9          20.5    0.0         5.1            6.5        5.2           101.0
+     top level           1.5    0.0           3.9  106.2        13.6           33.7       46.8           205.7
+     total            5083.4   26.3        3373.2  106.2       442.4          538.9       53.6          9625.9
 
-   cells: 13,889 flops, 82 clock gates, 33,285 logic, 44 ties, 811 clock tree,
-          6,083 repair buffers, 6,553 hold buffers, 630 port buffers (61,377)
+   cells: 13,934 flops, 82 clock gates, 33,285 logic, 44 ties, 811 clock tree,
+          6,083 repair buffers, 6,508 hold buffers, 630 port buffers (61,377)
 
-The synthesized cells (flops, gates, logic, ties) take 8,468 um2. Layout adds
-1,158 um2, of which hold buffers are 555 um2 and repair buffers 442 um2.
+The synthesized cells (flops, gates, logic, ties) take 8,484.8 um2. Layout adds
+1,141.1 um2, of which hold buffers are 538.9 um2 and repair buffers 442.4 um2.
 
 Repair buffers
 --------------
@@ -140,7 +140,7 @@ Hold buffers
      u_lag        -> u_checker   SI    308 cells   25.3 um2  0.049 mW
      u_lag        -> u_lag       SI    273 cells   20.7 um2  0.021 mW
 
-4,568 of the 6,553 hold buffers sit on scan shift paths (QN to the next flop's
+4,568 of the 6,508 hold buffers sit on scan shift paths (QN to the next flop's
 SI). The chains are stitched by place before the clock tree is built, so half of
 the links join flops on different leaf nets of the tree. A probe, a copy of the
 clock-tree stage that stopped before hold repair and printed the hold slack of

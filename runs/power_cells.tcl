@@ -17,7 +17,8 @@ proc plain {name} {
 proc is_added {inst} {
   set name [plain [$inst getName]]
   set leaf [lindex [split $name /] end]
-  return [regexp {^(hold|rebuffer|load_slew|split|wire|max_cap|max_length|input|output|clkbuf|clock_macro|clock_leaf|delay)} $leaf]
+  return [expr {[regexp {^(hold|rebuffer|load_slew|split|wire|max_cap|max_length|input|output)[0-9]+$} $leaf]
+                || [regexp {^(clkbuf|clock_macro|clock_leaf)_} $leaf]}]
 }
 
 proc unit_of {inst} {

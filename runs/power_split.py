@@ -42,13 +42,13 @@ def fail(message):
 
 def kind_of(name, master):
     leaf = name.split("/")[-1]
-    if leaf.startswith("hold"):
+    if re.fullmatch(r"hold\d+", leaf):
         return "hold buffer"
-    if leaf.startswith(("input", "output")):
+    if re.fullmatch(r"(input|output)\d+", leaf):
         return "port buffer"
-    if leaf.startswith(("clkbuf", "clock_macro", "clock_leaf")):
+    if leaf.startswith(("clkbuf_", "clock_macro_", "clock_leaf_")):
         return "clock tree"
-    if leaf.startswith(("rebuffer", "load_slew", "split", "wire", "max_cap", "max_length")):
+    if re.fullmatch(r"(rebuffer|load_slew|split|wire|max_cap|max_length)\d+", leaf):
         return "repair buffer"
     if master.startswith(("SDF", "DFF", "DHL", "DLL")):
         return "flop"

@@ -34,3 +34,16 @@ signoff07-eco,2026-12-21,clean checkout at 5229a46 (release 1.1.1; ECO layout of
 release111,2026-12-21,the build of signoff07,signoff --release cheget_l1d_eco (SIGNOFF PASS),86.4,0,9.8,0,0,23137,release111.rst
 drc111,2026-12-21,the ECO layout of release 1.1 (DEF ec2cf066),signoff --only drc (20 seeded draws; 294 of 437 windows with release111's draw),,,,,0,23137,release111.rst
 release111-base,2026-12-21,the build of signoff07,signoff --release cheget_l1d (SIGNOFF PASS),86.4,0,9.8,0,0,23134,release111.rst
+power01,2026-12-21,commit 95796c0 (release 1.1 folded into rtl/; baseline of 1.2),"signoff --only placement,power,ir,slack,clocks,electrical,parasitics,corners,goals (goals FAIL: 21.40 mW, 9625.9 um2)",72.6,0,7.1,0,,22988,power01.rst
+power02a,2026-12-21,trial: lag gated with flip and reset terms; core sized from the area,"signoff --only placement,power (die 40855 um2, over the outline)",,,,,,23301,release12.rst
+power02,2026-12-21,trial: gated lag; frozen core width,"signoff --only placement,power,slack",95.7,0,3.3,0,,23225,release12.rst
+power03,2026-12-21,trial: + registered difference in the compare,"signoff --only placement,power,slack",67.7,0,7.6,0,,22824,release12.rst
+power04,2026-12-21,trial: + scan chains ordered leaf by leaf,"signoff --only placement,power,slack",61.0,0,1.5,0,,22281,release12.rst
+power04a,2026-12-21,trial: gated lag with flip and reset terms; clock gates from 8 bits; chain order; placement without timing buffers; compare unchanged,"signoff --only placement,power,slack (slack FAIL: hold -4.5 ps shift FF)",57.1,0,-4.5,0,,22678,release12.rst
+power05,2026-12-21,trial: + placement keeps no timing buffers,"signoff --only placement,power,slack,clocks,electrical (electrical FAIL: SE slew)",68.6,0,8.7,0,,22236,release12.rst
+power05b,2026-12-21,trial: power05 with clock gates from 8 bits,"signoff --only placement,power,slack",87.0,0,7.0,0,,22295,release12.rst
+power06,2026-12-21,trial: + slew repair last on the global routes,"signoff --only placement,power,slack,clocks,electrical,ir (clock report FAIL: skew 114.1 ps at SS)",50.8,0,9.8,0,,22234,release12.rst
+power07,2026-12-21,trial: + clock trim on the global routes,"signoff --only placement,power,slack,clocks,electrical,ir",71.1,0,11.1,0,,22252,release12.rst
+power08,2026-12-21,trial: + channel frozen (the netlist of release 1.2),"signoff --only placement,power,slack,clocks,electrical,ir,parasitics",56.5,0,5.4,0,,22267,release12.rst
+signoff08,2026-12-22,clean checkout at eea2034 (release 1.2),signoff (SIGNOFF PASS; own checks 5 of 5),56.5,0,5.4,0,0,22267,release12.rst
+release12,2026-12-22,the build of signoff08,signoff --release (SIGNOFF PASS),56.5,0,5.4,0,0,22267,release12.rst
