@@ -245,12 +245,49 @@ Tried and not carried:
 DRC over the die
 ----------------
 
-Seeded draws are under way on the release layout (``signoff run
-signoff/cheget_l1d.toml --only drc --seed S -j 3``, each with an ``--out`` of
-its own, three to five side by side). After the release run's draw and seeds
-71 to 76 and 85, every draw passed, no marker lay outside the rules that
-stock blocks break, and ``runs/drc_windows.py --die`` counted 259 of the 437
-windows judged, 224 of the 241 that hold logic cells.
+Sign-off's deck judges 88 of the die's 437 windows a draw. On the release
+layout we ran 27 seeded draws (``signoff run signoff/cheget_l1d.toml --only drc
+--seed S -j 3``, seeds 71 to 83, 85, 87, 89 and 91 to 101, each with an
+``--out`` of its own, three to five side by side). With the release run's
+default draw that is 28 draws. Every draw passed, with 70,858 to 78,339
+markers a draw in the rules that stock blocks break and none outside them.
+``runs/drc_windows.py --die`` on the 28 draws:
+
+.. code-block:: text
+
+   windows with logic cells: 241, judged 239; windows without: 196, judged 101
+   judged 340 of 437 windows; not judged: 97; markers outside the stock rules: 0
+
+   Draws that judged each window (row 18 at the top, column 0 at the left; . none, + ten or more):
+    18 48++6666+61.1...11.1.1.
+    17 4+9++++8++.13.2.1.1....
+    16 8++++++++5212.1.1111...
+    15 ++89+++8++.2112.212.21.
+    14 59+++++++824221..1...1.
+    13 7+++++++++++71121.1..1.
+    12 79588+++++++3131223..21
+    11 5+8388+9+88+721.1..12..
+    10 5++466899+++81..11.1..1
+     9 6678+799++++611..2.2..1
+     8 536++59++8++641.2.1..1.
+     7 8++9++++++++311.1121111
+     6 7+9+6+988+++41..1...21.
+     5 3+++9++9+9++7.1211.11..
+     4 6++++6+8++++4...111.1..
+     3 469+9+497+++..211...12.
+     2 3+++9+578+++1.11.1..1.1
+     1 39+++8+99+8912.23.....1
+     0 1474976+98+61.1....11..
+       01234567890123456789012
+
+The two windows with logic cells that no draw judged lie at the east edge of
+the logic, beside the macro band: column 11 row 18 (1 cell) and column 12 row
+3 (23 cells). The logic windows judged grew by 51, 29, 20 and 21 in the first
+seeded draws and by one or none a draw from the thirteenth on. Three of the
+last ten draws added a logic window (seeds 95, 96 and 100), so the rule of
+ten draws in a row without a new one was not reached; the draws were stopped
+for time. Draws 97 to 100 first stopped when the disk filled, and were run
+again from the start once old build folders were removed.
 
 Before and after
 ----------------

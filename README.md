@@ -104,11 +104,14 @@ Open:
   1.1.1 (`runs/release111.rst`) and 1.0.1 (`runs/release101.rst`) rest on
   argument, without a formal proof, and the pseudo-LRU case covers six of
   the 128 sets.
-* DRC: sign-off's deck judges 88 of the die's 437 windows a draw. Seeded draws on
-  the layout of 1.2 are under way; after 8 draws (the release run's and seeds
-  71 to 76 and 85) 224 of the 241 windows that hold logic cells had been
-  judged, 259 windows in all, with no marker outside the stock rules
-  (`runs/release12.rst`).
+* DRC: sign-off's deck judges 88 of the die's 437 windows a draw. 28 draws
+  on the layout of 1.2 (the release run's and 27 seeded ones) judged 340
+  windows, 239 of the 241 that hold logic cells, and every draw passed with
+  no marker outside the stock rules. Two windows with logic cells were not
+  judged, both at the east edge of the logic beside the macro band (1 and 23
+  cells), and 95 windows without logic cells, most of them over the macros.
+  The draws were stopped for time while three of the last ten still added a
+  logic window (`runs/release12.rst`).
 * Six scan outputs were unknown in functional mode in the gate-level run of
   release 1.0.1, because their chains end on data flops without reset
   (`runs/gate01.rst`). The chain ends are unchanged, and `make gate-sim` was
