@@ -68,8 +68,9 @@ figures as ``make clock-report``: flops 219.2 to 290.9 ps and macros 232.7 to
 
 CI (``.ci/run``) from a fresh clone of eea2034 with an empty HOME passed 8 of
 8 steps in 6 minutes 57 seconds (the function step, sign-off's lock, design,
-bench, coverage and mutants, took 270 s), beside three DRC draws. The step
-for the ECO's configuration left with that configuration.
+bench, coverage and mutants, took 270 s), beside three DRC draws, and again from a fresh clone of 58aa8a5 (records
+and documents only since the release) 8 of 8 in 6 minutes 10 seconds. The
+step for the ECO's configuration left with that configuration.
 
 A first ``make signoff`` from a clean clone of 686bb87 was stopped after 25
 minutes, once the west pins of its layout were seen to differ from release
@@ -87,8 +88,8 @@ the lag and the compare held 7,065 flops clocked in every cycle, 4,568 of the
 timing passes had kept 4,242 of the 6,083 repair buffers. The changes below
 answer those lines, in the order in which they were added. Each trial is a
 whole layout from synthesis to GDS, judged by ``signoff run --only
-placement,power,slack`` (with ``clocks``, ``electrical`` and ``ir`` from
-power05 on) with an ``--out`` of its own, and by ``make clock-report`` on that
+placement,power,slack`` (with ``clocks`` and ``electrical`` from power05 on,
+and ``ir`` from power06 on) with an ``--out`` of its own, and by ``make clock-report`` on that
 run's parasitics. Power is the standard cells' share of the workload.
 
 .. list-table::
@@ -167,8 +168,8 @@ because the 44 gated branches arrive later than their neighbours and the
 scan links into and out of them took 1,887 more hold buffers, which power04
 then removed. ``make lag-proof`` proves the gated stages equal to a plain
 delay line wherever that line holds valid read data, and sees the variant
-with late enables fail. The first trial of the gated lag, with a reset term
-and the read injection's flips in the enable, widened the die to 40,855 um2,
+with late enables fail. The first trial of the gated lag (power02a), with a reset
+term and the read injection's flips in the enable, widened the die to 40,855 um2,
 over the specification's 40,740, because the floorplan sized the core from
 the synthesized area. The core width is now frozen, and the flip and reset
 terms went, since the proof needs neither.

@@ -146,7 +146,7 @@ standard-cell power and area, with the testbench and model of 1.1 locked.
 From a clean checkout of eea2034, `make signoff` took 20 minutes, and
 `signoff run --release` on the same build 18 minutes. The hand-off set was
 built after the release run, from its folder, and timed alone it gives every
-slack of sign-off (0 of 88 figures differ). CI from a fresh clone of eea2034 with an empty HOME passed 8 of 8 steps in 7 minutes. Later commits add the
+slack of sign-off (0 of 88 figures differ). CI from a fresh clone with an empty HOME passed 8 of 8 steps in 7 minutes at eea2034 and in 6 minutes at 58aa8a5. Later commits add the
 records and documents.
 
 Release 1.1.1 keeps the layouts of 1.1 (hashes f55d1163 and 6a9b9e08) and
