@@ -66,7 +66,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints
-read_sdc -read_dir /opt/signoff constraints/cheget_l1d_func.sdc
+read_sdc -read_dir /opt/signoff $env(FUNC_SDC)
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # ports take the clock as the registers do and lose no tree depth.
