@@ -11,8 +11,23 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 SHELL := /bin/bash
 BUILD := build
-STAMPS := $(BUILD)/stamps
-CONFIG := signoff/cheget_l1d.toml
+
+# Speed grade
+# GRADE=1000 builds the 1000 MHz grade from the same RTL and flow scripts, with its own
+# constraints, sign-off configuration and build folders. The layout settings that differ
+# between the grades are in the grade section of flow/settings.tcl.
+GRADE ?= 850
+ifeq ($(GRADE),850)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1000)
+GRADE_SUFFIX := _1000
+else
+$(error GRADE is 850 or 1000, not $(GRADE))
+endif
+export GRADE
+DESIGN_NAME := cheget_l1d$(GRADE_SUFFIX)
+STAMPS := $(BUILD)/stamps$(GRADE_SUFFIX)
+CONFIG := signoff/$(DESIGN_NAME).toml
 
 .PHONY: all synth floorplan place cts route final views equivalence early signoff FORCE
 .DEFAULT_GOAL := all
@@ -33,12 +48,12 @@ FORCE:
 
 # Sources
 RTL_FILES = $(shell sed -e 's://.*$$::' -e '/^[[:space:]]*[+#-]/d' rtl/files.f)
-FUNC_SDC := constraints/cheget_l1d_func.sdc
+FUNC_SDC := constraints/$(DESIGN_NAME)_func.sdc
 SHIFT_SDC := constraints/cheget_l1d_shift.sdc
 
 # Synthesis
 # SB_DEPTH=N builds the store buffer at another depth, into a folder of its own.
-SYNTH_DIR := $(BUILD)/synth$(if $(SB_DEPTH),_sb$(SB_DEPTH))
+SYNTH_DIR := $(BUILD)/synth$(GRADE_SUFFIX)$(if $(SB_DEPTH),_sb$(SB_DEPTH))
 SYNTH_NETLIST := $(SYNTH_DIR)/cheget_l1d.v
 SYNTH_PARAMETERS := $(if $(SB_DEPTH),SB_DEPTH=$(SB_DEPTH))
 SUM_FILES_synth$(SB_DEPTH) = rtl/files.f $(RTL_FILES) $(wildcard rtl/*.svh) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
@@ -56,7 +71,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth$(SB_DEPTH).sum
 # its own there: STAGE.odb and STAGE.def. The stage scripts and their order
 # follow flow/. make floorplan runs up to the power grid, and make place up to
 # the legal placement after timing repair.
-LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_DIR := $(BUILD)/layout$(GRADE_SUFFIX)
 export LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC
 FLOW_SETTINGS := $(wildcard flow/settings.tcl flow/common.tcl flow/buffer_regions.tcl)
 
@@ -99,7 +114,7 @@ picture: $(LAYOUT_DIR)/final.png
 
 # Hand-off views: LEF, Liberty and SPEF for each corner, netlist, SDC and pin order, one
 # session for each corner; the GDS comes with the final stage
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(BUILD)/views$(GRADE_SUFFIX)
 SUM_FILES_views = $(LAYOUT_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 SUM_TEXT_views = $(PNR) $(PNR_OPTIONS)
 $(STAMPS)/views.sum: $(LAYOUT_DIR)/final.odb
@@ -118,7 +133,7 @@ include checks/targets.mk
 
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_WORK ?= $(BUILD)/equivalence
+EQUIV_WORK ?= $(BUILD)/equivalence$(GRADE_SUFFIX)
 equivalence: $(SYNTH_NETLIST)
 	tclsh $(EQUIV_SCRIPT) -netlist $(EQUIV_NETLIST) -hints $(SYNTH_DIR)/hints -work $(EQUIV_WORK) \
 	    $(if $(SB_DEPTH),-parameter SB_DEPTH=$(SB_DEPTH)) $(EQUIV_OPTIONS)
@@ -128,13 +143,22 @@ equivalence: $(SYNTH_NETLIST)
 # one, and on the synthesized netlist before that.
 EARLY_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/detail_place.def) $(SYNTH_NETLIST))
 early: $(SYNTH_NETLIST)
-	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early$(GRADE_SUFFIX)
 
-# The whole sign-off, then our own checks of the targets it does not measure.
-# The feed points of the drop check follow the final layout's M9 straps. The
-# clock report reads the parasitics that the sign-off run extracted.
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.odb views
-	checks/power_sources.py $(LAYOUT_DIR)/final.def > signoff/power_sources.toml
+# The whole sign-off of both grades, each followed by our own checks of the targets
+# that it does not measure. The feed points of the drop check follow the final
+# layout's M9 straps. The clock report reads the parasitics that the sign-off run
+# extracted.
+.PHONY: signoff-grade
+signoff:
+	@status=0; \
+	for grade in 850 1000; do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.odb views
+	checks/power_sources.py $(LAYOUT_DIR)/final.def > signoff/power_sources$(GRADE_SUFFIX).toml
 	signoff run $(CONFIG) --record; \
 	status=$$?; \
 	$(MAKE) check-targets || status=1; \

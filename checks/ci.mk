@@ -1,18 +1,23 @@
 # Continuous integration: the function checks of sign-off, the flow through
 # global placement with its gates, equivalence of the placed netlist with the
 # RTL, the early sign-off of the placed design, the reset check and the scan
-# shift through every chain
+# shift through every chain; for the 1000 MHz grade the bench at its clock and the
+# flow steps again
 
-CI_DIR := $(BUILD)/ci
+CI_DIR := $(BUILD)/ci$(GRADE_SUFFIX)
 CI_PLACED := $(LAYOUT_DIR)/place_2
 
-.PHONY: ci ci-function ci-place ci-gate ci-floorplan ci-equivalence ci-early ci-reset
+.PHONY: ci ci-function ci-bench ci-place ci-gate ci-floorplan ci-equivalence ci-early ci-reset
 
 ci:
 	checks/ci_steps.sh
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function
+
+# The 1000 MHz grade's bench at its own clock; coverage and mutants are the same RTL and bench
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_bench
 
 ci-place: $(CI_PLACED).odb
 

@@ -38,6 +38,12 @@ step equivalence make ci-equivalence
 step early make ci-early
 step reset make ci-reset
 step scan make scan-shift
+step bench_1000 make ci-bench GRADE=1000
+step place_1000 make ci-place GRADE=1000
+step gate_1000 make ci-gate GRADE=1000
+step floorplan_1000 make ci-floorplan GRADE=1000
+step equivalence_1000 make ci-equivalence GRADE=1000
+step early_1000 make ci-early GRADE=1000
 
 if [ $failed -gt 0 ]; then
   echo "failed:$failures"

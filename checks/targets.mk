@@ -3,7 +3,7 @@
 
 .PHONY: scan-shift clock-report cell-mix floorplan-check reset-check check-targets
 
-CHECKS_DIR = $(or $(BUILD),build)/checks
+CHECKS_DIR = $(or $(BUILD),build)/checks$(GRADE_SUFFIX)
 CHECKS_LAYOUT = $(or $(LAYOUT_DIR),build/layout)
 CHECK_TIME_LIMIT = 1800
 
@@ -23,7 +23,7 @@ scan-shift:
 # tree is built this runs on the placement and fails.
 CLOCK_LAYOUT = $(call latest_stage,detail_place cts route final)
 # A routed layout is read with the parasitics of the last whole sign-off run
-CLOCK_SPEF_DIR = $(BUILD)/signoff/cheget_l1d/parasitics
+CLOCK_SPEF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)/parasitics
 
 clock-report:
 	mkdir -p $(CHECKS_DIR)
@@ -90,7 +90,7 @@ check-targets:
 # Cells and registers by group, in the synthesized netlist and the routed layout
 .PHONY: cell-budget
 
-BUDGET_DIR = $(or $(BUILD),build)/cell_budget
+BUDGET_DIR = $(or $(BUILD),build)/cell_budget$(GRADE_SUFFIX)
 BUDGET_NETLIST = $(or $(SYNTH_NETLIST),build/synth/cheget_l1d.v)
 BUDGET_LAYOUT = $(CHECKS_LAYOUT)/final.odb
 

@@ -4,10 +4,10 @@
 
 # HANDOFF_RUN names the sign-off run of this build, such as signoff03, for the manifest
 HANDOFF_RUN ?=
-HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_DIR = $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 # HANDOFF_SIGNOFF is that run's folder, whose record must name this build's final DEF
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/cheget_l1d
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_NAME)
 HANDOFF_RECORD = $(HANDOFF_SIGNOFF)/report.json
 # The GDS that sign-off's drc and lvs judge, with the configuration's variables put in
 HANDOFF_GDS := $(shell python3 -c 'import sys, string, tomllib; \
@@ -91,7 +91,7 @@ handoff:
 # Hand-off timing
 # A fresh OpenSTA session for each mode and corner reads the hand-off set and
 # the platform's Liberty alone, and its slacks are set against the sign-off run.
-HANDOFF_TIMING_DIR = $(BUILD)/handoff_timing
+HANDOFF_TIMING_DIR = $(BUILD)/handoff_timing$(GRADE_SUFFIX)
 
 .PHONY: handoff-timing
 handoff-timing:

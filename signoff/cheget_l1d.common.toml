@@ -1,14 +1,3 @@
-# Modes, macros, scan, crossings and power
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/cheget_l1d_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cheget_l1d_shift.sdc"]
-
 # SRAM macros, with our own models
 [[macro]]
 name = "fakeram_256x64"
@@ -45,11 +34,3 @@ reason = "the request and acknowledge levels of the four-phase handshake, and th
 scheme = "qualified"
 from = ["u_bridge.hold_*", "u_bridge.answer_error", "u_bridge.answer_rdata"]
 reason = "the held transfer and the answer stay still from before their level rises until the other side has taken them"
-
-# Power for the drop check
-# Each 256x64 macro must count at least 2.5 mW. Its Liberty view gives
-# 2.424 mW at the lowest of the 16 in the workload (the power check of the
-# first whole run), so 0.077 mW is added to each. The smaller macros already
-# give 2.42 mW against their 1.5 mW and get nothing.
-[power]
-macro_mw.fakeram_256x64 = 0.077

@@ -1,6 +1,23 @@
 include = ["signoff/cheget_l1d.limits.toml", "signoff/power_sources.toml", "signoff/cheget_l1d.common.toml"]
 design = "design.json"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cheget_l1d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cheget_l1d_shift.sdc"]
+
+# Power for the drop check
+# Each 256x64 macro must count at least 2.5 mW. Its Liberty view gives
+# 2.424 mW at the lowest of the 16 in the workload (the power check of the
+# first whole run), so 0.077 mW is added to each. The smaller macros already
+# give 2.42 mW against their 1.5 mW and get nothing.
+[power]
+macro_mw.fakeram_256x64 = 0.077
+
 # A trial layout is judged with -D layout=FOLDER
 [vars]
 layout = "build/layout"

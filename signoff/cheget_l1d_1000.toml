@@ -1,0 +1,47 @@
+include = ["signoff/cheget_l1d_1000.limits.toml", "signoff/power_sources_1000.toml", "signoff/cheget_l1d.common.toml"]
+design = "designs/cheget_l1d_1000.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cheget_l1d_1000_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cheget_l1d_shift.sdc"]
+
+# Power for the drop check
+# The specification's macro figures scale with the clock: at least 2.94 mW for
+# each 256x64 and 1.76 mW for each other macro at 1000 MHz. The 256x64 top-up
+# is the shortfall of the lowest 256x64 in the first whole run's workload
+# power; the smaller macros' views already give more than 1.76 mW.
+[power]
+macro_mw.fakeram_256x64 = 0.090
+
+# A trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/layout_1000"
+
+[files]
+synth = "build/synth_1000/cheget_l1d.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Runs at other clock ratios, with the 1000 MHz clock where the 850 MHz grade names its own
+[[extra_bench]]
+top = "cheget_l1d_tb"
+files = ["model/cheget_l1d_model_pkg.sv", "tb/cheget_l2_model.sv", "tb/cheget_apb_master.sv", "tb/cheget_l1d_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=apb_registers +clk_period_ns=40 +pclk_period_ns=10",
+  "+test=apb_cut +clk_period_ns=40 +pclk_period_ns=10",
+  "+test=apb_cut +clk_period_ns=9 +pclk_period_ns=10",
+  "+test=apb_cut +clk_period_ns=1.0 +pclk_period_ns=100 +cut_rounds=1",
+  "+test=lockstep +clk_period_ns=40 +pclk_period_ns=10",
+  "+test=lockstep +clk_period_ns=9 +pclk_period_ns=10",
+  "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10",
+  "+test=recovery",
+  "+test=inject_targets",
+  "+test=err_hold"
+]
