@@ -94,11 +94,12 @@ $(eval $(call layout_stage,scan_swap,scan_swap,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,place_1,place,$(LAYOUT_DIR)/scan_swap.odb,PLACE_PASS=1))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(LAYOUT_DIR)/place_1.odb))
 $(eval $(call layout_stage,place_2,place,$(LAYOUT_DIR)/scan_stitch.odb,PLACE_PASS=2))
-$(eval $(call layout_stage,detail_place,detail_place,$(LAYOUT_DIR)/place_2.odb))
+$(eval $(call layout_stage,spares,spares,$(LAYOUT_DIR)/place_2.odb))
+$(eval $(call layout_stage,detail_place,detail_place,$(LAYOUT_DIR)/spares.odb))
 $(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/detail_place.odb))
 $(eval $(call layout_stage,route,route,$(LAYOUT_DIR)/cts.odb))
 $(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route.odb))
-SUM_FILES_final += flow/gds_merge.py
+SUM_FILES_final += flow/gds_merge.py flow/spare_list.tcl
 SUM_FILES_cts += flow/scan_order.tcl
 
 floorplan: $(LAYOUT_DIR)/pdn.odb

@@ -9,8 +9,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare buffers and inverters are held from optimization and keep the group they were put in
 proc made_by_repair {inst} {
-  return [expr {[is_buffer $inst] && ![string match _* [lindex [split [plain_name $inst] /] end]]}]
+  return [expr {[is_buffer $inst] && ![$inst isDoNotTouch] && ![string match _* [lindex [split [plain_name $inst] /] end]]}]
 }
 
 proc region_of {inst} {

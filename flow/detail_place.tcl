@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-read_db $layout_dir/place_2.odb
+read_db $layout_dir/spares.odb
 source [file join [file dirname [info script]] common.tcl]
 read_sdc $::env(FUNC_SDC)
 

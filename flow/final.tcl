@@ -10,6 +10,10 @@ check_placement -verbose
 # The chains in the order that the clock-tree stage gave them, which this database holds
 file copy -force $layout_dir/${design}_scan_order.txt $layout_dir/${design}_scan_chains.txt
 
+# Spare cells for metal-only fixes
+source [file join [file dirname [info script]] spare_list.tcl]
+write_spare_list $layout_dir/${design}_spares.csv
+
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells $physical_cells $layout_dir/final.v

@@ -36,7 +36,7 @@ handoff:
 	@if [ -z "$(HANDOFF_GDS)" ]; then echo "handoff: FAIL, no gds path read from [files] of $(CONFIG)"; exit 1; fi
 	@for file in $(HANDOFF_GDS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v \
 	    $(LAYOUT_DIR)/cheget_l1d_pins.csv $(HANDOFF_CHAIN_LIST) $(HANDOFF_VIEWS) $(VIEWS_DIR)/cheget_l1d.v \
-	    $(VIEWS_DIR)/cheget_l1d_pins.csv $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_RECORD); do \
+	    $(VIEWS_DIR)/cheget_l1d_pins.csv $(LAYOUT_DIR)/cheget_l1d_spares.csv $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_RECORD); do \
 	  if [ ! -s $$file ]; then echo "handoff: FAIL, $$file is missing or empty"; exit 1; fi; \
 	done
 	@for file in $(HANDOFF_VIEWS); do \
@@ -52,7 +52,7 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS)
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/cheget_l1d.gds
-	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/cheget_l1d.v $(HANDOFF_DIR)
+	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/cheget_l1d.v $(LAYOUT_DIR)/cheget_l1d_spares.csv $(HANDOFF_DIR)
 
 	@for source in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
 	  mode=$${source%%:*}; \

@@ -61,6 +61,7 @@ set files [list \
   ${design}_scan_chains.txt "make handoff" "$layout_dir/${design}_scan_chains.txt and $design.v" \
   ${design}_clock_arrivals_ss.rpt "make handoff" "$layout_dir/final.def and ${design}_ss.spef" \
   ${design}_clock_arrivals_ff.rpt "make handoff" "$layout_dir/final.def and ${design}_ff.spef" \
+  ${design}_spares.csv     "make final"   $layout_dir/${design}_spares.csv \
 ]
 foreach {name target source} $files {
   set path $handoff_dir/$name

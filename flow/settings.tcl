@@ -110,6 +110,46 @@ set tap_distance 25
 set placement_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Spare cells
+# A cluster beside the registers of each unit that a late logic fix is likeliest to touch, in
+# both copies, since a fix to the main copy must be repeated in the checker inside its own
+# fence. The register file took the last functional change, and its clusters also cover the
+# south of the checker region. The fill clusters cover the east of each region.
+set spare_clusters {
+  main_lookup     main     u_main/u_lookup.*
+  main_check      main     u_main/u_check.*
+  main_store      main     u_main/u_store_buffer.*
+  main_fill       main     u_main/u_fill.*
+  main_regs       main     u_main/u_regs.*
+  checker_lookup  checker  u_checker/u_lookup.*
+  checker_check   checker  u_checker/u_check.*
+  checker_store   checker  u_checker/u_store_buffer.*
+  checker_fill    checker  u_checker/u_fill.*
+  checker_regs    checker  u_checker/u_regs.*
+  compare         checker  u_compare/*
+}
+# Kind, cell and count in each cluster: 22 gates and flops with 48 inputs, a tie-low cell for
+# each input and one tie-high cell, 4.8 um2 in all. The kit has no mux cell, so AO22 with one
+# of the inverters on the select serves. The flops are plain ones with the clock tied low,
+# because the chains are stitched before this stage and a dont_touch flop on the clock net
+# stops the tree builder.
+set spare_mix {
+  inv   INVx2_ASAP7_75t_R     4
+  nand  NAND2x1_ASAP7_75t_R   3
+  nor   NOR2x1_ASAP7_75t_R    3
+  aoi   AOI21x1_ASAP7_75t_R   1
+  aoi   AOI22x1_ASAP7_75t_R   1
+  oai   OAI21x1_ASAP7_75t_R   1
+  oai   OAI22x1_ASAP7_75t_R   1
+  xor   XOR2x1_ASAP7_75t_R    2
+  mux   AO22x1_ASAP7_75t_R    2
+  buf   BUFx4_ASAP7_75t_R     2
+  flop  DFFHQNx1_ASAP7_75t_R  2
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_max_distance 10.0
+
 # Clock tree
 set clock_wire_layer M5
 set clock_gate_cell ICGx5_ASAP7_75t_SL
