@@ -29,7 +29,7 @@ DESIGN_NAME := cheget_l1d$(GRADE_SUFFIX)
 STAMPS := $(BUILD)/stamps$(GRADE_SUFFIX)
 CONFIG := signoff/$(DESIGN_NAME).toml
 
-.PHONY: all synth floorplan place cts route final views equivalence early signoff FORCE
+.PHONY: all synth floorplan place cts route hold final views equivalence early signoff FORCE
 .DEFAULT_GOAL := all
 all: synth
 
@@ -98,7 +98,8 @@ $(eval $(call layout_stage,spares,spares,$(LAYOUT_DIR)/place_2.odb))
 $(eval $(call layout_stage,detail_place,detail_place,$(LAYOUT_DIR)/spares.odb))
 $(eval $(call layout_stage,cts,cts,$(LAYOUT_DIR)/detail_place.odb))
 $(eval $(call layout_stage,route,route,$(LAYOUT_DIR)/cts.odb))
-$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/route.odb))
+$(eval $(call layout_stage,hold,hold,$(LAYOUT_DIR)/route.odb))
+$(eval $(call layout_stage,final,final,$(LAYOUT_DIR)/hold.odb))
 SUM_FILES_final += flow/gds_merge.py flow/spare_list.tcl
 SUM_FILES_cts += flow/scan_order.tcl
 
@@ -106,6 +107,7 @@ floorplan: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/detail_place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+hold: $(LAYOUT_DIR)/hold.odb
 final: $(LAYOUT_DIR)/final.odb
 
 # Picture of the routed layout

@@ -11,7 +11,7 @@ CHECK_TIME_LIMIT = 1800
 latest_stage = $(or $(lastword $(wildcard $(foreach stage,$(1),$(CHECKS_LAYOUT)/$(stage).def))),$(CHECKS_LAYOUT)/$(firstword $(1)).def)
 
 # Scan shift through every chain of the stitched layout
-SCAN_SHIFT_DEF = $(call latest_stage,place_2 detail_place cts route final)
+SCAN_SHIFT_DEF = $(call latest_stage,place_2 detail_place cts route hold final)
 SCAN_CHAINS = $(CHECKS_LAYOUT)/cheget_l1d_scan_chains.txt
 
 scan-shift:
@@ -21,7 +21,7 @@ scan-shift:
 
 # Clock arrivals, skew and insertion, one session for each corner. Before the
 # tree is built this runs on the placement and fails.
-CLOCK_LAYOUT = $(call latest_stage,detail_place cts route final)
+CLOCK_LAYOUT = $(call latest_stage,detail_place cts route hold final)
 # A routed layout is read with the parasitics of the last whole sign-off run
 CLOCK_SPEF_DIR = $(BUILD)/signoff/$(DESIGN_NAME)/parasitics
 
@@ -48,7 +48,7 @@ clock-report:
 
 # Hold-buffer area and SLVT share. CELL_BEFORE names the DEF before hold
 # repair, for the comparison in place of the repair's naming.
-CELL_LAYOUT = $(call latest_stage,detail_place cts route final)
+CELL_LAYOUT = $(call latest_stage,detail_place cts route hold final)
 CELL_BEFORE =
 
 cell-mix:
@@ -67,7 +67,7 @@ cell-mix:
 	fi
 
 # Outline, macros, keep-outs, regions, pins, chains and layers of the latest stage
-FLOORPLAN_LAYOUT = $(call latest_stage,place_2 detail_place cts route final)
+FLOORPLAN_LAYOUT = $(call latest_stage,place_2 detail_place cts route hold final)
 
 SCAN_SWAP_DEF = $(CHECKS_LAYOUT)/scan_swap.def
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-read_db $layout_dir/route.odb
+read_db $layout_dir/hold.odb
 source [file join [file dirname [info script]] common.tcl]
 
 # Filler in every gap of every row, then every supply pin on its net

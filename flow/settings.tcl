@@ -184,6 +184,16 @@ set global_route_adjustment 0.25
 set route_slew_margin 25
 set route_hold_margin 15
 
+# Hold repair on the extracted routes (ps), beyond the SDC's hold uncertainty. Endpoint by
+# endpoint, the stage's extraction read FF hold up to 3.7 ps above or below sign-off's on the
+# release 1.2 layout, and a margin of 8 ps here left 6.9 ps at sign-off where 10 left 10.2.
+# Hold buffers go only where setup keeps its own margin.
+set extracted_hold_margin 10
+set extracted_setup_margin 10
+# Cut resistances (ohm) as sign-off's extraction sets them. The platform's wire values give
+# V1 to V8 the same and leave V9 at 0.
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Final
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
