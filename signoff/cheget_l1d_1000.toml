@@ -11,12 +11,13 @@ name = "shift"
 sdc = ["constraints/cheget_l1d_shift.sdc"]
 
 # Power for the drop check
-# The specification's macro figures scale with the clock: at least 2.94 mW for
-# each 256x64 and 1.76 mW for each other macro at 1000 MHz. The 256x64 top-up
-# is the shortfall of the lowest 256x64 in the first whole run's workload
-# power; the smaller macros' views already give more than 1.76 mW.
+# The specification's macro figures scale with the clock, to at least 2.94 mW
+# for each 256x64 and 1.76 mW for each other macro at 1000 MHz. The 256x64's
+# Liberty view gives 2.834 mW at the lowest of the 16 in the workload (the power
+# check of the first 1000 MHz run), so 0.107 mW is added to each. The smaller
+# macros already give 2.82 mW and get nothing.
 [power]
-macro_mw.fakeram_256x64 = 0.090
+macro_mw.fakeram_256x64 = 0.107
 
 # A trial layout is judged with -D layout=FOLDER
 [vars]
