@@ -41,6 +41,29 @@ proc driver_through_buffers {net} {
   return {}
 }
 
+# Every input of the cell on a tie cell, as a spare has until a fix takes it into use
+proc tied_off {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Input port behind a net, through buffers, inverters and clock gates
 proc source_port {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -149,6 +172,8 @@ foreach inst [$block getInsts] {
     dict lappend non_scan "clock gate, test enable held high in shift" "$name $master_name"
   } elseif {[string match *rst_sync* $name] && [$master findMTerm RESETN] ne "NULL"} {
     dict lappend non_scan "reset synchronizer, asynchronous clear, no scan flop has one" "$name $master_name"
+  } elseif {[string match spare_* $name] && [tied_off $inst]} {
+    dict lappend non_scan "spare flop, clock and data on tie cells" "$name $master_name"
   } else {
     dict lappend non_scan "NOT ALLOWED, no scan twin" "$name $master_name"
     lappend failures "flop $name ($master_name) has no scan and is no reset synchronizer"
