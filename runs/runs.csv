@@ -48,3 +48,4 @@ power08,2026-12-21,trial: + channel frozen (the netlist of release 1.2),"signoff
 signoff08,2026-12-22,clean checkout at eea2034 (release 1.2),signoff (SIGNOFF PASS; own checks 5 of 5),56.5,0,5.4,0,0,22267,release12.rst
 release12,2026-12-22,the build of signoff08,signoff --release (SIGNOFF PASS),56.5,0,5.4,0,0,22267,release12.rst
 drc12,2026-12-22,the layout of release 1.2 (final DEF 86b41133),signoff --only drc (27 seeded draws; 340 of 437 windows with release12's draw; 239 of 241 with logic cells),,,,,0,22267,release12.rst
+speed01,2026-12-22,the layout of release 1.2 (final DEF 86b41133) at 1.0 ns,timing at SS on sign-off's parasitics (setup only),-119.5,-75410,,,,22267,speed01.rst
