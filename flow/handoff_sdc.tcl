@@ -115,10 +115,10 @@ set index 0
 foreach line $source_lines {
   incr index
   if {$index == 1} {
-    if {![regexp {^# (.*) mode (\(.*\))$} $line -> title units]} {
-      fail "$sdc does not begin with its title line (# ... mode (units))"
+    if {![regexp {^# (.*) mode(, [^(]*)? (\(.*\))$} $line -> title grade units]} {
+      fail "$sdc does not begin with its title line (# ... mode (units), or # ... mode, GRADE (units))"
     }
-    lappend lines "# $title mode at $corner $units"
+    lappend lines "# $title mode$grade at $corner $units"
     lappend lines "# Written by flow/handoff_sdc.tcl in make handoff, from $sdc at commit $commit."
     lappend lines "# Port budgets count from the register clock pins that sign-off run $run took at $corner."
     lappend lines ""
