@@ -14,8 +14,9 @@ BUILD := build
 
 # Speed grade
 # GRADE=1000 builds the 1000 MHz grade from the same RTL and flow scripts, with its own
-# constraints, sign-off configuration and build folders. The layout settings that differ
-# between the grades are in the grade section of flow/settings.tcl.
+# constraints, sign-off configuration and build folders. These are all that differ
+# between the grades: flow/settings.tcl holds the same layout settings for both, since
+# the 1000 MHz grade met every target with them.
 GRADE ?= 850
 ifeq ($(GRADE),850)
 GRADE_SUFFIX :=
