@@ -320,3 +320,60 @@ Release 1.2
      - The release record was written.
      - ``runs/release12.rst``.
      - Closed.
+
+
+Release 1.3
+===========
+
+The plan's section on speed grades, the limits of the 1000 MHz grade
+(``cheget_l1d_1000``) and the work of release 1.3 were reviewed in the same
+way, for faults against the budgets and at changes of mode and corner. DR-14
+to DR-16 are what that review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 28 19 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-14
+     - The 1000 MHz budgets are the 850 MHz ones scaled with the period
+       (400, 451 and 544 ps). If the SoC's outside delays stayed at 470, 530
+       and 640 ps, outside and inside together would exceed 1,000 ps by 70 to
+       96 ps on every core-clock channel, and the layout of release 1.2 would
+       miss the absolute L2 input budget by about 105 ps at 1.0 ns.
+     - serious
+     - The scaled budgets stay. The 850 MHz figures are 40%, 45% and 54.4% of
+       its period, and in the faster SoC both sides of each interface run on
+       the same clock. The plan and the integration notes state this, and
+       the slack of every port group is also given against the 850 MHz
+       figures held as absolute times.
+     - ``runs/speed01.rst`` and ``runs/release13.rst``, each with both
+       columns for every port group.
+     - Closed: both records give both columns.
+   * - DR-15
+     - A 1000 MHz target missed after three attempts would stay pending, yet
+       the release asked for ``--release`` SIGNOFF PASS of both grades, which
+       nothing open can give.
+     - moderate
+     - A grade with an open item is released as not signed off, with the
+       README saying so, and ``--release`` is then asked of the 850 MHz grade
+       alone.
+     - ``runs/release13.rst`` and the README's grade table.
+     - Closed: no target of either grade was missed, so both grades are
+       released signed off, each with its own ``--release`` run (release13
+       and release13_1000).
+   * - DR-16
+     - ``cells = 96000`` lets synthesis grow to 144,000 cells at 1000 MHz
+       before the size check fails.
+     - minor
+     - None: the ceiling is twice the estimate in both grades' limits.
+       Synthesis growth is reported in the grade table instead.
+     - The synthesized and placed counts of both grades in
+       ``runs/release13.rst``.
+     - Closed: 45,731 and 46,316 cells synthesized, 53,680 and 55,040
+       placed, at 850 and 1000 MHz.

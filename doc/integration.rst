@@ -13,6 +13,14 @@ Cheget-L1D interface (the interface specification). This note gives what the
 chip needs to place, feed, clock and time the block, and it repeats those
 rules only where they bind the chip's side.
 
+The block comes in two speed grades built from the same RTL, in the same
+outline and with the same pins, ports, registers and latencies in cycles:
+``cheget_l1d`` for a ``clk`` of 850 MHz and ``cheget_l1d_1000`` for
+1000 MHz. They differ in the ``clk`` period, the core-clock port budgets
+(`Port budgets`_), the layout inside the outline, and the figures of this
+note that follow from those. Each grade has its own hand-off set, and a chip
+takes the set of the grade that it clocks.
+
 
 Outline
 =======
@@ -127,7 +135,9 @@ divided or gated at the boundary.
 ===========  ======================  ==============  ========================================================
 Pin          Functional mode         Shift mode      Sinks
 ===========  ======================  ==============  ========================================================
-``clk``      1.176 ns (850 MHz)      10 ns           12,919 flops and the clock pins of the 22 macros
+``clk``      1.176 ns (850 MHz),     10 ns           12,919 flops and the clock pins of the 22 macros
+             1.0 ns in the 1000 MHz
+             grade
 ``pclk``     10 ns (100 MHz)         10 ns           88 flops (the APB side of the bridge and its reset
                                                      synchronizer)
 ===========  ======================  ==============  ========================================================
@@ -137,24 +147,27 @@ modes, and every path in the block is timed with 5% on-chip variation.
 
 The chip's tree sees ``clk`` as one sink with the insertion below. The
 figures are the latest rising arrivals from the ``clk`` pin, with sign-off's
-parasitics and the 5% late derate.
+parasitics and the 5% late derate, in ps.
 
-===============================================  ===================  ================
-``clk`` arrival (ps)                             SS (0.63 V, 100 C)   FF
-===============================================  ===================  ================
-insertion (latest flop or macro)                 290.9                196.8
-mean over the flops                              253.3                164.9
-earliest flop                                    219.2                143.0
-macro clock pins                                 232.7 to 253.2       151.2 to 168.9
-skew over the flops and the macro clock pins     71.7                 53.8
-===============================================  ===================  ================
+===============================================  ==========  ==========  ==========  ==========
+``clk`` arrival (ps)                             850 SS      850 FF      1000 SS     1000 FF
+===============================================  ==========  ==========  ==========  ==========
+insertion (latest flop or macro)                 295.0       199.4       288.3       190.6
+mean over the flops                              252.1       163.5       260.7       164.9
+earliest flop                                    218.2       135.6       225.0       140.4
+macro clock pins                                 238.8 to    154.5 to    243.5 to    148.9 to
+                                                 263.9       175.8       269.3       169.5
+skew over the flops and the macro clock pins     76.8        63.8        63.3        50.2
+===============================================  ==========  ==========  ==========  ==========
 
-The port budgets count from the flop nearest the mean arrival taken midway
-between the early and the late derate. Sign-off puts that reference at
-233.8 ps at SS and 152.7 ps at FF, and the chip's own interface flops should
-be balanced against it. The block's limits are 350 ps of insertion and 80 ps
-of skew. The ``pclk`` registers are reached between 60.1 and 66.6 ps at SS
-and between 37.3 and 41.4 ps at FF.
+SS is 0.63 V and 100 C. The port budgets count from the flop nearest the
+mean arrival taken midway between the early and the late derate. Sign-off
+puts that reference at 233.0 ps at SS and 151.8 ps at FF in the 850 MHz
+grade, and at 241.4 ps and 153.0 ps in the 1000 MHz grade, and the chip's own
+interface flops should be balanced against it. The block's limits are 350 ps
+of insertion and 80 ps of skew. The ``pclk`` registers are reached between
+60.2 and 66.3 ps at SS and between 37.4 and 41.1 ps at FF (850 MHz grade),
+and between 62.1 and 71.1 ps and 37.7 and 44.5 ps (1000 MHz grade).
 
 
 Port budgets
@@ -168,31 +181,47 @@ response leaves the chip 530 ps from the pin to the setup of its capturing
 flop. Every minimum delay is 0 ps, so the chip must not change an input
 before that edge and must not need an output held after it.
 
+The 1000 MHz grade keeps each core-clock budget's share of the period: 40%
+for the request inputs, 45% for the request, response and fault outputs and
+54.4% for the L2. This assumes that the SoC that clocks the block at
+1000 MHz runs the core, the L2 and the safety island on that same clock, so
+that their side of each interface shrinks with ours. A chip whose side keeps
+the 850 MHz figures as absolute times does not close: outside and inside
+together would exceed 1,000 ps by 70 to 96 ps on every core-clock channel.
+Against those held figures the 1000 MHz layout still meets the L2, response
+and fault budgets and misses the request inputs by 10.5 ps
+(``runs/release13.rst``). APB and every shift-mode budget are the same in
+both grades.
+
 .. list-table::
    :header-rows: 1
-   :widths: 17 45 8 15 15
+   :widths: 15 39 8 13 13 12
 
    * - Interface
      - Ports
      - Clock
-     - Functional (ps)
+     - 850 MHz grade (ps)
+     - 1000 MHz grade (ps)
      - Shift (ps)
    * - request, in
      - ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``,
        ``req_mask``
      - ``clk``
      - 470
+     - 400
      - 4,000
    * - response, out
      - ``req_ready``, ``resp_valid``, ``resp_data``, ``resp_replay``
      - ``clk``
      - 530
+     - 451
      - 4,000
    * - L2, in
      - ``l2_rd_ready``, ``l2_fill_valid``, ``l2_fill_data``,
        ``l2_fill_last``, ``l2_evict_ready``
      - ``clk``
      - 640
+     - 544
      - 4,000
    * - L2, out
      - ``l2_rd_valid``, ``l2_rd_addr``, ``l2_fill_ready``,
@@ -200,6 +229,7 @@ before that edge and must not need an output held after it.
        ``l2_evict_last``
      - ``clk``
      - 640
+     - 544
      - 4,000
    * - APB, in
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
@@ -207,29 +237,35 @@ before that edge and must not need an output held after it.
      - ``pclk``
      - 4,000
      - 4,000
+     - 4,000
    * - APB, out
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
+     - 4,000
      - 4,000
      - 4,000
    * - fault lines, out
      - ``fault_corrected``, ``fault_uncorrected``, ``fault_lockstep``
      - ``clk``
      - 530
+     - 451
      - 4,000
    * - scan, in
      - ``scan_en``, ``scan_in[15:0]``
      - ``clk``
      - 470.4
+     - 400
      - 4,000
    * - scan, out
      - ``scan_out[15:0]``
      - ``clk``
      - 470.4
+     - 400
      - 4,000
    * - scan, in and out
      - ``scan_in[16]``, ``scan_out[16]``
      - ``pclk``
+     - 4,000
      - 4,000
      - 4,000
 
@@ -241,8 +277,8 @@ side.
 
 ``rst_n`` and ``presetn`` have no budget against a clock. The block bounds
 its own path from each reset pin to its synchronizer to one period of the
-clock that releases it (1,176 ps for ``rst_n`` in the functional mode, 10 ns
-otherwise) and checks no hold on it, so the chip may switch either reset at
+clock that releases it (1,176 ps for ``rst_n`` in the functional mode of the
+850 MHz grade and 1,000 ps in the 1000 MHz grade, 10 ns otherwise) and checks no hold on it, so the chip may switch either reset at
 any time.
 
 
@@ -408,7 +444,9 @@ on both copies alike, so only lockstep injection raises ``fault_lockstep``.
 Scan
 ====
 
-Every flop is a scan flop except the four of the two reset synchronizers.
+Every flop is a scan flop except the four of the two reset synchronizers
+and the 22 spare flops, whose clock and data are tied low until a fix takes
+them into use.
 The flops form 17 chains, and chain i runs from ``scan_in[i]`` to
 ``scan_out[i]`` on the south edge. Shift runs at 10 ns (100 MHz) on both
 clocks with ``scan_en`` high. ``scan_en`` also opens every clock gate and
@@ -418,7 +456,8 @@ macro. In the functional mode ``scan_en`` must be low.
 ==========  ========  ===========================================================  ====================
 Chains      Clock     Flops                                                        Length
 ==========  ========  ===========================================================  ====================
-0 to 7      ``clk``   main region (``u_main`` and a few read-injection flops)      418 each
+0 to 7      ``clk``   main region (``u_main`` and a few read-injection flops)      418 each (one of 419
+                                                                                   at 1000 MHz)
 8 to 15     ``clk``   checker region (``u_checker``, ``u_lag``, ``u_compare``,     1,196 or 1,197
                       the ``clk`` side of the bridge and a few read-injection
                       flops)
@@ -487,15 +526,17 @@ with the chip's own feed points.
      - three on each fed strap, at the bump's y and 5.33 um above and below
        it where the strap reaches, 143 on ``VDD`` and 108 on ``VSS``
    * - power
-     - 71.27 mW at 850 MHz with the activity of the sustained workload, every
+     - 71.41 mW at 850 MHz with the activity of the sustained workload, every
        256x64 macro counted at 2.5 mW or more and every other macro at
-       1.5 mW or more
+       1.5 mW or more, and 83.83 mW at 1000 MHz with the macros at 2.94 and
+       1.76 mW or more
 
-With these feed points the drop is 1.65% (11.5 mV) on ``VDD`` and 1.92% (13.5 mV) on ``VSS``
-(power08, on the layout of release 1.2), both within 3%. The worst points are at clusters of clock leaf
-buffers in the logic, where the rails reach a stack every 5.4 um. The macro
-power comes from typical-only views, so the power and the drop are
-estimates.
+With these feed points the drop is 1.60% (11.2 mV) on ``VDD`` and 1.89%
+(13.2 mV) on ``VSS`` in the 850 MHz grade, and 2.04% (14.3 mV) and 1.97%
+(13.8 mV) in the 1000 MHz grade (sign-off run signoff10), all within 3%. The
+worst points are at clusters of clock leaf buffers in the logic, where the
+rails reach a stack every 5.4 um. The macro power comes from typical-only
+views, so the power and the drop are estimates.
 
 
 Views
@@ -523,14 +564,16 @@ clock-arrival report   ``clk`` arrival at every macro clock pin, the spread in
                        at SS and FF
 scan chain list        each chain's ``scan_in`` and ``scan_out``, clock, length
                        and flops in order
+spare cell list        every spare cell with its cell, lower-left corner,
+                       orientation and region
 =====================  ==========================================================
 
 Each Liberty view was written in a session that loaded only its own
 corner's libraries, and from the functional constraints without the port
 driving cells, so no arc carries the other corner's delays or a driver's
-delay. The clock-to-output arc of ``resp_valid``, for example, starts at
-504 ps in the SS view and at 282 ps in the FF view. Inside the block, hold
-has 5.4 ps of slack at FF (sign-off run signoff08). Chip-level flat timing
+delay. Inside the block, hold has 8.8 ps of slack at FF in the 850 MHz grade
+and 9.5 ps in the 1000 MHz grade (sign-off run signoff10), after the hold
+repair on the extracted routes. Chip-level flat timing
 should be used to confirm hold across the boundary, since the block's
 models do not see the chip's clock tree or its coupling.
 
@@ -569,15 +612,17 @@ The constraints come as four files, one for each mode at SS and at FF. Each
 reads no other file. Its port budgets count from the clock pin of the
 register that sign-off found nearest the mean clock arrival at that corner
 (``-reference_pin``), and its clocks are propagated, because the block is
-timed with its own clock tree. In the build of release 1.2 these registers
+timed with its own clock tree. In the build of release 1.3 these registers
 were the following.
 
-======  =====================================================  ============================
-Corner  ``clk`` reference register                             ``pclk`` reference register
-======  =====================================================  ============================
-SS      ``u_checker/u_plru.bits[88][1]``                       ``u_bridge/hold_wdata[8]``
-FF      ``u_checker/u_fill.g_half[0].word[2][51]``             ``u_bridge/hold_wdata[22]``
-======  =====================================================  ============================
+=====  ======  ==========================================================  =============================
+Grade  Corner  ``clk`` reference register                                  ``pclk`` reference register
+=====  ======  ==========================================================  =============================
+850    SS      ``u_lag/g_data[13].stage_one[16]``                          ``u_bridge/hold_wdata[16]``
+850    FF      ``u_main/u_fill.g_half[1].word[1][24]``                     ``u_bridge/hold_wdata[11]``
+1000   SS      ``u_checker/u_store_buffer.candidate_addr[12]``             ``u_bridge/hold_wdata[27]``
+1000   FF      ``u_compare/main_delay_one[644]``                           ``u_bridge/hold_addr[4]``
+=====  ======  ==========================================================  =============================
 
 A fresh OpenSTA session that reads only the hand-off netlist, SPEF and SDC
 with the kit's and the macros' Liberty (``make handoff-timing``) gives the
@@ -588,15 +633,15 @@ of ports. The comparison is in the release record in ``runs/``.
 Status
 ======
 
-The block is handed off at release 1.2 (commit eea2034), a full rebuild in
-the frozen outline with the pins of release 1.1, whose error registers keep
-an uncorrected event until software clears them (interface specification,
-Registers). Release 1.2 changes nothing that is seen at the ports or the
-registers. It gates the lag's read-data stages and registers the compare's
-difference, which saves standard-cell power and area (``runs/release12.rst``),
-and its clock tree, placement and routing are new. The whole ``make signoff``
-of run signoff08 ended SIGNOFF PASS, and so did ``signoff run --release`` on
-the same build (run release12). Every figure above is that of this layout.
-The hand-off set described under `Views`_ was built from the release12 run's
-folder, which judged the same DEF. The outline, the pins, the pin sides and
-the port budgets are fixed.
+The block is handed off at release 1.3 in two grades, 850 MHz
+(``cheget_l1d``) and 1000 MHz (``cheget_l1d_1000``), from one RTL. Release
+1.3 changes nothing that is seen at the ports or the registers, and the
+outline, the pins, the pin sides and the 850 MHz port budgets are those of
+release 1.2. Both layouts carry spare cells for metal-only fixes (the spare
+cell list of each set), and both had hold repaired on their extracted
+routes. The whole ``make signoff`` of run signoff10 ended SIGNOFF PASS for
+both grades, and so did ``signoff run --release`` of each grade on the same
+build (runs release13 and release13_1000, ``runs/release13.rst``). Every
+figure above is that of these layouts. Each grade's hand-off set was built
+from signoff10's folder and timed alone, and both sets' pin files equal the
+pin file of release 1.2.

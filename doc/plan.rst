@@ -9,9 +9,11 @@ store a cycle. Every 64-bit data word carries a (72,64) odd-weight-column
 SECDED code and every tag carries parity. A second copy of the logic runs two
 cycles behind the first and is compared with it, so a fault in either copy
 reaches the safety island within 4 cycles. The block is built in ASAP7 at
-850 MHz from 22 SRAM macros. It was planned at about 48,000 cells and will be
-somewhat larger (see `Size`_). It is signed off as one flat level,
-``cheget_l1d``, with the two copies in separate placement regions.
+850 MHz from 22 SRAM macros, and in a second grade at 1000 MHz from the same
+RTL (see `Speed grades`_). It was planned at about 48,000 cells and will be
+somewhat larger (see `Size`_). Each grade is signed off as one flat level,
+``cheget_l1d`` and ``cheget_l1d_1000``, with the two copies in separate
+placement regions.
 
 What is seen at the pins and registers (ports, protocols, latencies, the
 replay rule, the code, the register map, resets and collisions) is specified
@@ -663,6 +665,101 @@ tree reaches both regions over the same distance. No pin is on the east
 edge, which is all macro.
 
 
+Spare cells
+-----------
+
+Both grades carry spare cells, so that a late logic fix can be made in the
+metal layers alone. Release 1.1's change to the register file could not be
+made that way, because its gates had to go into sites that fill held, which
+changed the base layers. The spares come in 11 clusters, one beside each
+unit that a fix is likely to touch, in both copies, and one beside the
+compare. Each cluster has 22 gates and flops, a tie-low cell on each of their
+48 inputs and one tie-high cell, so 71 cells and 4.83 um2. All 11 take 781
+cells and 53.1 um2, 0.6% of the cell area.
+
+=====  ==============================  =====  ======
+Kind   Cell                            Count  Inputs
+=====  ==============================  =====  ======
+inv    ``INVx2``                       4      4
+nand   ``NAND2x1``                     3      6
+nor    ``NOR2x1``                      3      6
+aoi    ``AOI21x1``, ``AOI22x1``        1, 1   7
+oai    ``OAI21x1``, ``OAI22x1``        1, 1   7
+xor    ``XOR2x1``                      2      4
+mux    ``AO22x1``                      2      8
+buf    ``BUFx4``                       2      2
+flop   ``DFFHQNx1``                    2      4
+tielo  ``TIELOx1``                     48
+tiehi  ``TIEHIx1``                     1
+=====  ==============================  =====  ======
+
+All are RVT cells. The kit has no mux cell, so a mux is an AO22 with one of
+the inverters on its select (``A1`` = d1, ``A2`` = s, ``B1`` = d0, ``B2`` =
+not s), and an XNOR is an XOR and an inverter. The tie-high cell serves a fix
+that needs a constant 1, such as a NAND2 used as an inverter. The flops are
+plain flops without scan or reset, with clock and data tied low. The chains
+are stitched before the spares exist, and the scan shift check lists a flop
+named ``spare_*`` whose inputs are all on tie cells as a spare, where any
+other flop without a scan twin fails it. Each input has a tie cell of its
+own because the repair passes expect one load on a held constant, and a fix
+then frees a pin by removing one short net.
+
+Only the registers keep their unit's name once synthesis flattens each copy
+(``u_main/u_lookup.*``), so a cluster stands at the mean place of its unit's
+registers after the legal placement. Both copies get the same clusters,
+because a fix must reach both copies alike or the compare fires. The
+register file took the last functional change, and its checker cluster also
+covers the south of that region. The fill clusters cover the east of each
+region, next to the lag in the checker. The places differ between the grades
+because each is placed for its own timing. The table gives the mean place of
+each cluster's cells in um.
+
+==============  =======  ==============================  ============  ============
+Cluster         Region   Registers                       850 MHz       1000 MHz
+==============  =======  ==============================  ============  ============
+main_lookup     main     ``u_main/u_lookup.*``           50.9, 140.6   43.8, 133.4
+main_check      main     ``u_main/u_check.*``            28.4, 140.6   47.2, 156.2
+main_store      main     ``u_main/u_store_buffer.*``     35.6, 143.7   45.6, 154.0
+main_fill       main     ``u_main/u_fill.*``             77.6, 151.5   76.3, 147.1
+main_regs       main     ``u_main/u_regs.*``             60.1, 146.3   51.9, 137.2
+checker_lookup  checker  ``u_checker/u_lookup.*``        44.1, 66.7    44.6, 71.6
+checker_check   checker  ``u_checker/u_check.*``         20.0, 60.5    20.1, 51.1
+checker_store   checker  ``u_checker/u_store_buffer.*``  23.5, 52.8    23.1, 45.1
+checker_fill    checker  ``u_checker/u_fill.*``          82.8, 59.9    82.3, 57.3
+checker_regs    checker  ``u_checker/u_regs.*``          49.8, 38.4    54.3, 31.3
+compare         checker  ``u_compare/*``                 59.6, 63.0    58.3, 66.4
+==============  =======  ==============================  ============  ============
+
+The spare stage runs between the legal placement and timing repair. It puts
+the cells at their cluster's place in their copy's region, legalizes them
+while every other cell is held, and then fixes them and sets dont_touch on
+them and on their tie nets. It fails if a spare ends outside its region or
+more than 10 um from its place. The later stages leave the spares where they
+are, and the final stage lists them in ``cheget_l1d_spares.csv`` (instance,
+cell, lower-left corner in um, DEF orientation and region), which the
+hand-off set carries. The names are ``spare_<cluster>_<kind><n>``, and each
+tie net is named after the pin it holds (``spare_main_lookup_nand0_B``).
+
+A metal-only fix takes the spares of the kinds it needs from the nearest
+cluster of each copy and changes only wires and vias:
+
+1. Clear dont_touch on each chosen spare and on the tie nets of the pins that
+   it will use.
+2. For each input, disconnect the pin, remove its tie net and connect the pin
+   to the new signal. The tie cell stays without a load.
+3. Connect the spare's output to the loads that it must drive, taking them
+   off their old net.
+4. For a flop, move ``CLK`` from its tie net to the nearest leaf net of the
+   ``clk`` tree, which adds one sink to that leaf.
+5. Route the changed nets alone and judge the result with a ``[frozen]``
+   configuration that holds the base layers.
+
+For example, a fix that must hold a control output low whenever a new
+condition ``c`` holds, ``out = a and not c``, builds it as a NOR2 of ``not
+a`` and ``c``. It takes ``inv0`` for ``not a`` and ``nor0`` from the cluster
+next to the unit in each copy.
+
+
 Power grid
 ==========
 
@@ -1016,6 +1113,60 @@ brings the placed design nearest the estimate.
 The first outline took 7,500 um2 of cells from an estimate of 43,000 cells.
 At RTL freeze the synthesized area replaced it (see `Outline`_).
 
+Speed grades
+============
+
+A second grade runs the same RTL at 1000 MHz, in the same outline and with
+the same pins, for a faster SoC. It is the sign-off level
+``cheget_l1d_1000``, built with ``make GRADE=1000`` into folders of its own
+(``build/synth_1000``, ``build/layout_1000`` and so on) and judged by
+``signoff/cheget_l1d_1000.toml`` against its own limits. The 850 MHz grade
+stays ``cheget_l1d``. Ports, registers and latencies in cycles are those of
+the interface specification in both grades.
+
+==================================  ===================  ===================
+Item                                850 MHz              1000 MHz
+==================================  ===================  ===================
+``clk`` period, functional          1,176 ps             1,000 ps
+request inputs                      470 ps (40%)         400 ps
+request and response outputs        530 ps (45%)         451 ps
+L2 inputs and outputs               640 ps (54.4%)       544 ps
+fault lines                         530 ps (45%)         451 ps
+scan on ``clk``, functional         470.4 ps (40%)       400 ps
+APB, ``pclk``, shift                unchanged            unchanged
+SDC                                 ``cheget_l1d_func``  ``cheget_l1d_1000_func``
+standard-cell power goal            18.0 mW              21.2 mW
+standard-cell area goal             9,300 um2            9,800 um2
+drop figure per 256x64 macro        2.5 mW               2.94 mW
+drop figure per other macro         1.5 mW               1.76 mW
+==================================  ===================  ===================
+
+The core-clock budgets keep their share of the period. This assumes that in
+the faster SoC the core, the L2 and the safety island run on the same faster
+clock, so that their side of each interface shrinks with ours. Held at the
+850 MHz figures as absolute times, the outside and inside of every core-clock
+channel would together exceed 1,000 ps (design review DR-14), so the run
+records give each port group's slack against both. The power goal is the
+850 MHz goal at the same energy per cycle, and the macro drop figures scale
+with the clock in the same way.
+
+The grades differ only in what the table lists. Synthesis and every layout
+stage read the grade's SDC, so synthesis maps and the repairs size for that
+grade's period. The layout settings of ``flow/settings.tcl`` are the same in
+both grades. The testbench runs at the grade's period, which sign-off passes
+as ``+period_ns``, and the extra run that names the core clock takes the
+grade's own.
+
+At 1.0 ns the read cycle keeps about 645 ps for wire, tag compare, way select
+and the muxes, against about 450 ps needed, once the 35 ps uncertainty, the
+240 ps macro access, 35 ps of flop setup and about 45 ps of variation are
+taken off. The drain's write cycle (`Drain stage`_) keeps about 120 ps. The
+layout of release 1.2, timed at 1.0 ns, missed by up to 119.5 ps, mostly on
+the drain's write data into the macros and on the compare
+(``runs/speed01.rst``). The grade's own synthesis and repair close those
+paths without an RTL change (``runs/release13.rst``).
+
+
 Verification
 ============
 
@@ -1095,14 +1246,18 @@ Measured figures
 ================
 
 The estimates above were made before the first layout. The sign-off run
-signoff08 of release 1.2 (commit eea2034) replaces them with measured figures:
-setup +56.5 ps at SS, hold +5.4 ps at FF, skew 71.7 ps at SS and 53.8 ps at
-FF, insertion 290.9 ps at SS, hold buffers 2.44% of the cell area, SLVT
-3.57% of the cells, 53,416 placed cells, 16.52 mW of standard-cell power
-and 8,904.4 um2 of cell area on the workload, and a static drop of 1.65% on
-``VDD`` and 1.92% on ``VSS``. The README's table gives all of them with
-their sources. Power, drop and every path through a macro rest on the
-macros' typical-only views and stay estimates.
+signoff10 of release 1.3 (commit 8e84998) replaces them with measured
+figures for both grades, 850 MHz first: setup +60.2 and +31.8 ps at SS, hold
++8.8 and +9.5 ps at FF, skew 76.8 and 63.3 ps at SS and 63.8 and 50.2 ps at
+FF, insertion 295.0 and 288.3 ps at SS, hold buffers 2.08% and 2.83% of the
+cell area, SLVT 4.12% and 8.78% of the cells, 53,680 and 55,040 placed cells,
+16.64 and 19.67 mW of standard-cell power and 8,933.9 and 9,003.4 um2 of
+cell area on the workload, and a static drop of 1.60% and 2.04% on ``VDD``
+and 1.89% and 1.97% on ``VSS``. Hold is repaired a last time on the
+extracted routes, so the FF figures no longer rest on the estimates of the
+global routes. The README's tables give all of them with their sources.
+Power, drop and every path through a macro rest on the macros' typical-only
+views and stay estimates.
 
 
 RTL freeze
@@ -1125,4 +1280,6 @@ macro (`Lockstep`_), and the compare registers the difference of its two
 sides instead of both sides, 971 flops fewer. The outline stays as frozen: the
 floorplan takes the frozen core width (``frozen_core_width`` in
 ``flow/settings.tcl``) and no longer sizes the core from the synthesized area,
-which would have widened the die by 0.5 um with the lag's gates.
+which would have widened the die by 0.5 um with the lag's gates. Release 1.3
+changes no RTL: the 1000 MHz grade closes with its own constraints alone
+(`Speed grades`_).

@@ -49,3 +49,14 @@ signoff08,2026-12-22,clean checkout at eea2034 (release 1.2),signoff (SIGNOFF PA
 release12,2026-12-22,the build of signoff08,signoff --release (SIGNOFF PASS),56.5,0,5.4,0,0,22267,release12.rst
 drc12,2026-12-22,the layout of release 1.2 (final DEF 86b41133),signoff --only drc (27 seeded draws; 340 of 437 windows with release12's draw; 239 of 241 with logic cells),,,,,0,22267,release12.rst
 speed01,2026-12-22,the layout of release 1.2 (final DEF 86b41133) at 1.0 ns,timing at SS on sign-off's parasitics (setup only),-119.5,-75410,,,,22267,speed01.rst
+speed02,2026-12-22,"trial: synthesis of release 1.2, every layout stage with the 1.0 ns SDC",signoff --only slack (1000 MHz configuration),42.7,0,5.7,0,,,release13.rst
+speed03,2026-12-22,"synthesis with the 1.0 ns SDC, flow of release 1.2 (no spares, no hold stage)","signoff --only timing,layout (1000 MHz configuration)",58.7,0,7.1,0,,22355,release13.rst
+spares01,2026-12-22,"trial: spare stage on the placement of release 1.2, later stages again","signoff --only logic,timing,placement,routing",60.1,0,2.0,0,,,release13.rst
+hold01,2026-12-22,trial: hold stage (margin 8 ps) on the routed layout of release 1.2,signoff --only timing,56.5,0,6.9,0,,,release13.rst
+hold02,2026-12-22,trial: hold stage (margin 10 ps) on the routed layout of release 1.2,signoff --only timing,56.5,0,10.2,0,,,release13.rst
+signoff09,2026-12-22,"working build at da19dc1 (850 MHz; own checks 4 of 5, scan shift failed on the spare flops)",signoff (SIGNOFF PASS),60.2,0,8.8,0,0,22296,release13.rst
+signoff09,2026-12-22,working build at da19dc1 (1000 MHz; own checks 5 of 5; scan shift run after 5c2d361),signoff (SIGNOFF PASS),31.8,0,9.5,0,0,22366,release13.rst
+signoff10,2026-12-22,"clean checkout at 8e84998 (release 1.3, 850 MHz; own checks 5 of 5)",signoff (SIGNOFF PASS),60.2,0,8.8,0,0,22296,release13.rst
+signoff10,2026-12-22,"clean checkout at 8e84998 (release 1.3, 1000 MHz; own checks 5 of 5)",signoff (SIGNOFF PASS),31.8,0,9.5,0,0,22366,release13.rst
+release13,2026-12-22,"the build of signoff10, clone at 7a795a7 (850 MHz)",signoff --release (SIGNOFF PASS),60.2,0,8.8,0,0,22296,release13.rst
+release13_1000,2026-12-22,"the build of signoff10, clone at 7a795a7 (1000 MHz)",signoff --release (SIGNOFF PASS),31.8,0,9.5,0,0,22366,release13.rst
