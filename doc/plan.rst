@@ -1246,7 +1246,7 @@ Measured figures
 ================
 
 The estimates above were made before the first layout. The sign-off run
-signoff10 of release 1.3 (commit 8e84998) replaces them with measured
+signoff10 of release 1.3 (built at commit 8e84998) replaces them with measured
 figures for both grades, 850 MHz first: setup +60.2 and +31.8 ps at SS, hold
 +8.8 and +9.5 ps at FF, skew 76.8 and 63.3 ps at SS and 63.8 and 50.2 ps at
 FF, insertion 295.0 and 288.3 ps at SS, hold buffers 2.08% and 2.83% of the

@@ -60,3 +60,5 @@ signoff10,2026-12-22,"clean checkout at 8e84998 (release 1.3, 850 MHz; own check
 signoff10,2026-12-22,"clean checkout at 8e84998 (release 1.3, 1000 MHz; own checks 5 of 5)",signoff (SIGNOFF PASS),31.8,0,9.5,0,0,22366,release13.rst
 release13,2026-12-22,"the build of signoff10, clone at 7a795a7 (850 MHz)",signoff --release (SIGNOFF PASS),60.2,0,8.8,0,0,22296,release13.rst
 release13_1000,2026-12-22,"the build of signoff10, clone at 7a795a7 (1000 MHz)",signoff --release (SIGNOFF PASS),31.8,0,9.5,0,0,22366,release13.rst
+drc13_1000,2026-12-22,the 1000 MHz layout of release 1.3 (final DEF aae2f664),signoff --only drc (40 seeded draws; 350 of 437 windows with release13_1000's draw; 241 of 243 with logic cells),,,,,0,22366,release13.rst
+drc13,2026-12-22,the 850 MHz layout of release 1.3 (final DEF 4700306c),signoff --only drc (22 seeded draws; 316 of 437 windows with release13's draw; 237 of 242 with logic cells),,,,,0,22296,release13.rst
