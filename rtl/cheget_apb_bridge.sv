@@ -3,7 +3,9 @@
 // the address, write data and direction steady from before the request rises
 // until the acknowledge has fallen, also across presetn, so a reset of either
 // domain lets the handshake finish. While the clk domain is in reset, the clk
-// side acknowledges every request with an error and no effect.
+// side acknowledges every request with an error and no effect. Flops that a
+// reset does not clear take their enables from a registered copy of the reset,
+// since the synchronizer output itself can fall inside a clock edge's window.
 module cheget_apb_bridge (
   // APB, pclk domain
   input  logic        pclk,
@@ -30,6 +32,7 @@ module cheget_apb_bridge (
 );
 
   // pclk side
+  logic        preset_clocked_n;
   logic        loaded;
   logic        request;
   logic        hold_write;
@@ -46,6 +49,7 @@ module cheget_apb_bridge (
   logic        finish;
 
   // clk side
+  logic        rst_clocked_n;
   logic        request_clk;
   logic        ack;
   logic        answer;
@@ -72,9 +76,18 @@ module cheget_apb_bridge (
     .q   (clk_running)
   );
 
+  // reset copies that change only at clock edges
+  always_ff @(posedge pclk) begin
+    preset_clocked_n <= preset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    rst_clocked_n <= rst_n;
+  end
+
   // Transfer start
   assign handshake_idle = ~loaded & ~request & ~ack_pclk;
-  assign start = preset_n & apb_psel & ~active & ~ready & handshake_idle;
+  assign start = preset_clocked_n & apb_psel & ~active & ~ready & handshake_idle;
 
   // An answer completes the transfer only in an access phase. The answer to a
   // request cut by presetn just ends the handshake.
@@ -82,16 +95,18 @@ module cheget_apb_bridge (
 
   // Handshake, cleared only while both domains are in reset. The request rises
   // one pclk cycle after the held transfer is loaded, so the held bits have
-  // settled before the clk side can see the request.
+  // settled before the clk side can see the request. The reset copy lags the
+  // synchronizer by one edge, so a transfer loaded at the edge after presetn
+  // asserted is dropped here, before it becomes a handshake.
   always_ff @(posedge pclk) begin
-    if (!preset_n && !clk_running) begin
+    if (!preset_clocked_n && !clk_running) begin
       loaded <= 1'b0;
       request <= 1'b0;
     end else if (start) begin
       loaded <= 1'b1;
     end else if (loaded) begin
       loaded <= 1'b0;
-      request <= 1'b1;
+      request <= preset_clocked_n;
     end else if (finish) begin
       request <= 1'b0;
     end
@@ -136,7 +151,7 @@ module cheget_apb_bridge (
   assign capture = request_clk & ~ack & ~reg_req & ~answer;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       reg_req <= 1'b0;
       reg_write <= 1'b0;
       reg_addr <= '0;
@@ -152,7 +167,7 @@ module cheget_apb_bridge (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       answer <= 1'b0;
     end else begin
       answer <= reg_req;
@@ -162,9 +177,10 @@ module cheget_apb_bridge (
   // In reset the acknowledge follows the request and answers with an error,
   // so the APB side never waits on a clk domain that is held in reset. The
   // answer is changed only while the acknowledge is low, to keep it steady
-  // for the pclk side.
+  // for the pclk side. A register answer cut by the reset has no acknowledge
+  // and returns zero with the error.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_clocked_n) begin
       ack <= request_clk;
       if (!ack) begin
         answer_error <= 1'b1;
@@ -173,7 +189,7 @@ module cheget_apb_bridge (
     end else if (answer) begin
       ack <= 1'b1;
       answer_error <= reg_error | ~reg_ack;
-      answer_rdata <= reg_rdata;
+      answer_rdata <= reg_rdata & {32{reg_ack}};
     end else if (ack && !request_clk) begin
       ack <= 1'b0;
     end

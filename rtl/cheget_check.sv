@@ -24,12 +24,14 @@ module cheget_check
   input  logic [7:0]          d_mask,
   input  logic                d_use_correction,
   input  logic [3:0]          d_ignore,
+  input  logic                d_ignore_failing,
   input  logic                d_hit,
   input  logic [1:0]          d_way,
   input  logic [63:0]         d_word,
   input  logic [31:0]         d_check_row,
   input  logic [7:0]          d_check_byte,
   input  logic [127:0]        d_tag_rows,
+  input  logic [3:0]          d_tag_bad,
   input  logic [63:0]         d_wdata,
 
   // store buffer
@@ -73,7 +75,7 @@ module cheget_check
   output logic [2:0]          cancel_ptr,
   output logic [39:6]         cancel_addr,
   output logic [1:0]          cancel_way,
-  output logic [3:0]          cancel_fail,
+  output logic [3:0]          cancel_ignored,
   output logic [3:0]          cancel_clear,
   output logic [1:0]          victim_way,
   output logic                d_cancel,
@@ -118,6 +120,7 @@ module cheget_check
   logic [3:0]          way_bad;
   logic [3:0]          way_valid;
   logic [3:0]          way_dirty;
+  logic [3:0]          ignored;
   logic [3:0]          fail;
   logic [3:0]          clean;
   logic [3:0]          c_store_ways;
@@ -162,7 +165,7 @@ module cheget_check
   logic [3:0]          c_fail;
   logic [3:0]          c_clean;
   logic [3:0]          c_valid_ways;
-  logic [3:0]          c_bad;
+  logic [3:0]          c_ignored;
   logic [SB_DEPTH-1:0] c_target;
   logic                c_alloc;
   logic [2:0]          c_plru;
@@ -221,7 +224,7 @@ module cheget_check
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       half[w] = d_tag_rows[32*w +: 32];
-      way_bad[w] = ^half[w];
+      way_bad[w] = d_tag_bad[w];
       way_valid[w] = half[w][27] || half[w][28];
       way_dirty[w] = half[w][29] || half[w][30];
     end
@@ -235,9 +238,12 @@ module cheget_check
     end
   end
 
-  assign fail = way_bad & ~d_ignore & {4{!d_use_correction}};
+  // Ways ignored until the request retires: those named by the recovery, and
+  // on the reissue after a parity cancel every way that fails again.
+  assign ignored = d_ignore | (way_bad & {4{d_ignore_failing}});
+  assign fail = way_bad & ~ignored & {4{!d_use_correction}};
   assign clean = ~way_dirty & ~sb_named_ways & ~c_store_ways;
-  assign null_done = is_lookup && !d_use_correction && !d_hit && ((way_bad & d_ignore) == 4'b1111);
+  assign null_done = is_lookup && !d_use_correction && !d_hit && (ignored == 4'b1111);
 
   // store-buffer room for a store
   assign c_retiring_store = c_request && c_write && !c_cancel && c_hit && !c_null;
@@ -356,7 +362,7 @@ module cheget_check
     c_fail <= fail;
     c_clean <= clean;
     c_valid_ways <= way_valid;
-    c_bad <= way_bad;
+    c_ignored <= ignored;
     c_target <= target;
     c_alloc <= target_alloc;
     c_plru <= d_plru;
@@ -416,9 +422,10 @@ module cheget_check
     end
   end
 
-  // victim choice
+  // Victim choice. A miss is cancelled only once every failing way is
+  // ignored, so the ignored ways are the ones to pass over.
   assign plru_victim = c_plru[0] ? {1'b1, c_plru[2]} : {1'b0, c_plru[1]};
-  assign eligible = ~c_bad;
+  assign eligible = ~c_ignored;
   assign invalid = ~c_valid_ways & eligible;
 
   always_comb begin
@@ -442,7 +449,7 @@ module cheget_check
   assign cancel_ptr = c_ptr;
   assign cancel_addr = c_addr[39:6];
   assign cancel_way = c_way;
-  assign cancel_fail = c_fail;
+  assign cancel_ignored = c_ignored;
   assign cancel_clear = c_fail & c_clean;
 
   // pseudo-LRU update of a hit at retire
@@ -521,7 +528,7 @@ module cheget_check
   assign rmw_check = (rmw_kept_flip != '0) ? (rmw_raw_check ^ syndrome) : rmw_raw_check;
 
   assign rmw_half = d_tag_rows[32*d_way +: 32];
-  assign rmw_tag_bad = ^rmw_half;
+  assign rmw_tag_bad = d_tag_bad[d_way];
 
   always_comb begin
     rmw_write_ok = 1'b0;

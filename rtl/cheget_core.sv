@@ -86,6 +86,7 @@ module cheget_core #(
   logic                reissue_use_correction;
   logic [1:0]          reissue_correction_way;
   logic [3:0]          reissue_ignore;
+  logic                reissue_ignore_failing;
 
   // Q register input
   logic                q_load;
@@ -95,6 +96,7 @@ module cheget_core #(
   logic [7:0]          q_in_mask;
   logic                q_in_use_correction;
   logic [3:0]          q_in_ignore;
+  logic                q_in_ignore_failing;
 
   // issue
   logic                engine_request;
@@ -122,12 +124,14 @@ module cheget_core #(
   logic [7:0]          d_mask;
   logic                d_use_correction;
   logic [3:0]          d_ignore;
+  logic                d_ignore_failing;
   logic                d_hit;
   logic [1:0]          d_way;
   logic [63:0]         d_word;
   logic [31:0]         d_check_row;
   logic [7:0]          d_check_byte;
   logic [127:0]        d_tag_rows;
+  logic [3:0]          d_tag_bad;
   logic [63:0]         d_wdata;
 
   // store buffer
@@ -166,7 +170,7 @@ module cheget_core #(
   logic [2:0]          cancel_ptr;
   logic [39:6]         cancel_addr;
   logic [1:0]          cancel_way;
-  logic [3:0]          cancel_fail;
+  logic [3:0]          cancel_ignored;
   logic [3:0]          cancel_clear;
   logic [1:0]          victim_way;
   logic                d_cancel;
@@ -248,6 +252,7 @@ module cheget_core #(
   assign q_in_mask = accept ? req_mask : replay_mask;
   assign q_in_use_correction = !accept && reissue_use_correction;
   assign q_in_ignore = accept ? 4'b0000 : reissue_ignore;
+  assign q_in_ignore_failing = accept ? 1'b0 : reissue_ignore_failing;
 
   // lookup pipeline
   cheget_lookup u_lookup (
@@ -261,6 +266,7 @@ module cheget_core #(
     .q_in_use_correction   (q_in_use_correction),
     .q_in_correction_way   (reissue_correction_way),
     .q_in_ignore     (q_in_ignore),
+    .q_in_ignore_failing (q_in_ignore_failing),
     .kill            (kill),
     .engine_request  (engine_request),
     .engine_kind     (engine_kind),
@@ -285,12 +291,14 @@ module cheget_core #(
     .d_mask          (d_mask),
     .d_use_correction      (d_use_correction),
     .d_ignore        (d_ignore),
+    .d_ignore_failing (d_ignore_failing),
     .d_hit           (d_hit),
     .d_way           (d_way),
     .d_word          (d_word),
     .d_check_row     (d_check_row),
     .d_check_byte    (d_check_byte),
     .d_tag_rows      (d_tag_rows),
+    .d_tag_bad       (d_tag_bad),
     .data_addr       (data_addr),
     .data_wdata      (data_wdata),
     .data_ce         (data_ce),
@@ -322,12 +330,14 @@ module cheget_core #(
     .d_mask              (d_mask),
     .d_use_correction          (d_use_correction),
     .d_ignore            (d_ignore),
+    .d_ignore_failing    (d_ignore_failing),
     .d_hit               (d_hit),
     .d_way               (d_way),
     .d_word              (d_word),
     .d_check_row         (d_check_row),
     .d_check_byte        (d_check_byte),
     .d_tag_rows          (d_tag_rows),
+    .d_tag_bad           (d_tag_bad),
     .d_wdata             (d_wdata),
     .sb_forward_data     (sb_forward_data),
     .sb_forward_mask     (sb_forward_mask),
@@ -361,7 +371,7 @@ module cheget_core #(
     .cancel_ptr          (cancel_ptr),
     .cancel_addr         (cancel_addr),
     .cancel_way          (cancel_way),
-    .cancel_fail         (cancel_fail),
+    .cancel_ignored      (cancel_ignored),
     .cancel_clear        (cancel_clear),
     .victim_way          (victim_way),
     .d_cancel            (d_cancel),
@@ -448,7 +458,7 @@ module cheget_core #(
     .cancel_ptr          (cancel_ptr),
     .cancel_addr         (cancel_addr),
     .cancel_way          (cancel_way),
-    .cancel_fail         (cancel_fail),
+    .cancel_ignored      (cancel_ignored),
     .cancel_clear        (cancel_clear),
     .victim_way          (victim_way),
     .retire              (retire),
@@ -465,6 +475,7 @@ module cheget_core #(
     .reissue_use_correction    (reissue_use_correction),
     .reissue_correction_way    (reissue_correction_way),
     .reissue_ignore      (reissue_ignore),
+    .reissue_ignore_failing (reissue_ignore_failing),
     .write_next          (write_next),
     .engine_grant        (engine_grant),
     .drain_grant         (drain_grant),

@@ -20,7 +20,7 @@ module cheget_core_control
   input  logic [2:0]     cancel_ptr,
   input  logic [39:6]    cancel_addr,
   input  logic [1:0]     cancel_way,
-  input  logic [3:0]     cancel_fail,
+  input  logic [3:0]     cancel_ignored,
   input  logic [3:0]     cancel_clear,
   input  logic [1:0]     victim_way,
   input  logic           retire,
@@ -39,6 +39,7 @@ module cheget_core_control
   output logic           reissue_use_correction,
   output logic [1:0]     reissue_correction_way,
   output logic [3:0]     reissue_ignore,
+  output logic           reissue_ignore_failing,
 
   // issue
   input  logic           write_next,
@@ -134,6 +135,7 @@ module cheget_core_control
   logic [2:0]   ignore_ptr;
   logic [6:0]   ignore_set;
   logic [3:0]   ignore_mask;
+  logic         ignore_failing;
 
   logic         correction_load;
   logic         rmw_issue;
@@ -371,10 +373,9 @@ module cheget_core_control
     if (kill && cancel_reason == CANCEL_PARITY) begin
       ignore_ptr <= cancel_ptr;
       ignore_set <= cancel_addr[12:6];
-      if (ignore_valid && ignore_ptr == cancel_ptr) begin
-        ignore_mask <= ignore_mask | cancel_fail;
-      end else begin
-        ignore_mask <= cancel_fail;
+      ignore_failing <= 1'b1;
+      if (!(ignore_valid && ignore_ptr == cancel_ptr)) begin
+        ignore_mask <= '0;
       end
     end else if (state == STATE_VICTIM_TAG_WAIT && tag_info_valid && tag_info_bad) begin
       ignore_ptr <= miss_ptr;
@@ -383,7 +384,10 @@ module cheget_core_control
         ignore_mask <= ignore_mask | (4'b0001 << op_way);
       end else begin
         ignore_mask <= 4'b0001 << op_way;
+        ignore_failing <= 1'b0;
       end
+    end else if (kill && ignore_valid && ignore_ptr == cancel_ptr) begin
+      ignore_mask <= ignore_mask | cancel_ignored;
     end
   end
 
@@ -395,8 +399,10 @@ module cheget_core_control
 
   always_comb begin
     reissue_ignore = '0;
+    reissue_ignore_failing = 1'b0;
     if (ignore_valid && replay_ptr == ignore_ptr && replay_set == ignore_set) begin
       reissue_ignore = ignore_mask;
+      reissue_ignore_failing = ignore_failing;
     end
   end
 

@@ -21,6 +21,7 @@ module cheget_lookup
   input  logic           q_in_use_correction,
   input  logic [1:0]     q_in_correction_way,
   input  logic [3:0]     q_in_ignore,
+  input  logic           q_in_ignore_failing,
   input  logic           kill,
 
   // recovery operation
@@ -57,12 +58,14 @@ module cheget_lookup
   output logic [7:0]     d_mask,
   output logic           d_use_correction,
   output logic [3:0]     d_ignore,
+  output logic           d_ignore_failing,
   output logic           d_hit,
   output logic [1:0]     d_way,
   output logic [63:0]    d_word,
   output logic [31:0]    d_check_row,
   output logic [7:0]     d_check_byte,
   output logic [127:0]   d_tag_rows,
+  output logic [3:0]     d_tag_bad,
 
   // macros
   output logic [31:0]    data_addr,
@@ -90,6 +93,7 @@ module cheget_lookup
   logic         q_use_correction;
   logic [1:0]   q_correction_way;
   logic [3:0]   q_ignore;
+  logic         q_ignore_failing;
 
   logic [2:0]   r_ptr;
   logic         r_write;
@@ -97,6 +101,7 @@ module cheget_lookup
   logic [7:0]   r_mask;
   logic         r_use_correction;
   logic [3:0]   r_ignore;
+  logic         r_ignore_failing;
 
   logic         write_slot;
   op_kind_t     issue_kind;
@@ -110,6 +115,7 @@ module cheget_lookup
   logic [1:0]   read_tag_ce;
   logic [13:0]  read_tag_addr;
 
+  logic [3:0]   tag_bad;
   logic [3:0]   way_hit;
   logic [3:0]   way_select;
   logic         hit;
@@ -136,6 +142,7 @@ module cheget_lookup
       q_use_correction <= q_in_use_correction;
       q_correction_way <= q_in_correction_way;
       q_ignore <= q_in_ignore;
+      q_ignore_failing <= q_in_ignore_failing;
     end
   end
 
@@ -267,6 +274,7 @@ module cheget_lookup
     r_mask <= q_mask;
     r_use_correction <= q_use_correction && q_valid;
     r_ignore <= q_ignore;
+    r_ignore_failing <= q_ignore_failing;
     r_way <= issue_way;
     if (q_valid) begin
       r_addr <= q_addr;
@@ -277,17 +285,25 @@ module cheget_lookup
 
   assign r_word_addr = r_addr[39:3];
 
-  // tag compare
+  // Tag compare and parity. On the reissue after a parity cancel, a way that
+  // fails parity again is ignored, so it must not hit in this same cycle.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_hit[w] = (tag_rdata[32*w + 27] || tag_rdata[32*w + 28]) && (tag_rdata[32*w +: 27] == r_addr[39:13]) && !r_ignore[w];
+      tag_bad[w] = ^tag_rdata[32*w +: 32];
+      way_hit[w] = (tag_rdata[32*w + 27] || tag_rdata[32*w + 28]) && (tag_rdata[32*w +: 27] == r_addr[39:13]) && !r_ignore[w] && !(r_ignore_failing && tag_bad[w]);
     end
   end
 
-  // way select
+  // Way select. A line left in two ways hits in both, and only the lower way
+  // may drive the mux.
   always_comb begin
     if (r_kind == OP_LOOKUP && !r_use_correction) begin
-      way_select = way_hit;
+      way_select = '0;
+      for (int w = 3; w >= 0; w--) begin
+        if (way_hit[w]) begin
+          way_select = 4'b0001 << w;
+        end
+      end
       hit = |way_hit;
     end else begin
       way_select = 4'b0001 << r_way;
@@ -339,12 +355,14 @@ module cheget_lookup
     d_mask <= r_mask;
     d_use_correction <= r_use_correction;
     d_ignore <= r_ignore;
+    d_ignore_failing <= r_ignore_failing;
     d_hit <= hit;
     d_way <= hit_way;
     d_word <= word;
     d_check_row <= check_row;
     d_check_byte <= check_byte;
     d_tag_rows <= tag_rdata;
+    d_tag_bad <= tag_bad;
   end
 
 endmodule

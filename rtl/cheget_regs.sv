@@ -332,21 +332,23 @@ module cheget_regs
     endcase
   end
 
-  // answer
+  // Answer. Only the acknowledge is reset, so that a reset asserting at this
+  // edge can leave it low but cannot mix the read data with zeros.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
-      reg_error <= 1'b0;
     end else begin
       reg_ack <= reg_req;
-      reg_rdata <= '0;
-      reg_error <= 1'b0;
-      if (reg_req) begin
-        reg_error <= !mapped || (reg_write && !writable);
-        if (!reg_write) begin
-          reg_rdata <= read_value;
-        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reg_rdata <= '0;
+    reg_error <= 1'b0;
+    if (reg_req) begin
+      reg_error <= !mapped || (reg_write && !writable);
+      if (!reg_write) begin
+        reg_rdata <= read_value;
       end
     end
   end
