@@ -130,7 +130,7 @@ is inside the block, in the APB bridge, so the chip needs no phase or
 frequency relation between them. Either clock may run slower than the table
 gives, at any ratio to the other, and only the APB transfers then take
 longer (interface specification, sections Clocks and APB). Neither clock is
-divided or gated at the boundary.
+divided at the boundary, and either may be stopped for any time.
 
 ===========  ======================  ==============  ========================================================
 Pin          Functional mode         Shift mode      Sinks

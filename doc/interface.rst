@@ -35,8 +35,9 @@ below describes the functional mode, with ``scan_en`` low.
 The periods above are the fastest that the block is built for. Either clock
 may run slower, at any ratio to the other, and the function stays the same.
 Only the APB transfers take longer when ``clk`` is slow, as the APB section
-gives. This covers, for example, ``clk`` on a reference clock of 25 MHz
-before the core's PLL locks, with ``pclk`` at 100 MHz.
+gives. Either clock may also stop for any time. An APB transfer completes
+once both run again. This covers, for example, ``clk`` on a reference clock
+of 25 MHz before the core's PLL locks, with ``pclk`` at 100 MHz.
 
 
 Ports
@@ -209,7 +210,8 @@ an input is sampled or from whose registers an output is driven.
      - 1
      - north
      - clk
-     - High with the fourth beat of an eviction.
+     - High with the fourth beat of an eviction. Low when ``l2_evict_valid``
+       is low.
    * - ``apb_psel``
      - in
      - 1
@@ -532,8 +534,9 @@ reaches the last stage, it and every younger request are cancelled,
 #. It drains every store-buffer entry of the victim line, then rereads the
    victim's tag row. The dirty bits from this read, taken after the drains,
    decide the eviction. If the victim's half fails parity here, the error is
-   reported as for a lookup, no L2 read is sent, and the missing request and
-   the younger ones are reissued at once. The missing request ignores that
+   reported as for a lookup by the missing request, with its line in
+   ERR_ADDR, no L2 read is sent, and the missing request and the younger ones
+   are reissued at once. The missing request ignores that
    way until it retires, so it misses again and another victim is chosen.
 #. It sends one read of the missing line on ``l2_rd``. If the victim is valid
    and dirty, it reads the whole victim line into an eviction buffer and
@@ -578,8 +581,9 @@ Channel             Rules
 ==================  ===========================================================
 
 The L2 may hold ``l2_rd_ready``, ``l2_evict_ready`` or ``l2_fill_valid`` low
-for any number of cycles. The fill beats may arrive before, during or after
-the eviction beats.
+for any number of cycles. Once the L2 raises ``l2_fill_valid``, it holds it,
+``l2_fill_data`` and ``l2_fill_last`` unchanged until the beat is accepted.
+The fill beats may arrive before, during or after the eviction beats.
 
 L2 ordering rule. A read accepted after the last beat of a line's eviction
 has been accepted must return the evicted data. The L2 may delay its own array
@@ -628,8 +632,9 @@ with the same value. Tag rows are described in `Memories`_.
 Every lookup checks the parity of all four ways of its set. A way that fails
 is handled as follows.
 
-* If both dirty copies are 0 and no store-buffer entry names the way, the way
-  is invalidated. The event is corrected and raises ``fault_corrected``.
+* If both dirty copies are 0 and no store-buffer entry of that set names the
+  way, the way is invalidated. The event is corrected and raises
+  ``fault_corrected``.
 * Otherwise the event is uncorrected and raises ``fault_uncorrected``. The
   half is left as it is with its bad parity. The line is never chosen as
   victim and its data is never written back.
@@ -891,6 +896,7 @@ a drain                      single data bit, check byte   double, tag parity
 an eviction read             single data bit, check byte   double
 the lookup of any request    tag parity, clean way         tag parity, dirty way or
                                                            a way named by an entry
+                                                           of its set
 ===========================  ============================  ==========================
 
 Events are not counted by a correction write-back, nor by the reissued load
@@ -965,7 +971,9 @@ them. A lone transfer completes in the fifth cycle of its access phase. Every tr
 ``pclk`` after its access phase starts, whether the ``clk`` domain runs or is
 in reset, while ``presetn`` is high. The one exception is the first transfer
 after a ``presetn`` that cut a handshake, which ends within 12 cycles,
-because the cut handshake is finished first.
+because the cut handshake is finished first. A ``presetn`` cuts a handshake
+when it falls during a transfer or within 4 + floor(3r) idle cycles of
+``pclk`` after one (4 at the specified clocks).
 
 These cycle counts hold at the specified clocks. At other ratios the
 handshake takes a number of ``clk`` cycles and a number of ``pclk`` cycles,
@@ -1016,10 +1024,11 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released synchronously to its own
-clock. The two resets are independent and either can be applied alone. Every
-ready and valid output of the block, and each of the three fault lines, is
-forced low while the synchronizer output of its domain is low, so no
-transfer completes at an edge that follows the assertion of a reset by more
+clock. A reset pulse of any width down to the synchronizer flops' minimum
+clear pulse resets its whole domain. The two resets are independent and
+either can be applied alone. Every ready and valid output of the block, and
+each of the three fault lines, is forced low while the synchronizer output of
+its domain is low, so no transfer completes at an edge that follows the assertion of a reset by more
 than the gate delay. A testbench changes the resets away from the clock
 edges, for example at a falling edge. At power-up, ``rst_n`` and ``presetn``
 must be held low together across at least 3 rising edges of ``pclk``.
@@ -1125,6 +1134,9 @@ Where the outcome is "free", the testbench must accept either order.
        invalidation)
      - Each write copies the other half unchanged from its own read, and only
        one read-modify-write is in flight at a time, so neither half is lost.
+       An invalidation waits for a drain already started and comes before any
+       other drain. A background drain runs in the idle cycles after its
+       store, so its order against a later request to the set is free.
    * - Miss to a line whose set has store-buffer entries in other ways
      - Those entries stay and drain later. Entries of the victim line drain
        before the victim is read.
@@ -1154,9 +1166,9 @@ Where the outcome is "free", the testbench must accept either order.
      - Nothing is written, the entry is freed, ``fault_uncorrected``, bad
        parity kept.
    * - Tag parity error on the victim after its drains
-     - Reported as for a lookup. No L2 read is sent. The missing request is
-       reissued with that way ignored, misses again and chooses another
-       victim.
+     - Reported as for a lookup by the missing request, with its line in
+       ERR_ADDR. No L2 read is sent. The missing request is reissued with
+       that way ignored, misses again and chooses another victim.
    * - Stuck tag bit
      - One replay and one report per request. The way is ignored on the
        reissue.
