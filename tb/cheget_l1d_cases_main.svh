@@ -430,3 +430,302 @@ task automatic victim_fails_first_on_way_zero();
   phase_end("victim way 0 failing on its first tag read", 0, 1);
   tag_case_reset();
 endtask
+
+//----------------------------------------------------------------------------
+// Ways ignored on a reissue, and a line in two ways
+//----------------------------------------------------------------------------
+
+// L2 reads of one line, and edges of fault pulses and reads, seen at the pins
+bit [39:6] counted_line = '0;
+int counted_reads = 0;
+bit edges_watched = 0;
+realtime corrected_times [$];
+realtime read_times [$];
+
+always @(posedge clk) begin
+  if (l2_rd_valid === 1'b1 && l2_rd_ready === 1'b1) begin
+    if (l2_rd_addr === counted_line) counted_reads++;
+    if (edges_watched) read_times.push_back($realtime);
+  end
+  if (edges_watched && fault_corrected === 1'b1) corrected_times.push_back($realtime);
+end
+
+function automatic void count_reads(bit [39:0] line);
+  counted_line = line[39:6];
+  counted_reads = 0;
+endfunction
+
+// Last response at the pins that no replay dropped
+bit [63:0] committed_data = '0;
+bit [63:0] offered_data = '0;
+bit offered = 0;
+
+always @(posedge clk) begin
+  if (resp_replay === 1'b1) begin
+    offered = 0;
+  end else if (offered) begin
+    committed_data = offered_data;
+    offered = 0;
+  end
+  if (resp_valid === 1'b1) begin
+    offered = 1;
+    offered_data = resp_data;
+  end
+end
+
+// Edges after a reference edge, as a list
+function automatic string edges_after(realtime times [$], realtime reference);
+  string text;
+  text = "";
+  foreach (times[i]) text = {text, $sformatf(" %0d", longint'((times[i] - reference) / period_ns))};
+  return text == "" ? " none" : text;
+endfunction
+
+// Way 3 of set 24 is left stored with a bad parity bit: the fill of way 2
+// copies its half through a stuck parity bit. The next miss in the set
+// invalidates way 3, which then reads good on the reissue and is the lowest
+// invalid way, so the line is read once and held in way 3 alone. A second
+// copy in a lower way would hide a stuck bit in way 3's word and keep the old
+// word after a store. The stuck bit clears a set bit, so that a load that ORs
+// the two copies hides it too.
+task automatic victim_after_tag_clear();
+  bit [6:0] set;
+  bit [39:0] lines [2];
+  bit [39:0] first;
+  bit [39:0] second;
+  bit [39:0] word;
+  bit [63:0] value;
+  int bit_index;
+
+  faults_allowed = 1;
+  phase_start();
+  set = 7'd24;
+  foreach (lines[i]) lines[i] = make_addr(27'h0E8_0000 + 27'(i), set, 3'd0, 3'd0);
+  first = make_addr(27'h0E8_0010, set, 3'd0, 3'd0);
+  second = make_addr(27'h0E8_0011, set, 3'd0, 3'd0);
+  foreach (lines[i]) load(lines[i], 8'hFF, 0);
+  wait_quiet(10);
+  foreach (lines[i]) begin
+    if (model.way_of(lines[i]) != i) fail($sformatf("line %h filled way %0d, not %0d", lines[i], model.way_of(lines[i]), i));
+  end
+
+  // Parity bit of way 3 stuck during a miss
+  stick_tag_bit(set, 3, 31);
+  count_reads(first);
+  lone_load(first | 40'h8, 8'hFF, 0);
+  if (counted_reads != 1) fail($sformatf("line %h read %0d times from the L2 for one miss", first, counted_reads));
+  if (model.way_of(first) != 2) fail("model: way 2 was expected to take the first line");
+  release_stuck_bit();
+
+  // Way 3 invalidated and filled
+  count_reads(second);
+  lone_load(second | 40'h8, 8'hFF, 0);
+  if (counted_reads != 1)
+    fail($sformatf("line %h read %0d times from the L2 for one miss, after way 3 was invalidated and read good", second,
+                   counted_reads));
+  if (model.way_of(second) != 3) fail("model: way 3 was expected to take the second line");
+
+  // Way 3 alone holds the line
+  word = second | 40'h10;
+  value = model.word_value(word[39:3]);
+  bit_index = 0;
+  while (bit_index < 63 && !value[bit_index]) bit_index++;
+  stick_data_bit(word, bit_index);
+  lone_load(word, 8'hFF, 1);
+  release_stuck_bit();
+
+  // A store, then the line evicted and read back
+  store(word, ~value, 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(word));
+  lone_load(word, 8'hFF, 0);
+  if (committed_data !== ~value) fail($sformatf("load of %h after a store returned %h, not %h", word, committed_data, ~value));
+  for (int i = 0; i < 4 && model.way_of(second) >= 0; i++) begin
+    load(make_addr(27'h0E8_0020 + 27'(i), set, 3'd0, 3'd0), 8'hFF, 0);
+    wait_quiet(10);
+  end
+  if (model.way_of(second) >= 0) fail("model: the second line was expected to be evicted");
+  count_reads(second);
+  lone_load(word, 8'hFF, 0);
+  if (counted_reads != 1) fail($sformatf("line %h read %0d times from the L2 after its eviction", second, counted_reads));
+  if (committed_data !== ~value) fail($sformatf("load of %h after its eviction returned %h, not %h", word, committed_data, ~value));
+  phase_end("way read good after its tag clear", 3, 0);
+  tag_case_reset();
+endtask
+
+// A stuck bit in the tag of dirty way 0 leaves its line in two ways once it
+// is released. The store of the newer word ignores way 0, misses and fills
+// way 1, and the tag-row writes of that fill and of the drain copy way 0's
+// half as read, which stores it good again. A load then hits both ways and
+// takes way 0, the lowest, with the older word.
+task automatic dirty_line_in_two_ways(bit [6:0] set, bit [63:0] older);
+  bit [39:0] line;
+
+  faults_allowed = 1;
+  phase_start();
+  line = make_addr(27'h0E9_0000 + 27'(set), set, 3'd0, 3'd0);
+  load(line);
+  wait_quiet(10);
+  if (model.way_of(line) != 0) fail($sformatf("line %h filled way %0d, not 0", line, model.way_of(line)));
+  store(line, older, 8'hFF, 0);
+  wait_quiet(40);
+  void'(model.drain(line));
+
+  // Newer word into way 1
+  stick_tag_bit(set, 0, 5);
+  count_reads(line);
+  store(line, ~older, 8'hFF, 0);
+  wait_quiet(40);
+  if (!model.drain(line, 1)) fail("model: the drain into way 1 was expected to write");
+  if (counted_reads != 1) fail($sformatf("line %h read %0d times from the L2 for one miss", line, counted_reads));
+  release_stuck_bit();
+
+  // Both ways hit
+  model.image[line[39:3]] = older;
+  lone_load(line, 8'hFF, 0);
+  if (committed_data !== older)
+    fail($sformatf("line %h held in ways 0 and 1: load returned %h, not %h from way 0", line, committed_data, older));
+  phase_end($sformatf("dirty line in two ways, older word %h", older), 0, 1);
+  tag_case_reset();
+endtask
+
+// The victim's tag is read again after its drains, and a clean victim that
+// fails there is invalidated and ignored until the miss retires. Two writes
+// of INJ_CTRL back to back make a stuck tag bit in way 0 that covers the
+// victim reread of the miss and neither of its lookups. With clk at 40 ns
+// and pclk at 10 ns, a write started just after a pclk edge P raises the
+// bridge request at P + 2 Tp and is taken at the fourth clk edge after that,
+// and the write behind it eight clk edges later.
+task automatic victim_fails_on_reread();
+  bit [6:0] set;
+  bit [39:0] lines [4];
+  bit [39:0] incoming;
+  bit [39:0] word;
+  bit [63:0] value;
+  int bit_index;
+  realtime clk_rise;
+  realtime request_rise;
+  realtime first_clk;
+  realtime enable_edge;
+  realtime accept_edge;
+  realtime start_edge;
+  int tries;
+  int accepted_before;
+  int lead;
+
+  faults_allowed = 1;
+  phase_start();
+  set = 7'd27;
+  for (int w = 0; w < 4; w++) lines[w] = make_addr(27'h0EA_0000 + 27'(w), set, 3'd0, 3'd0);
+  incoming = make_addr(27'h0EA_0010, set, 3'd0, 3'd0);
+  foreach (lines[i]) load(lines[i], 8'hFF, 0);
+  wait_quiet(10);
+  for (int w = 0; w < 4; w++) begin
+    if (model.way_of(lines[w]) != w) fail($sformatf("line %h filled way %0d, not %0d", lines[w], model.way_of(lines[w]), w));
+  end
+  if (model.plru[set] != 3'b000) fail($sformatf("model: pseudo-LRU bits %b after four fills in order", model.plru[set]));
+  reg_write(REG_INJ_READ, read_target(2, 0, 0, set, 7));
+
+  // A pclk edge whose request stays 0.1 ns away from the clk edges. At this
+  // ratio every pclk edge has the same phase against clk.
+  wait_quiet(10);
+  wait (apb_served == apb_posted && !u_apb.busy);
+  @(posedge clk);
+  clk_rise = $realtime;
+  repeat (u_apb.lone_idle_edges()) @(posedge pclk);
+  tries = 0;
+  forever begin
+    @(posedge pclk);
+    request_rise = $realtime + 4.0 * pclk_half_ns;
+    first_clk = clk_rise + period_ns * $ceil((request_rise - clk_rise) / period_ns);
+    if (first_clk - request_rise > 0.1 && first_clk - request_rise < period_ns - 0.1) break;
+    tries++;
+    if (tries == 8) begin
+      fail("victim reread: pclk and clk edges meet, so the INJ_CTRL writes cannot be timed");
+      return;
+    end
+  end
+
+  // The load is accepted at edge 0 and reads its tags at edge 1, the victim
+  // reread reads them at edge 7 and the reissue at edge 15. With read_enable
+  // set at edge 3 and cleared at edge 11 the window may slip by two edges
+  // either way. The writes start at a later pclk edge when the load cannot
+  // be queued in time.
+  lead = 3;
+  start_edge = $realtime + 2.0 * pclk_half_ns;
+  request_rise = start_edge + 4.0 * pclk_half_ns;
+  first_clk = clk_rise + period_ns * $ceil((request_rise - clk_rise) / period_ns);
+  enable_edge = first_clk + 3.0 * period_ns;
+  accept_edge = enable_edge - lead * period_ns;
+  while (accept_edge - 1.5 * period_ns < $realtime + 0.5) begin
+    start_edge += 8.0 * pclk_half_ns;
+    enable_edge += period_ns;
+    accept_edge += period_ns;
+  end
+
+  // The model reads no stuck bit on this load. It is pointed at way 1, the
+  // victim once way 0 is ignored, and takes the reread's event afterwards.
+  model.plru[set] = 3'b010;
+  count_reads(incoming);
+  corrected_times.delete();
+  read_times.delete();
+  edges_watched = 1;
+  accepted_before = loads_accepted;
+  fork
+    begin
+      #(start_edge + 0.5 - $realtime);
+      reg_write(REG_INJ_CTRL, 32'h2);
+      reg_write(REG_INJ_CTRL, 32'h0);
+    end
+    begin
+      #(accept_edge - 1.5 * period_ns - $realtime);
+      load(incoming | 40'h8, 8'hFF, 0);
+      #(period_ns);
+      if (loads_accepted != accepted_before) fail("victim reread: the load was accepted early");
+      #(period_ns);
+      if (loads_accepted != accepted_before + 1) fail("victim reread: the load was not accepted at the planned edge");
+    end
+  join
+  wait_quiet(20);
+  edges_watched = 0;
+  model.valid[set][0] = 0;
+  model.tag_event(0, 0, incoming);
+  model.end_of_cycle();
+
+  // Edges from the acceptance of the load
+  $display("%0d: victim reread: read_enable planned from edge %0d to %0d, fault_corrected at edge%s, l2_rd at edge%s", cycle,
+           lead, lead + 8, edges_after(corrected_times, accept_edge), edges_after(read_times, accept_edge));
+  if (corrected_times.size() != 1 || corrected_times[0] - accept_edge < 5.5 * period_ns)
+    fail($sformatf("victim reread: fault_corrected at edge%s of the load, not once after edge 5",
+                   edges_after(corrected_times, accept_edge)));
+  if (counted_reads != 1) fail($sformatf("line %h read %0d times from the L2 for one miss", incoming, counted_reads));
+
+  // Way 1 alone holds the line
+  word = incoming | 40'h18;
+  value = model.word_value(word[39:3]);
+  bit_index = 0;
+  while (bit_index < 63 && !value[bit_index]) bit_index++;
+  stick_data_bit(word, bit_index);
+  lone_load(word, 8'hFF, 1);
+  release_stuck_bit();
+  phase_end("victim that fails on its reread", 2, 0);
+  tag_case_reset();
+endtask
+
+// The victim reread case runs at clk 40 ns and pclk 10 ns, and the clocks
+// and the watchdog are restored afterwards
+task automatic reread_at_slow_clk();
+  real clk_ns;
+  real pclk_ns;
+  real remaining_us;
+
+  if (periods_named) return;
+  clk_ns = period_ns;
+  pclk_ns = 2.0 * pclk_half_ns;
+  remaining_us = (watchdog_end - $realtime) / 1000.0;
+  change_clocks(40.0, 10.0);
+  start_watchdog(ratio_watchdog_us(5000, 4000));
+  victim_fails_on_reread();
+  change_clocks(clk_ns, pclk_ns);
+  start_watchdog(remaining_us);
+endtask

@@ -1888,6 +1888,12 @@ task automatic recovery_cases();
   wait_quiet(20);
   if (model.way_of(make_addr(27'h0D4_0004, 7'd105, 3'd0, 3'd0)) != 1) fail("model: way 1 was expected to be the victim");
   phase_end("corrections in two ways, then a miss", 2, 0);
+
+  // Ways ignored on a reissue, and a dirty line left in two ways
+  victim_after_tag_clear();
+  dirty_line_in_two_ways(7'd25, 64'hF482_44CF_96BA_0084);
+  dirty_line_in_two_ways(7'd26, 64'h2163_6369_8B52_9B4A);
+  reread_at_slow_clk();
 endtask
 
 task automatic test_recovery();
