@@ -109,8 +109,9 @@ accepts it into the request register.
 Stage  Cycle           Work
 =====  ==============  ================================================================
 Q      edge 0 to 1     request register, arbitration, macro address and enables
-R      edge 1 to 2     macro read, bank mux, tag compare, way select, into registers
-D      edge 2 to 3     tag parity, syndrome and its class, store-buffer and pipeline
+R      edge 1 to 2     macro read, bank mux, tag compare and parity, way select, into
+                       registers
+D      edge 2 to 3     parity result, syndrome and its class, store-buffer and pipeline
                        forwarding, aligner, response register, cancel decision
 C      edge 3 to 4     kill, correction of the kept word, retire, fault pulses
 =====  ==============  ================================================================
@@ -118,14 +119,16 @@ C      edge 3 to 4     kill, correction of the kept word, retire, fault pulses
 A load reads bank b (``addr[4:3]``) of all four ways, the four check macros
 and both tag macros, ten macros in all, at row ``addr[12:5]`` (tags at
 ``addr[12:6]``). In R the bank mux picks the check byte of bank b in each
-way, the four tags are compared with ``addr[39:13]``, and the hit way selects
-one data word and one check byte. That is all that R does after the macro
+way, the four tags are compared with ``addr[39:13]``, and the lowest hitting
+way selects one data word and one check byte. The parity of each tag half is
+computed beside the compare, because on the reissue after a parity cancel a
+way that fails again must not hit. That is all that R does after the macro
 access, because it is the longest path of the block. The store-buffer entries
 compare their word addresses with the request in the same cycle, starting
 from the request register.
 
-D does the checking. It computes the parity of the four tag
-halves and the syndrome of the selected word, and classifies the error
+D does the checking. It takes the registered parity of the four tag
+halves, computes the syndrome of the selected word, and classifies the error
 (clean, check byte, single data bit, double). In parallel the load merges,
 byte by byte, the older store in C and then the store-buffer entries over
 the array word, applies the mask and the shift of the aligner, and loads the
@@ -349,10 +352,12 @@ is written.
 
 A tag parity error cancels the request that found it. A clean way that no
 entry names is invalidated by an RMW of its tag row, and counted as
-corrected. Otherwise the error is uncorrected and the half is left. When the
-reissued request finds the same way failing again (a stuck bit, or the half
-that was left), it ignores that way until it retires, so the error costs one
-replay and one report per request.
+corrected. Otherwise the error is uncorrected and the half is left. The
+recovery control marks the reissue, and a way that fails again on the
+reissue's own read (a stuck bit, or the half that was left) is ignored. It
+cannot hit in R, causes no cancel in D, and joins the ignore mask that the
+request keeps until it retires, so the error costs one replay and one report
+per request. A way that reads good on the reissue is not ignored.
 
 
 Misses
@@ -398,9 +403,9 @@ pair of ways 0 and 1 (value 0) or 2 and 3, ``p[1]`` to way 0 or 1, and
 ``p[2]`` to way 2 or 3. A hit that retires, and the tag write of a fill, set
 the bits on the path to the way so that they point away from it. The victim
 is the lowest-numbered invalid way, or else the way the bits point to. A way
-whose tag half fails parity and was left as it was is never the victim. The
-exact rule, which the reference model copies, is in Cheget-L1D interface,
-section Victim choice.
+that the missing request ignores is never the victim. The exact rule, which
+the reference model copies, is in Cheget-L1D interface, section Victim
+choice.
 
 
 Lockstep
@@ -465,16 +470,23 @@ follows.
 
 * On ``pclk`` it captures ``apb_paddr``, ``apb_pwdata`` and ``apb_pwrite`` in
   flops that ``presetn`` does not clear, and raises a request level one cycle
-  later, once they have settled. The flops are held until the request has
+  later, once they have settled. Their enable reads a copy of the ``presetn``
+  synchronizer output registered on ``pclk``, so that a reset asserting inside
+  a clock edge's window cannot load part of a transfer. A transfer loaded at
+  the edge after ``presetn`` asserts is dropped before it raises its request,
+  because that copy lags by one edge. The flops are held until the request has
   been withdrawn and the acknowledge has fallen, also across ``presetn``.
 * On ``clk`` the request level passes ``cheget_sync``. While no answer is
   pending, it loads the captured fields once into a ``clk`` register and
   sends a one-cycle request to ``u_main`` directly and to ``u_checker``
   through the lag.
 * ``u_main``'s answer is held in a ``clk`` register and the acknowledge level
-  rises. On ``pclk`` the acknowledge passes ``cheget_sync``, and the bridge
-  raises ``apb_pready`` for one cycle with the data and error, then withdraws
-  its request.
+  rises. The capture, the answer and the acknowledge take their reset from a
+  copy of the ``rst_n`` synchronizer output registered on ``clk``, for the
+  same reason. ``cheget_regs`` resets only its acknowledge, and an answer
+  without it returns zero data with the error. On ``pclk`` the acknowledge
+  passes ``cheget_sync``, and the bridge raises ``apb_pready`` for one cycle
+  with the data and error, then withdraws its request.
 * While the ``clk`` domain is in reset, its side of the bridge acknowledges
   every request at once with an error and no effect, so the APB side never
   waits on a domain held in reset. The handshake itself is cleared only when
@@ -903,8 +915,8 @@ setup of the capturing flop                        -35
 on-chip variation, 5%                              -50
 macro clock offset at SS (see below)               +30
 left for logic and wire                            846
-150 um of wire, 27-bit compare, select fan-out,    -450
-two 4:1 muxes
+150 um of wire, 27-bit compare and parity,         -450
+lowest-way select, two 4:1 muxes
 margin                                             about 400
 =================================================  ==========
 
