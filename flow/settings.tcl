@@ -149,6 +149,9 @@ set spare_mix {
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_max_distance 10.0
+# Placed cells this close to a cluster's place may shift to make room for it, so that a
+# cluster whose place is packed tight still lands in one piece. Every other cell is held.
+set spare_room 6.0
 
 # Clock tree
 set clock_wire_layer M5

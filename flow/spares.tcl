@@ -28,10 +28,25 @@ foreach {cluster region pattern} $spare_clusters {
   dict set places $cluster [list [mean $xs] [mean $ys]]
 }
 
-# Placed cells held, so that legalization moves only the spares
+# Placed cells held, but for those near a cluster's place, so that legalization moves only
+# the spares and their neighbours
+set room [expr {$spare_room * $dbu}]
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set near 0
+  foreach place [dict values $places] {
+    lassign $place place_x place_y
+    if {abs($x - $place_x) < $room && abs($y - $place_y) < $room} {
+      set near 1
+    }
+  }
+  if {!$near} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
