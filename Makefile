@@ -132,6 +132,7 @@ include flow/handoff.mk
 # Protocol models and testbench
 -include model/murphi/model.mk
 -include tb/bench.mk
+include tests/cases/reset_tear/reset_tear.mk
 include checks/ci.mk
 include checks/targets.mk
 
