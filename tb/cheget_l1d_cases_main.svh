@@ -553,6 +553,61 @@ task automatic victim_after_tag_clear();
   tag_case_reset();
 endtask
 
+// A way is ignored only until the request that found it failing retires.
+// Every eighth request takes that request's replay pointer again, so a hit
+// of the same set on the same way, cancelled by an older miss, must still
+// hit when it is reissued, whatever its pointer. The first line fills way 2,
+// in the other tag macro, so no tag write copies way 1's flipped half and
+// the later lookups find no error.
+task automatic hit_after_ignored_way();
+  bit [6:0] set;
+  bit [39:0] held;
+  bit [39:0] first;
+  bit [39:0] line;
+  bit [39:0] word;
+
+  faults_allowed = 1;
+  phase_start();
+  set = 7'd28;
+  held = make_addr(27'h0EB_0000, set, 3'd0, 3'd0);
+  first = make_addr(27'h0EB_0010, set, 3'd0, 3'd0);
+  line = make_addr(27'h0EB_0011, set, 3'd0, 3'd0);
+  load(held, 8'hFF, 0);
+  wait_quiet(10);
+  if (model.way_of(held) != 0) fail($sformatf("line %h filled way %0d, not 0", held, model.way_of(held)));
+
+  // Way 1 ignored by a miss
+  stick_tag_bit(set, 1, 31);
+  count_reads(first);
+  lone_load(first | 40'h8, 8'hFF, 0);
+  if (counted_reads != 1) fail($sformatf("line %h read %0d times from the L2 for one miss", first, counted_reads));
+  if (model.way_of(first) != 2) fail("model: way 2 was expected to take the first line");
+  release_stuck_bit();
+
+  // Line into way 1
+  count_reads(line);
+  lone_load(line | 40'h8, 8'hFF, 0);
+  if (counted_reads != 1) fail($sformatf("line %h read %0d times from the L2 for one miss", line, counted_reads));
+  if (model.way_of(line) != 1) fail("model: way 1 was expected to take the line");
+
+  // Three requests a round, so the reissued hit takes all eight pointers
+  for (int i = 0; i < 8; i++) begin
+    word = line | {34'd0, 3'(i), 3'd0};
+    count_reads(line);
+    load(make_addr(27'h0EB_0020 + 27'(i), 7'd29, 3'd0, 3'd0), 8'hFF, 0);
+    load(word, 8'hFF, 0);
+    wait_quiet(10);
+    if (last_load_latency <= 4) fail($sformatf("round %0d: load of %h answered at edge 4, not reissued", i, word));
+    if (counted_reads != 0) fail($sformatf("round %0d: line %h read %0d times from the L2 while cached", i, line, counted_reads));
+    if (committed_data !== model.word_value(word[39:3]))
+      fail($sformatf("round %0d: load of %h returned %h, not %h", i, word, committed_data, model.word_value(word[39:3])));
+    lone_load(held | {34'd0, 3'(i), 3'd0}, 8'hFF, 0);
+  end
+  if (model.way_of(line) != 1) fail("model: the line was expected to stay in way 1");
+  phase_end("hit on a way that an older request ignored", 1, 0);
+  tag_case_reset();
+endtask
+
 // A stuck bit in the tag of dirty way 0 leaves its line in two ways once it
 // is released. The store of the newer word ignores way 0, misses and fills
 // way 1, and the tag-row writes of that fill and of the drain copy way 0's

@@ -1893,6 +1893,7 @@ task automatic recovery_cases();
   victim_after_tag_clear();
   dirty_line_in_two_ways(7'd25, 64'hF482_44CF_96BA_0084);
   dirty_line_in_two_ways(7'd26, 64'h2163_6369_8B52_9B4A);
+  hit_after_ignored_way();
   reread_at_slow_clk();
 endtask
 
