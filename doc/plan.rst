@@ -724,27 +724,29 @@ register file took the last functional change, and its checker cluster also
 covers the south of that region. The fill clusters cover the east of each
 region, next to the lag in the checker. The places differ between the grades
 because each is placed for its own timing. The table gives the mean place of
-each cluster's cells in um.
+each cluster's cells (lower-left corners, as the spare cell list gives them)
+in um, in release 1.3.1.
 
 ==============  =======  ==============================  ============  ============
 Cluster         Region   Registers                       850 MHz       1000 MHz
 ==============  =======  ==============================  ============  ============
-main_lookup     main     ``u_main/u_lookup.*``           50.9, 140.6   43.8, 133.4
-main_check      main     ``u_main/u_check.*``            28.4, 140.6   47.2, 156.2
-main_store      main     ``u_main/u_store_buffer.*``     35.6, 143.7   45.6, 154.0
-main_fill       main     ``u_main/u_fill.*``             77.6, 151.5   76.3, 147.1
-main_regs       main     ``u_main/u_regs.*``             60.1, 146.3   51.9, 137.2
-checker_lookup  checker  ``u_checker/u_lookup.*``        44.1, 66.7    44.6, 71.6
-checker_check   checker  ``u_checker/u_check.*``         20.0, 60.5    20.1, 51.1
-checker_store   checker  ``u_checker/u_store_buffer.*``  23.5, 52.8    23.1, 45.1
-checker_fill    checker  ``u_checker/u_fill.*``          82.8, 59.9    82.3, 57.3
-checker_regs    checker  ``u_checker/u_regs.*``          49.8, 38.4    54.3, 31.3
-compare         checker  ``u_compare/*``                 59.6, 63.0    58.3, 66.4
+main_lookup     main     ``u_main/u_lookup.*``           47.3, 149.0   49.1, 151.5
+main_check      main     ``u_main/u_check.*``            23.1, 138.0   22.2, 137.1
+main_store      main     ``u_main/u_store_buffer.*``     28.7, 144.3   28.8, 143.2
+main_fill       main     ``u_main/u_fill.*``             75.1, 147.1   76.4, 147.7
+main_regs       main     ``u_main/u_regs.*``             44.2, 138.6   43.8, 133.3
+checker_lookup  checker  ``u_checker/u_lookup.*``        54.7, 57.4    56.5, 61.2
+checker_check   checker  ``u_checker/u_check.*``         20.5, 58.7    20.8, 51.5
+checker_store   checker  ``u_checker/u_store_buffer.*``  28.9, 47.5    28.6, 42.4
+checker_fill    checker  ``u_checker/u_fill.*``          80.5, 58.8    79.3, 58.4
+checker_regs    checker  ``u_checker/u_regs.*``          30.1, 38.9    31.1, 40.1
+compare         checker  ``u_compare/*``                 54.9, 68.3    54.7, 69.2
 ==============  =======  ==============================  ============  ============
 
 The spare stage runs between the legal placement and timing repair. It puts
 the cells at their cluster's place in their copy's region, legalizes them
-while every other cell is held, and then fixes them and sets dont_touch on
+while every cell more than 6 um from a cluster's place is held, so that the
+neighbours of a tight place can shift to make room, and then fixes them and sets dont_touch on
 them and on their tie nets. It fails if a spare ends outside its region or
 more than 10 um from its place. The later stages leave the spares where they
 are, and the final stage lists them in ``cheget_l1d_spares.csv`` (instance,
@@ -1258,16 +1260,16 @@ Measured figures
 ================
 
 The estimates above were made before the first layout. The sign-off run
-signoff10 of release 1.3 (built at commit 8e84998) replaces them with measured
-figures for both grades, 850 MHz first: setup +60.2 and +31.8 ps at SS, hold
-+8.8 and +9.5 ps at FF, skew 76.8 and 63.3 ps at SS and 63.8 and 50.2 ps at
-FF, insertion 295.0 and 288.3 ps at SS, hold buffers 2.08% and 2.83% of the
-cell area, SLVT 4.12% and 8.78% of the cells, 53,680 and 55,040 placed cells,
-16.64 and 19.67 mW of standard-cell power and 8,933.9 and 9,003.4 um2 of
-cell area on the workload, and a static drop of 1.60% and 2.04% on ``VDD``
-and 1.89% and 1.97% on ``VSS``. Hold is repaired a last time on the
-extracted routes, so the FF figures no longer rest on the estimates of the
-global routes. The README's tables give all of them with their sources.
+signoff12 of release 1.3.1 replaces them with measured figures for both
+grades, 850 MHz first: setup +48.4 and +27.4 ps at SS, hold +7.3 and +8.1 ps
+at FF, skew 65.7 and 62.4 ps at SS and 49.5 and 51.0 ps at FF, insertion
+301.9 and 297.3 ps at SS, hold buffers 2.24% and 2.22% of the cell area, SLVT
+2.93% and 7.45% of the cells, 54,796 and 56,159 placed cells, 16.53 and
+19.64 mW of standard-cell power and 9,004.6 and 9,081.2 um2 of cell area on
+the workload, and a static drop of 1.58% and 1.89% on ``VDD`` and 1.75% and
+2.40% on ``VSS``. Hold is repaired a last time on the extracted routes, so
+the FF figures no longer rest on the estimates of the global routes. The
+README's tables give all of them with their sources.
 Power, drop and every path through a macro rest on the macros' typical-only
 views and stay estimates.
 

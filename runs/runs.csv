@@ -62,3 +62,14 @@ release13,2026-12-22,"the build of signoff10, clone at 7a795a7 (850 MHz)",signof
 release13_1000,2026-12-22,"the build of signoff10, clone at 7a795a7 (1000 MHz)",signoff --release (SIGNOFF PASS),31.8,0,9.5,0,0,22366,release13.rst
 drc13_1000,2026-12-22,the 1000 MHz layout of release 1.3 (final DEF aae2f664),signoff --only drc (40 seeded draws; 350 of 437 windows with release13_1000's draw; 241 of 243 with logic cells),,,,,0,22366,release13.rst
 drc13,2026-12-22,the 850 MHz layout of release 1.3 (final DEF 4700306c),signoff --only drc (22 seeded draws; 316 of 437 windows with release13's draw; 237 of 242 with logic cells),,,,,0,22296,release13.rst
+trial131a,2026-12-22,working tree with the first form of the RTL change (850 MHz; before the bridge drops a transfer loaded after presetn),"signoff --only slack,electrical (PASS; skew at SS 79.5 ps by the own clock report)",87.0,0,11.8,0,,,release131.rst
+trial131b,2026-12-22,RTL of 5fd3c7e (850 MHz),spares (failed: a spare flop 32.5 um from its cluster's place),,,,,,,release131.rst
+trial131b_1000,2026-12-22,RTL of 5fd3c7e (1000 MHz; spares before d4dae58),"signoff --only slack,electrical (PASS)",46.5,0,9.7,0,,,release131.rst
+trial131c,2026-12-22,d4dae58 (850 MHz),"signoff --only slack,electrical (PASS; skew at SS 65.7 ps)",48.4,0,7.3,0,,,release131.rst
+trial131c_1000,2026-12-22,d4dae58 (1000 MHz),"signoff --only slack,electrical (PASS; skew at SS 62.4 ps)",27.4,0,8.1,0,,,release131.rst
+signoff11,2026-12-22,"clean checkout at d4dae58 (850 MHz; own checks 5 of 5; mutants 30 of 30 and 19 of 20, survivor 91)",signoff (SIGNOFF PASS),48.4,0,7.3,0,0,22367,release131.rst
+signoff11,2026-12-22,"clean checkout at d4dae58 (1000 MHz; own checks 5 of 5; mutants 30 of 30 and 19 of 20, survivor 91)",signoff (SIGNOFF PASS),27.4,0,8.1,0,0,22444,release131.rst
+signoff12,2026-12-23,"clean checkout at 6927d71 (release 1.3.1, 850 MHz; own checks 5 of 5)",signoff (SIGNOFF PASS),48.4,0,7.3,0,0,22367,release131.rst
+signoff12,2026-12-23,"clean checkout at 6927d71 (release 1.3.1, 1000 MHz; own checks 5 of 5)",signoff (SIGNOFF PASS),27.4,0,8.1,0,0,22444,release131.rst
+release131,2026-12-23,"the build of signoff12, clone at a7cebc8 (850 MHz)",signoff --release (SIGNOFF PASS),48.4,0,7.3,0,0,22367,release131.rst
+release131_1000,2026-12-23,"the build of signoff12, clone at a7cebc8 (1000 MHz)",signoff --release (SIGNOFF PASS),27.4,0,8.1,0,0,22444,release131.rst

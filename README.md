@@ -9,14 +9,13 @@ raise a fault. A checker copy of the whole cache logic runs two cycles behind
 the main copy and is compared with it. The block is built in ASAP7 with 22
 SRAM macros in two speed grades from one RTL, in the same outline and with the
 same pins: `cheget_l1d` at 850 MHz and `cheget_l1d_1000` at 1000 MHz. Both
-are signed off. Release 1.3 adds the 1000 MHz grade, spare cells for
-metal-only fixes in both layouts, and a last hold repair on the extracted
-routes.
+are signed off. Both layouts carry spare cells for metal-only fixes and have
+hold repaired a last time on the extracted routes.
 
 ![Routed Cheget-L1D: macros in the east, main region north, checker region south](doc/images/routed.png)
 
-The picture is the routed layout of the 850 MHz grade of release 1.3 (sign-off
-run signoff10, built at commit 8e84998, `make picture`); the 1000 MHz grade's is
+The picture is the routed layout of the 850 MHz grade of release 1.3.1 (sign-off
+run signoff12, built at commit 6927d71, `make picture`); the 1000 MHz grade's is
 `doc/images/routed_1000.png`. The data macros stand in four columns by way,
 with the check column and the two tag macros nearest the logic. The main copy
 is placed in the north region and the checker copy, with the lag and the
@@ -24,41 +23,40 @@ compare, in the south region.
 
 ## Targets and results
 
-Figures are those of release 1.3 (commit 7a795a7): the whole sign-off run
-signoff10 of a `make signoff` from a clean checkout at commit 8e84998, whose
-stage inputs 7a795a7 leaves unchanged, which ended SIGNOFF
-PASS for both grades with an empty pending list, and the project's own checks
-that the same make ran, which all passed for both (`runs/release13.rst`).
-Each grade is timed at its own clock, with the port budgets of its own
-limits.
+Figures are those of release 1.3.1 (commit a7cebc8): the whole sign-off run
+signoff12 of a `make signoff` from a clean checkout at commit 6927d71, whose
+stage inputs a7cebc8 leaves unchanged, which ended SIGNOFF PASS for both
+grades with an empty pending list, and the project's own checks that the
+same make ran, which all passed for both (`runs/release131.rst`). Each grade
+is timed at its own clock, with the port budgets of its own limits.
 
 | Target | Limit | 850 MHz (`cheget_l1d`) | 1000 MHz (`cheget_l1d_1000`) | Source |
 |---|---|---|---|---|
-| Setup at SS, func | slack >= 0 at the grade's period | +60.2 ps (TT +204.0, FF +269.9) | +31.8 ps (TT +180.2, FF +228.6) | sign-off `slack` |
-| Hold at FF (and SS, TT) | slack >= 0 | +8.8 ps (+29.6, +20.3) | +9.5 ps (+20.3, +16.4) | sign-off `slack` |
-| Shift mode at 100 MHz | slack >= 0 | setup +5.47 ns, hold +8.8 ps | setup +5.46 ns, hold +9.5 ps | sign-off `slack` |
-| Clock skew, flops and the 22 macro clock pins | <= 80 ps | 76.8 ps at SS, 63.8 ps at FF | 63.3 ps at SS, 50.2 ps at FF | `make clock-report` |
-| Clock insertion delay | <= 350 ps | 295.0 ps at SS, 199.4 ps at FF | 288.3 ps at SS, 190.6 ps at FF | `make clock-report` |
-| Hold buffers | < 10% of cell area | 2.08% (2,228 cells) | 2.83% (3,105 cells) | `make cell-mix` |
-| SLVT cells | <= 25% of cells | 4.12% of 53,680 | 8.78% of 55,040 | `make cell-mix` |
-| Standard-cell power, workload | <= 18.0 mW / <= 21.2 mW | 16.64 mW (of 71.41 mW with the macros) | 19.67 mW (of 83.83 mW) | sign-off `goals` |
-| Standard-cell area | <= 9,300 um2 / <= 9,800 um2 | 8,933.9 um2 | 9,003.4 um2 | sign-off `goals` |
-| Static IR drop | <= 3% per rail | VDD 1.60%, VSS 1.89% | VDD 2.04%, VSS 1.97% | sign-off `ir`, at the assumed bumps |
+| Setup at SS, func | slack >= 0 at the grade's period | +48.4 ps (TT +200.5, FF +271.5) | +27.4 ps (TT +171.9, FF +228.3) | sign-off `slack` |
+| Hold at FF (and SS, TT) | slack >= 0 | +7.3 ps (+16.3, +13.5) | +8.1 ps (+16.6, +15.1) | sign-off `slack` |
+| Shift mode at 100 MHz | slack >= 0 | setup +5.49 ns, hold +7.3 ps | setup +5.54 ns, hold +8.1 ps | sign-off `slack` |
+| Clock skew, flops and the 22 macro clock pins | <= 80 ps | 65.7 ps at SS, 49.5 ps at FF | 62.4 ps at SS, 51.0 ps at FF | `make clock-report` |
+| Clock insertion delay | <= 350 ps | 301.9 ps at SS, 201.8 ps at FF | 297.3 ps at SS, 197.4 ps at FF | `make clock-report` |
+| Hold buffers | < 10% of cell area | 2.24% (2,484 cells) | 2.22% (2,482 cells) | `make cell-mix` |
+| SLVT cells | <= 25% of cells | 2.93% of 54,796 | 7.45% of 56,159 | `make cell-mix` |
+| Standard-cell power, workload | <= 18.0 mW / <= 21.2 mW | 16.53 mW (of 71.29 mW with the macros) | 19.64 mW (of 83.80 mW) | sign-off `goals` |
+| Standard-cell area | <= 9,300 um2 / <= 9,800 um2 | 9,004.6 um2 | 9,081.2 um2 | sign-off `goals` |
+| Static IR drop | <= 3% per rail | VDD 1.58%, VSS 1.75% | VDD 1.89%, VSS 2.40% | sign-off `ir`, at the assumed bumps |
 | Outline | frozen at RTL freeze | die 224.856 x 181.17 um, 40,737 um2 (at most 40,740) | the same | sign-off `goals` |
-| Starting utilization | 56% | 55.3%, core 220.536 x 176.85 um | 55.4% | floorplan check |
+| Starting utilization | 56% | 55.4%, core 220.536 x 176.85 um | 55.5% | floorplan check |
 | Aspect ratio | <= 1.5 | 1.25 | 1.25 | floorplan check |
 | Region spacing | >= 10 um | 10.8 um | 10.8 um | floorplan check |
-| Pins | those of release 1.2 | the hand-off pin file equals 1.2's | the same | `runs/release13.rst` |
+| Pins | those of release 1.2 | the hand-off pin file equals 1.2's | the same | `runs/release131.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply mesh on M8 and M9 | the same | sign-off `routing`, floorplan check |
-| Cells, estimate | about 48,000 | 45,731 synthesized, 53,680 placed | 46,316 synthesized, 55,040 placed | sign-off `size`, `placement` |
+| Cells, estimate | about 48,000 | 46,157 synthesized, 54,796 placed | 46,817 synthesized, 56,159 placed | sign-off `size`, `placement` |
 | Lookups per 1,000 cycles | >= 1,000 | 1,000 | 1,000 | sign-off `goals` |
 | Hit, replay flag, corrected word latency | <= 5, 6, 10 cycles | 4, 5, 9 | 4, 5, 9 | sign-off `goals` |
 | DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage | 90% | lines 98.7%, branches 97.6% | the same | sign-off `coverage` |
+| Coverage | 90% | lines 99.2%, branches 98.0% | the same | sign-off `coverage` |
 | Mutants | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | Scan shift, 17 chains | no mismatch | passes | passes | `make scan-shift` |
 | Reset, four states | no control output unknown | passes | passes | `make reset-check` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and at `--release` | SIGNOFF PASS, and at `--release` | signoff10, release13, release13_1000 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and at `--release` | SIGNOFF PASS, and at `--release` | signoff12, release131, release131_1000 |
 
 The cell count is an estimate, not a sign-off target. Each layout holds 781
 spare cells (53.1 um2), counted in the cell area and power above. Power, the
@@ -67,71 +65,81 @@ and are estimates.
 
 ## Speed grades
 
-| Grade | Level and configuration | Build | Clock | Core-clock budgets (request in, outputs, L2) | Runs of release 1.3 |
+| Grade | Level and configuration | Build | Clock | Core-clock budgets (request in, outputs, L2) | Runs of release 1.3.1 |
 |---|---|---|---|---|---|
-| 850 MHz | `cheget_l1d`, `signoff/cheget_l1d.toml` | `make final`, `build/layout` | 1.176 ns | 470, 530, 640 ps | signoff10, release13 |
-| 1000 MHz | `cheget_l1d_1000`, `signoff/cheget_l1d_1000.toml` | `make GRADE=1000 final`, `build/layout_1000` | 1.0 ns | 400, 451, 544 ps | signoff10, release13_1000 |
+| 850 MHz | `cheget_l1d`, `signoff/cheget_l1d.toml` | `make final`, `build/layout` | 1.176 ns | 470, 530, 640 ps | signoff12, release131 |
+| 1000 MHz | `cheget_l1d_1000`, `signoff/cheget_l1d_1000.toml` | `make GRADE=1000 final`, `build/layout_1000` | 1.0 ns | 400, 451, 544 ps | signoff12, release131_1000 |
 
 The 1000 MHz grade keeps each budget's share of the period, on the
 assumption that the SoC's side of each interface runs on the same faster
-clock (`doc/integration.rst`, Port budgets). Against the 850 MHz budgets held
-as absolute times, its layout misses only the request inputs, by 10.5 ps.
-Both grades use the same RTL, flow scripts and layout settings; only the SDC,
-the limits and the drop check's macro figures differ. The released 850 MHz
-layout of 1.2 missed 1.0 ns by 119.5 ps (`runs/speed01.rst`), and synthesis and
-repair against the grade's own clock closed it with +31.8 ps, with no RTL
-change.
+clock (`doc/integration.rst`, Port budgets). Both grades use the same RTL, flow
+scripts and layout settings; only the SDC, the limits and the drop check's
+macro figures differ. The released 850 MHz layout of 1.2 missed 1.0 ns by
+119.5 ps (`runs/speed01.rst`), and synthesis and repair against the grade's
+own clock closed it with no RTL change.
 
 ## What is closed and what is open
 
 RTL freeze: the RTL was frozen at commit ef0ce72 with `SB_DEPTH` = 4, and
 its area fixed the outline. An RTL change needs a reason from a report, a
-review or a failing test. Release 1.2 made three, and release 1.3 none. The
-core width and the channel between the regions stay as frozen.
+review or a failing test. Release 1.2 made three, release 1.3 none, and
+release 1.3.1 one, which mends three defects against the interface
+specification (`runs/release131.rst`). The core width and the channel between
+the regions stay as frozen.
 
 Closed: the specification (`doc/`), the two protocol models (`make model`),
 the RTL at full size, the testbench (in Verilator for sign-off and in the
 four-state simulator), the layouts and the whole sign-off of both grades of
-release 1.3 (signoff10), with all four goals met. Hold is repaired on the
+release 1.3.1 (signoff12), with all four goals met. Hold is repaired on the
 extracted routes of both grades, and both carry spare cells. `make lag-proof`
 proves the gated lag equal to a plain delay line wherever that line holds
-valid read data, and sees a broken variant fail. Every finding of the design
+valid read data, and sees a broken variant fail. `make reset-proof` proves
+that a reset asserting inside a clock edge's window tears no APB transfer or
+register answer, with each reset applied while the other domain runs, and
+sees the bridge of release 1.3 fail. Every finding of the design
 review is closed, those of the reviews of 1.2 and of the 1000 MHz plan too
 (`doc/design_review.rst`).
 
 Open:
 
+* Both resets close together: `make reset-together-proof` fails. When
+  `presetn` and `rst_n` assert within a few cycles of each other, the APB
+  side can clear its request while it still sees the `clk` domain in reset,
+  two `pclk` edges late, and the `clk` domain, already out of reset, then
+  carries out the withdrawn transfer (`runs/release131.rst`). The interface
+  specification says that each domain resets as it does alone. Release 1.3
+  has the same clear condition, and this release does not change it.
+* The power-up rule of the interface specification (both resets low across 3
+  rising edges of `pclk`) does not say that `clk` must toggle meanwhile, and
+  the reset proof needed edges of both clocks, in turn, before the first
+  transfer was well defined.
 * The drop figures hold only for the assumed bump array (50 um per rail,
   16 um pads, `doc/integration.rst`), which chip integration has yet to
   confirm.
-* Hold at FF closes with 8.8 and 9.5 ps. The hold stage aims at 10 ps with
-  its own extraction, which reads within 3.7 ps of sign-off's per endpoint
-  and about 7% more capacitance, so sign-off reads up to 1.2 ps less than
-  the stage.
-* Skew at SS in the 850 MHz grade is 76.8 ps against 80, 5.1 ps more than in
-  release 1.2, because the tree came out differently around the spares.
-* DRC: sign-off's deck judges 88 of the die's 437 windows a draw. On the
-  1000 MHz layout, 41 draws (the release run's and seeds 201 to 240) judged
-  241 of the 243 windows that hold logic cells, and on the 850 MHz layout 23
-  draws judged 237 of 242. Every draw passed with no marker outside the
-  stock rules. The unjudged logic windows (2 and 5, from 1 to 27 cells) lie
-  at the east edge of the logic beside the macro band. The draws were stopped
-  for time, seven draws after the last new window at 1000 MHz
-  (`runs/release13.rst`).
-* Mutants: the default draw of each grade catches 30 of 30 and 20 of 20. No
-  seeded draw was run on release 1.3. The ten survivors of the seeded draws
-  on 1.2 (seeds 41 and 42) lie in unchanged logic and were not analyzed, the
-  survivors of the seeded draws on 1.1.1 and 1.0.1 rest on argument without
-  a formal proof, and the pseudo-LRU case covers six of the 128 sets
-  (`runs/release12.rst`, `runs/release111.rst`, `runs/release101.rst`).
+* Hold at FF closes with 7.3 and 8.1 ps. The hold stage aims at 10 ps with
+  its own extraction, which reads within 3.7 ps of sign-off's per endpoint;
+  in the 850 MHz grade it stopped at 8.2 ps by its own reading.
+* DRC: sign-off's deck judges 88 of the die's 437 windows a draw, and on the
+  layouts of release 1.3.1 only the default draw of each run was judged. The
+  seeded draws on the layouts of release 1.3 (41 and 23 draws, every one
+  PASS) judged 241 of 243 and 237 of 242 logic windows (`runs/release13.rst`),
+  but the layouts have changed since.
+* Mutants: the default draw of each grade catches 30 of 30 and 20 of 20,
+  after one new case for the survivor of the first whole run of this release
+  (`runs/release131.rst`). No seeded draw was run on release 1.3 or 1.3.1. The
+  ten survivors of the seeded draws on 1.2 (seeds 41 and 42) were not
+  analyzed, the survivors of the seeded draws on 1.1.1 and 1.0.1 rest on
+  argument without a formal proof, and the pseudo-LRU case covers six of the
+  128 sets (`runs/release12.rst`, `runs/release111.rst`,
+  `runs/release101.rst`).
 * The spare cells were placed and signed off, but no metal-only fix has been
   made with them yet. A spare flop's clock must be taken to a tree leaf by
   hand, which adds a sink that the tree did not balance.
 * Six scan outputs were unknown in functional mode in the gate-level run of
   release 1.0.1, because their chains end on data flops without reset
-  (`runs/gate01.rst`). `make gate-sim` was not run on 1.2 or 1.3 (sign-off's
+  (`runs/gate01.rst`). `make gate-sim` was not run on 1.2, 1.3 or 1.3.1 (sign-off's
   gatesim ran, 24 of 24 in each grade).
-* The starting utilization is 55.3% and 55.4%, within a point of the
+* The starting utilization is 55.4% and 55.5%, within a point of the
   floorplan check's 56%, and the frozen outline leaves it there whatever the
   RTL.
 * OpenSTA with the kit's sequential Liberty as shipped leaves every register
@@ -156,6 +164,20 @@ figures rest on the SRAMs' typical-only views and are estimates.
 | 1.1.1 | 5229a46 | `make signoff` (both configurations), `make handoff` | signoff07 (`cheget_l1d` and `cheget_l1d_eco`) | SIGNOFF PASS for both, SIGNOFF PASS for the ECO | `runs/release111.rst` |
 | 1.2 | eea2034 | `make signoff`, `make handoff` | signoff08, and release12 for `--release` | SIGNOFF PASS, SIGNOFF PASS | `runs/release12.rst` |
 | 1.3 | 8e84998 (hand-off and `--release` at 7a795a7) | `make signoff` (both grades), `make handoff` and `make handoff GRADE=1000` | signoff10 (`cheget_l1d` and `cheget_l1d_1000`), release13 and release13_1000 for `--release` | SIGNOFF PASS for both grades, SIGNOFF PASS for both | `runs/release13.rst` |
+| 1.3.1 | 6927d71 (hand-off and `--release` at a7cebc8) | `make signoff` (both grades), `make handoff` and `make handoff GRADE=1000` | signoff12 (`cheget_l1d` and `cheget_l1d_1000`), release131 and release131_1000 for `--release` | SIGNOFF PASS for both grades, SIGNOFF PASS for both | `runs/release131.rst` |
+
+Release 1.3.1 mends three defects of the RTL of 1.3 against the interface
+specification, with a testbench case for each of the first two and a formal
+proof for the third, and lays out both grades anew in the same outline and
+pins; no ECO or metal-only change was made. From a clean checkout of
+6927d71, `make signoff` built and signed off both grades in 40 minutes.
+Commit a7cebc8 adds only the figures that this run recorded in
+`runs/signoff.csv`; the hand-off sets of both grades and both `--release`
+runs were made at that commit on the same build, which its stamps leave
+unchanged. Each hand-off set, timed alone, gives every slack of sign-off (0
+of 88 figures differ in each grade). CI from a fresh clone of 6927d71 with an
+empty HOME passed 14 of 14 steps in 10 minutes. Later commits add the
+records and documents.
 
 Release 1.3 adds the 1000 MHz grade from the same RTL and outline, spare
 cells and a hold repair on the extracted routes in both grades. From a clean
@@ -197,8 +219,9 @@ that a timer reads alone.
 | `make views` | LEF, Liberty and SPEF at SS and FF, netlist, SDC and pin list of the routed layout |
 | `make signoff` | the whole sign-off of both grades, each followed by its own checks (`make check-targets`) |
 | `make lag-proof` | the proof that the gated lag holds what a plain delay line holds, and the broken variant that must fail |
+| `make reset-proof`, `make reset-together-proof` | the proof that a reset asserting inside a clock edge's window tears no APB transfer or register answer, with release 1.3's bridge as the variant that must fail; the second asserts both resets at any time and fails (see Open) |
 | `make check-targets` | the project's own checks of the targets that sign-off does not measure: scan shift, clock arrivals, skew and insertion at SS and FF, hold-buffer area and SLVT share, the floorplan check and the four-state reset check |
-| `make handoff HANDOFF_RUN=signoff10` | the hand-off set in `build/handoff/` (`build/handoff_1000/` with `GRADE=1000`), after a whole sign-off run on the same build: GDS, LEF, Liberty and SPEF at SS and FF, the logical and the physical netlist, an SDC for each mode at SS and FF, pin order, clock arrivals, scan chains, the spare cell list and a manifest |
+| `make handoff HANDOFF_RUN=signoff12` | the hand-off set in `build/handoff/` (`build/handoff_1000/` with `GRADE=1000`), after a whole sign-off run on the same build: GDS, LEF, Liberty and SPEF at SS and FF, the logical and the physical netlist, an SDC for each mode at SS and FF, pin order, clock arrivals, scan chains, the spare cell list and a manifest |
 | `make handoff-timing` | times the hand-off set alone in OpenSTA and compares every mode, corner and port group with the sign-off run |
 | `make cell-budget` | where the cells go, at synthesis and in the routed design |
 
@@ -216,7 +239,7 @@ runs at the thread count that `tools/tools.mk` pins.
 | `rtl/` | the RTL, one module per file, listed in `rtl/files.f` |
 | `sim/macros/` | our models of the three SRAM macros |
 | `model/` | the reference model and the protocol models |
-| `tb/`, `tests/cases/` | the testbench, its directed cases and the lag's proof |
+| `tb/`, `tests/cases/` | the testbench, its directed cases, and the proofs of the lag and of the bridge under a tearing reset |
 | `constraints/` | SDC by mode, the functional one for each grade |
 | `flow/` | layout stages |
 | `checks/` | the project's own checks |
