@@ -24,7 +24,7 @@ module cheget_check
   input  logic [7:0]          d_mask,
   input  logic                d_use_correction,
   input  logic [3:0]          d_ignore,
-  input  logic                d_ignore_failing,
+  input  logic [3:0]          d_ignore_suspect,
   input  logic                d_hit,
   input  logic [1:0]          d_way,
   input  logic [63:0]         d_word,
@@ -75,6 +75,7 @@ module cheget_check
   output logic [2:0]          cancel_ptr,
   output logic [39:6]         cancel_addr,
   output logic [1:0]          cancel_way,
+  output logic [3:0]          cancel_fail,
   output logic [3:0]          cancel_ignored,
   output logic [3:0]          cancel_clear,
   output logic [1:0]          victim_way,
@@ -239,8 +240,9 @@ module cheget_check
   end
 
   // Ways ignored until the request retires: those named by the recovery, and
-  // on the reissue after a parity cancel every way that fails again.
-  assign ignored = d_ignore | (way_bad & {4{d_ignore_failing}});
+  // on the reissue after a parity cancel each way that failed there and fails
+  // again. A way that fails for the first time is a new error.
+  assign ignored = d_ignore | (way_bad & d_ignore_suspect);
   assign fail = way_bad & ~ignored & {4{!d_use_correction}};
   assign clean = ~way_dirty & ~sb_named_ways & ~c_store_ways;
   assign null_done = is_lookup && !d_use_correction && !d_hit && (ignored == 4'b1111);
@@ -449,6 +451,7 @@ module cheget_check
   assign cancel_ptr = c_ptr;
   assign cancel_addr = c_addr[39:6];
   assign cancel_way = c_way;
+  assign cancel_fail = c_fail;
   assign cancel_ignored = c_ignored;
   assign cancel_clear = c_fail & c_clean;
 

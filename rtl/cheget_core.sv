@@ -86,7 +86,7 @@ module cheget_core #(
   logic                reissue_use_correction;
   logic [1:0]          reissue_correction_way;
   logic [3:0]          reissue_ignore;
-  logic                reissue_ignore_failing;
+  logic [3:0]          reissue_ignore_suspect;
 
   // Q register input
   logic                q_load;
@@ -96,7 +96,7 @@ module cheget_core #(
   logic [7:0]          q_in_mask;
   logic                q_in_use_correction;
   logic [3:0]          q_in_ignore;
-  logic                q_in_ignore_failing;
+  logic [3:0]          q_in_ignore_suspect;
 
   // issue
   logic                engine_request;
@@ -124,7 +124,7 @@ module cheget_core #(
   logic [7:0]          d_mask;
   logic                d_use_correction;
   logic [3:0]          d_ignore;
-  logic                d_ignore_failing;
+  logic [3:0]          d_ignore_suspect;
   logic                d_hit;
   logic [1:0]          d_way;
   logic [63:0]         d_word;
@@ -170,6 +170,7 @@ module cheget_core #(
   logic [2:0]          cancel_ptr;
   logic [39:6]         cancel_addr;
   logic [1:0]          cancel_way;
+  logic [3:0]          cancel_fail;
   logic [3:0]          cancel_ignored;
   logic [3:0]          cancel_clear;
   logic [1:0]          victim_way;
@@ -252,7 +253,7 @@ module cheget_core #(
   assign q_in_mask = accept ? req_mask : replay_mask;
   assign q_in_use_correction = !accept && reissue_use_correction;
   assign q_in_ignore = accept ? 4'b0000 : reissue_ignore;
-  assign q_in_ignore_failing = accept ? 1'b0 : reissue_ignore_failing;
+  assign q_in_ignore_suspect = accept ? 4'b0000 : reissue_ignore_suspect;
 
   // lookup pipeline
   cheget_lookup u_lookup (
@@ -266,7 +267,7 @@ module cheget_core #(
     .q_in_use_correction   (q_in_use_correction),
     .q_in_correction_way   (reissue_correction_way),
     .q_in_ignore     (q_in_ignore),
-    .q_in_ignore_failing (q_in_ignore_failing),
+    .q_in_ignore_suspect (q_in_ignore_suspect),
     .kill            (kill),
     .engine_request  (engine_request),
     .engine_kind     (engine_kind),
@@ -291,7 +292,7 @@ module cheget_core #(
     .d_mask          (d_mask),
     .d_use_correction      (d_use_correction),
     .d_ignore        (d_ignore),
-    .d_ignore_failing (d_ignore_failing),
+    .d_ignore_suspect (d_ignore_suspect),
     .d_hit           (d_hit),
     .d_way           (d_way),
     .d_word          (d_word),
@@ -330,7 +331,7 @@ module cheget_core #(
     .d_mask              (d_mask),
     .d_use_correction          (d_use_correction),
     .d_ignore            (d_ignore),
-    .d_ignore_failing    (d_ignore_failing),
+    .d_ignore_suspect    (d_ignore_suspect),
     .d_hit               (d_hit),
     .d_way               (d_way),
     .d_word              (d_word),
@@ -371,6 +372,7 @@ module cheget_core #(
     .cancel_ptr          (cancel_ptr),
     .cancel_addr         (cancel_addr),
     .cancel_way          (cancel_way),
+    .cancel_fail         (cancel_fail),
     .cancel_ignored      (cancel_ignored),
     .cancel_clear        (cancel_clear),
     .victim_way          (victim_way),
@@ -458,6 +460,7 @@ module cheget_core #(
     .cancel_ptr          (cancel_ptr),
     .cancel_addr         (cancel_addr),
     .cancel_way          (cancel_way),
+    .cancel_fail         (cancel_fail),
     .cancel_ignored      (cancel_ignored),
     .cancel_clear        (cancel_clear),
     .victim_way          (victim_way),
@@ -475,7 +478,7 @@ module cheget_core #(
     .reissue_use_correction    (reissue_use_correction),
     .reissue_correction_way    (reissue_correction_way),
     .reissue_ignore      (reissue_ignore),
-    .reissue_ignore_failing (reissue_ignore_failing),
+    .reissue_ignore_suspect (reissue_ignore_suspect),
     .write_next          (write_next),
     .engine_grant        (engine_grant),
     .drain_grant         (drain_grant),

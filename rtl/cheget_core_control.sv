@@ -20,6 +20,7 @@ module cheget_core_control
   input  logic [2:0]     cancel_ptr,
   input  logic [39:6]    cancel_addr,
   input  logic [1:0]     cancel_way,
+  input  logic [3:0]     cancel_fail,
   input  logic [3:0]     cancel_ignored,
   input  logic [3:0]     cancel_clear,
   input  logic [1:0]     victim_way,
@@ -39,7 +40,7 @@ module cheget_core_control
   output logic           reissue_use_correction,
   output logic [1:0]     reissue_correction_way,
   output logic [3:0]     reissue_ignore,
-  output logic           reissue_ignore_failing,
+  output logic [3:0]     reissue_ignore_suspect,
 
   // issue
   input  logic           write_next,
@@ -135,7 +136,7 @@ module cheget_core_control
   logic [2:0]   ignore_ptr;
   logic [6:0]   ignore_set;
   logic [3:0]   ignore_mask;
-  logic         ignore_failing;
+  logic [3:0]   ignore_suspect;
 
   logic         correction_load;
   logic         rmw_issue;
@@ -373,9 +374,11 @@ module cheget_core_control
     if (kill && cancel_reason == CANCEL_PARITY) begin
       ignore_ptr <= cancel_ptr;
       ignore_set <= cancel_addr[12:6];
-      ignore_failing <= 1'b1;
-      if (!(ignore_valid && ignore_ptr == cancel_ptr)) begin
+      if (ignore_valid && ignore_ptr == cancel_ptr) begin
+        ignore_suspect <= ignore_suspect | cancel_fail;
+      end else begin
         ignore_mask <= '0;
+        ignore_suspect <= cancel_fail;
       end
     end else if (state == STATE_VICTIM_TAG_WAIT && tag_info_valid && tag_info_bad) begin
       ignore_ptr <= miss_ptr;
@@ -384,7 +387,7 @@ module cheget_core_control
         ignore_mask <= ignore_mask | (4'b0001 << op_way);
       end else begin
         ignore_mask <= 4'b0001 << op_way;
-        ignore_failing <= 1'b0;
+        ignore_suspect <= '0;
       end
     end else if (kill && ignore_valid && ignore_ptr == cancel_ptr) begin
       ignore_mask <= ignore_mask | cancel_ignored;
@@ -399,10 +402,10 @@ module cheget_core_control
 
   always_comb begin
     reissue_ignore = '0;
-    reissue_ignore_failing = 1'b0;
+    reissue_ignore_suspect = '0;
     if (ignore_valid && replay_ptr == ignore_ptr && replay_set == ignore_set) begin
       reissue_ignore = ignore_mask;
-      reissue_ignore_failing = ignore_failing;
+      reissue_ignore_suspect = ignore_suspect;
     end
   end
 

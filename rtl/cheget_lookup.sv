@@ -21,7 +21,7 @@ module cheget_lookup
   input  logic           q_in_use_correction,
   input  logic [1:0]     q_in_correction_way,
   input  logic [3:0]     q_in_ignore,
-  input  logic           q_in_ignore_failing,
+  input  logic [3:0]     q_in_ignore_suspect,
   input  logic           kill,
 
   // recovery operation
@@ -58,7 +58,7 @@ module cheget_lookup
   output logic [7:0]     d_mask,
   output logic           d_use_correction,
   output logic [3:0]     d_ignore,
-  output logic           d_ignore_failing,
+  output logic [3:0]     d_ignore_suspect,
   output logic           d_hit,
   output logic [1:0]     d_way,
   output logic [63:0]    d_word,
@@ -93,7 +93,7 @@ module cheget_lookup
   logic         q_use_correction;
   logic [1:0]   q_correction_way;
   logic [3:0]   q_ignore;
-  logic         q_ignore_failing;
+  logic [3:0]   q_ignore_suspect;
 
   logic [2:0]   r_ptr;
   logic         r_write;
@@ -101,7 +101,7 @@ module cheget_lookup
   logic [7:0]   r_mask;
   logic         r_use_correction;
   logic [3:0]   r_ignore;
-  logic         r_ignore_failing;
+  logic [3:0]   r_ignore_suspect;
 
   logic         write_slot;
   op_kind_t     issue_kind;
@@ -142,7 +142,7 @@ module cheget_lookup
       q_use_correction <= q_in_use_correction;
       q_correction_way <= q_in_correction_way;
       q_ignore <= q_in_ignore;
-      q_ignore_failing <= q_in_ignore_failing;
+      q_ignore_suspect <= q_in_ignore_suspect;
     end
   end
 
@@ -274,7 +274,7 @@ module cheget_lookup
     r_mask <= q_mask;
     r_use_correction <= q_use_correction && q_valid;
     r_ignore <= q_ignore;
-    r_ignore_failing <= q_ignore_failing;
+    r_ignore_suspect <= q_ignore_suspect;
     r_way <= issue_way;
     if (q_valid) begin
       r_addr <= q_addr;
@@ -286,11 +286,12 @@ module cheget_lookup
   assign r_word_addr = r_addr[39:3];
 
   // Tag compare and parity. On the reissue after a parity cancel, a way that
-  // fails parity again is ignored, so it must not hit in this same cycle.
+  // failed there and fails again is ignored, so it must not hit in this same
+  // cycle.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       tag_bad[w] = ^tag_rdata[32*w +: 32];
-      way_hit[w] = (tag_rdata[32*w + 27] || tag_rdata[32*w + 28]) && (tag_rdata[32*w +: 27] == r_addr[39:13]) && !r_ignore[w] && !(r_ignore_failing && tag_bad[w]);
+      way_hit[w] = (tag_rdata[32*w + 27] || tag_rdata[32*w + 28]) && (tag_rdata[32*w +: 27] == r_addr[39:13]) && !r_ignore[w] && !(r_ignore_suspect[w] && tag_bad[w]);
     end
   end
 
@@ -355,7 +356,7 @@ module cheget_lookup
     d_mask <= r_mask;
     d_use_correction <= r_use_correction;
     d_ignore <= r_ignore;
-    d_ignore_failing <= r_ignore_failing;
+    d_ignore_suspect <= r_ignore_suspect;
     d_hit <= hit;
     d_way <= hit_way;
     d_word <= word;
