@@ -607,11 +607,12 @@ or way 3.
 
 * The victim is the lowest-numbered invalid way. If all four ways are valid,
   it is the way that the bits point to.
-* A way whose tag half fails parity and is not invalidated (see
-  `Tag parity`_) is never the victim. If the bits point to such a way, the
-  victim is the lowest-numbered way that does not fail. If every way fails,
-  the request is completed without a fill: a load returns zero, a store is
-  dropped, and one uncorrected event is recorded.
+* A way that the missing request ignores (see `Tag parity`_ and step 2 of
+  `Misses, fills and evictions`_) is never the victim, and an invalid way
+  that it ignores does not count as invalid. If the bits point to such a
+  way, the victim is the lowest-numbered way that it does not ignore. If it
+  ignores every way, the request is completed without a fill: a load
+  returns zero, a store is dropped, and one uncorrected event is recorded.
 * When a load or store retires with a hit on way w, and when a fill of way w
   writes its tag, the bits on the path to w are set to point away from it:
   ``p[0] = (w < 2)``, and ``p[1] = (w == 0)`` for ways 0 and 1, or
@@ -881,12 +882,12 @@ replaced the record, so a corrected event could overwrite an uncorrected one
 before software read it, and ERR_INFO was read-only: a write of it ended with
 PSLVERR and had no effect.
 
-Tag parity events are counted per failing way. For example, a lookup in a
-set whose four ways all fail records 4 events. Its reissue ignores the four
-ways, so it completes without a way (a load returns zero, a store is
-dropped) and records 1 more uncorrected event, 5 in all. An eviction checks
-its eight words one a cycle in its correction pass, so its events come one
-per cycle.
+Tag parity events are counted per failing way. For example, a lookup in a set
+whose four ways all fail records 4 events. If all four fail again on its
+reissue (stuck bits), the reissue ignores them, so it completes without a way
+(a load returns zero, a store is dropped) and records 1 more uncorrected
+event, 5 in all. An eviction checks its eight words one a cycle in its
+correction pass, so its events come one per cycle.
 
 ===========================  ============================  ==========================
 Found by                     Corrected                     Uncorrected

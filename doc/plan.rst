@@ -95,8 +95,8 @@ Around the two copies the top holds the following.
 
 Every output of a copy that is not valid is driven to zero (macro addresses
 and write data when the macro is idle, ``resp_data`` without ``resp_valid``,
-L2 addresses and data without their valid, register data without its
-acknowledge). The compare then never meets an undefined value.
+L2 addresses and data without their valid, register data outside the cycle
+after its request). The compare then never meets an undefined value.
 
 
 Pipeline
@@ -122,7 +122,7 @@ and both tag macros, ten macros in all, at row ``addr[12:5]`` (tags at
 way, the four tags are compared with ``addr[39:13]``, and the lowest hitting
 way selects one data word and one check byte. The parity of each tag half is
 computed beside the compare, because on the reissue after a parity cancel a
-way that fails again must not hit. That is all that R does after the macro
+way that failed there and fails again must not hit. That is all that R does after the macro
 access, because it is the longest path of the block. The store-buffer entries
 compare their word addresses with the request in the same cycle, starting
 from the request register.
@@ -353,11 +353,13 @@ is written.
 A tag parity error cancels the request that found it. A clean way that no
 entry names is invalidated by an RMW of its tag row, and counted as
 corrected. Otherwise the error is uncorrected and the half is left. The
-recovery control marks the reissue, and a way that fails again on the
-reissue's own read (a stuck bit, or the half that was left) is ignored. It
-cannot hit in R, causes no cancel in D, and joins the ignore mask that the
-request keeps until it retires, so the error costs one replay and one report
-per request. A way that reads good on the reissue is not ignored.
+recovery control keeps the ways that failed at the cancel, and on the
+reissue a way among them that fails again (a stuck bit, or the half that was
+left) is ignored. It cannot hit in R, causes no cancel in D, and joins the
+ignore mask that the request keeps until it retires, so the error costs one
+replay and one report per request. A way that reads good on the reissue is
+not ignored, and one that fails there for the first time is a new error,
+reported and cancelled like the first.
 
 
 Misses
@@ -905,7 +907,10 @@ Read cycle
 ----------
 
 The read cycle (R) launches at the macro clock pins and captures in the R
-registers.
+registers. The logic figure is the worst such path of the placed 850 MHz
+layout of release 1.3.1, with ideal clocks. The estimate before any layout
+was 450 ps, without the read-injection XOR and the parity, both of which lie
+in series with the way select.
 
 =================================================  ==========
 Item                                               ps
@@ -917,9 +922,10 @@ setup of the capturing flop                        -35
 on-chip variation, 5%                              -50
 macro clock offset at SS (see below)               +30
 left for logic and wire                            846
-150 um of wire, 27-bit compare and parity,         -450
-lowest-way select, two 4:1 muxes
-margin                                             about 400
+read injection, 27-bit compare and 32-bit parity,  -755
+lowest-way select, select fan-out, two 4:1 muxes,
+wire (placed layout of release 1.3.1)
+margin                                             about 90
 =================================================  ==========
 
 The address path into the macros (Q) loses the 30 ps offset and pays the
@@ -1171,10 +1177,11 @@ both grades. The testbench runs at the grade's period, which sign-off passes
 as ``+period_ns``, and the extra run that names the core clock takes the
 grade's own.
 
-At 1.0 ns the read cycle keeps about 645 ps for wire, tag compare, way select
-and the muxes, against about 450 ps needed, once the 35 ps uncertainty, the
-240 ps macro access, 35 ps of flop setup and about 45 ps of variation are
-taken off. The drain's write cycle (`Drain stage`_) keeps about 120 ps. The
+At 1.0 ns the read cycle keeps about 645 ps for wire and logic once the
+35 ps uncertainty, the 240 ps macro access, 35 ps of flop setup and about
+45 ps of variation are taken off, and the macro clock offset adds about
+30 ps. The placed 1000 MHz layout of release 1.3.1 takes about 640 ps on its
+worst read path, sized faster than the 850 MHz layout's 755 ps. The drain's write cycle (`Drain stage`_) keeps about 120 ps. The
 layout of release 1.2, timed at 1.0 ns, missed by up to 119.5 ps, mostly on
 the drain's write data into the macros and on the compare
 (``runs/speed01.rst``). The grade's own synthesis and repair close those
