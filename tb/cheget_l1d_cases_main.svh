@@ -440,7 +440,9 @@ bit [39:6] counted_line = '0;
 int counted_reads = 0;
 bit edges_watched = 0;
 realtime corrected_times [$];
+realtime uncorrected_times [$];
 realtime read_times [$];
+realtime response_times [$];
 
 always @(posedge clk) begin
   if (l2_rd_valid === 1'b1 && l2_rd_ready === 1'b1) begin
@@ -448,6 +450,21 @@ always @(posedge clk) begin
     if (edges_watched) read_times.push_back($realtime);
   end
   if (edges_watched && fault_corrected === 1'b1) corrected_times.push_back($realtime);
+  if (edges_watched && fault_uncorrected === 1'b1) uncorrected_times.push_back($realtime);
+  if (edges_watched && resp_valid === 1'b1) response_times.push_back($realtime);
+end
+
+// An L2 read of the counted line that the case forbids fails while it is
+// offered, because the L2 monitor stops the run at its handshake
+bit upset_read_forbidden = 0;
+realtime edge_zero = 0;
+
+always @(negedge clk) begin
+  if (upset_read_forbidden && l2_rd_valid === 1'b1 && l2_rd_addr === counted_line) begin
+    upset_read_forbidden = 0;
+    fail($sformatf("upset on the reissue: line %h offered on l2_rd at edge %0d of the load while dirty way 2 holds it, after fault_uncorrected at edge%s",
+                   {counted_line, 6'd0}, longint'(($realtime - edge_zero) / period_ns + 0.5), edges_after(uncorrected_times, edge_zero)));
+  end
 end
 
 function automatic void count_reads(bit [39:0] line);
@@ -767,8 +784,178 @@ task automatic victim_fails_on_reread();
   tag_case_reset();
 endtask
 
-// The victim reread case runs at clk 40 ns and pclk 10 ns, and the clocks
-// and the watchdog are restored afterwards
+// Way 0 of set 32 is stored with a bad parity bit, and dirty way 2 holds a
+// newer word of its line than the L2 does. A load of that line is cancelled
+// for way 0, and two INJ_CTRL writes make a stuck tag bit in way 2 that
+// covers the tag read of the reissue and neither the first read nor the
+// second reissue. Way 2 fails there for the first time, so it is a new
+// uncorrected event with another cancel. The second reissue reads way 2 good
+// and must hit it. Had read_enable still been set there, way 2 would fail
+// again and be ignored, and a stale copy from the L2 would be allowed, so
+// the window closes before that read.
+task automatic upset_on_reissue();
+  bit [6:0] set;
+  bit [39:0] lines [3];
+  bit [39:0] busy_line;
+  bit [39:0] word;
+  bit [63:0] older;
+  bit [63:0] newer;
+  bit [31:0] value;
+  realtime clk_rise;
+  realtime request_rise;
+  realtime first_clk;
+  realtime enable_edge;
+  realtime accept_edge;
+  realtime start_edge;
+  int tries;
+  int accepted_before;
+  int lead;
+  int reissue_edge;
+  int second_edge;
+
+  faults_allowed = 1;
+  phase_start();
+  set = 7'd32;
+  for (int w = 0; w < 3; w++) lines[w] = make_addr(27'h0EC_0000 + 27'(w), set, 3'd0, 3'd0);
+  busy_line = make_addr(27'h0EC_0010, 7'd34, 3'd0, 3'd0);
+  foreach (lines[i]) load(lines[i], 8'hFF, 0);
+  load(busy_line);
+  wait_quiet(10);
+  for (int w = 0; w < 3; w++) begin
+    if (model.way_of(lines[w]) != w) fail($sformatf("line %h filled way %0d, not %0d", lines[w], model.way_of(lines[w]), w));
+  end
+
+  // Newer word in way 2, older one in the L2
+  word = lines[2] | 40'h18;
+  older = model.word_value(word[39:3]);
+  newer = ~older;
+  store(word, newer, 8'hFF, 0);
+  wait_quiet(40);
+  if (!model.drain(word)) fail("model: the drain into way 2 was expected to write");
+
+  // The drain of way 1 copies way 0 with its parity bit flipped
+  start_busy(busy_line);
+  wait_cycles(5);
+  store(lines[1] | 40'h8, random_data(), 8'hFF, 0);
+  model.buffered[lines[1][39:6]] = 1;
+  stick_tag_bit(set, 0, 31);
+  stop_busy();
+  wait_quiet(40);
+  if (!model.drain(lines[1] | 40'h8, 1)) fail("model: the drain of way 1 was expected to write");
+  release_stuck_bit();
+  if (!model.parity_fails(set, 0)) fail("model: way 0 was expected to be stored with bad parity");
+  reg_write(REG_INJ_READ, read_target(2, 2, 0, set, 5));
+
+  // A pclk edge whose request stays 0.1 ns away from the clk edges
+  wait_quiet(10);
+  wait (apb_served == apb_posted && !u_apb.busy);
+  @(posedge clk);
+  clk_rise = $realtime;
+  repeat (u_apb.lone_idle_edges()) @(posedge pclk);
+  tries = 0;
+  forever begin
+    @(posedge pclk);
+    request_rise = $realtime + 4.0 * pclk_half_ns;
+    first_clk = clk_rise + period_ns * $ceil((request_rise - clk_rise) / period_ns);
+    if (first_clk - request_rise > 0.1 && first_clk - request_rise < period_ns - 0.1) break;
+    tries++;
+    if (tries == 8) begin
+      fail("upset on the reissue: pclk and clk edges meet, so the INJ_CTRL writes cannot be timed");
+      return;
+    end
+  end
+
+  // The load is accepted at edge 0 and reads its tags at edge 1, the tag
+  // clear reads them at edge 5, the reissue at edge 10 and the second reissue
+  // at edge 15. With read_enable set at edge 5 and cleared at edge 13 the
+  // reads of edges 6 to 13 are flipped, so the window may slip by one edge
+  // either way (one edge earlier it takes the tag-clear read too, which
+  // changes nothing). The fault pulse and the response show where the two
+  // reissues read.
+  lead = 5;
+  start_edge = $realtime + 2.0 * pclk_half_ns;
+  request_rise = start_edge + 4.0 * pclk_half_ns;
+  first_clk = clk_rise + period_ns * $ceil((request_rise - clk_rise) / period_ns);
+  enable_edge = first_clk + 3.0 * period_ns;
+  accept_edge = enable_edge - lead * period_ns;
+  while (accept_edge - 1.5 * period_ns < $realtime + 0.5) begin
+    start_edge += 8.0 * pclk_half_ns;
+    enable_edge += period_ns;
+    accept_edge += period_ns;
+  end
+
+  // The model sees no stuck bit when it takes the load and does not model
+  // an error found first on a reissue, so that event is added by hand
+  count_reads(lines[2]);
+  corrected_times.delete();
+  uncorrected_times.delete();
+  read_times.delete();
+  response_times.delete();
+  edges_watched = 1;
+  edge_zero = accept_edge;
+  upset_read_forbidden = 1;
+  accepted_before = loads_accepted;
+  fork
+    begin
+      #(start_edge + 0.5 - $realtime);
+      reg_write(REG_INJ_CTRL, 32'h2);
+      reg_write(REG_INJ_CTRL, 32'h0);
+    end
+    begin
+      #(accept_edge - 1.5 * period_ns - $realtime);
+      load(word, 8'hFF, 0);
+      #(period_ns);
+      if (loads_accepted != accepted_before) fail("upset on the reissue: the load was accepted early");
+      #(period_ns);
+      if (loads_accepted != accepted_before + 1) fail("upset on the reissue: the load was not accepted at the planned edge");
+    end
+  join
+  wait_quiet(20);
+  edges_watched = 0;
+  upset_read_forbidden = 0;
+  model.tag_event(1, 2, lines[2]);
+  model.end_of_cycle();
+
+  // Edges from the acceptance of the load
+  $display("%0d: upset on the reissue: read_enable planned from edge %0d to %0d, fault_corrected at edge%s,%s", cycle,
+           lead, lead + 8, edges_after(corrected_times, accept_edge),
+           $sformatf(" fault_uncorrected at edge%s, resp_valid at edge%s, l2_rd at edge%s", edges_after(uncorrected_times, accept_edge),
+                     edges_after(response_times, accept_edge), edges_after(read_times, accept_edge)));
+  if (uncorrected_times.size() == 1 && response_times.size() > 0) begin
+    reissue_edge = int'((uncorrected_times[0] - accept_edge) / period_ns) - 4;
+    second_edge = int'((response_times[$] - accept_edge) / period_ns) - 3;
+    if (reissue_edge <= lead || reissue_edge > lead + 8 || second_edge <= lead + 8)
+      fail($sformatf("upset on the reissue: reissues read at edges %0d and %0d, not inside and after read_enable at %0d to %0d",
+                     reissue_edge, second_edge, lead + 1, lead + 8));
+  end
+  if (corrected_times.size() != 1 || int'((corrected_times[0] - accept_edge) / period_ns) != 5)
+    fail($sformatf("upset on the reissue: fault_corrected at edge%s of the load, not once at edge 5 for way 0",
+                   edges_after(corrected_times, accept_edge)));
+  if (uncorrected_times.size() != 1 || uncorrected_times[0] - accept_edge < 5.5 * period_ns)
+    fail($sformatf("upset on the reissue: fault_uncorrected at edge%s of the load, not once after edge 5 for way 2 failing first on the reissue",
+                   edges_after(uncorrected_times, accept_edge)));
+  if (counted_reads != 0)
+    fail($sformatf("upset on the reissue: line %h read %0d times from the L2 while dirty way 2 held it", lines[2], counted_reads));
+  if (committed_data !== newer)
+    fail($sformatf("upset on the reissue: load of %h returned %h, not the stored %h%s", word, committed_data, newer,
+                   committed_data === older ? " but the older copy of the L2" : ""));
+  reg_read(REG_ERR_INFO, value);
+  if (value[4:0] !== 5'b10111)
+    fail($sformatf("upset on the reissue: ERR_INFO %h does not hold the uncorrected tag event of way 2", value));
+
+  // Way 2 alone still holds the line
+  lone_load(lines[2] | 40'h20, 8'hFF, 0);
+  lone_load(word, 8'hFF, 0);
+  if (committed_data !== newer)
+    fail($sformatf("upset on the reissue: later load of %h returned %h, not %h", word, committed_data, newer));
+  if (counted_reads != 0)
+    fail($sformatf("upset on the reissue: line %h read %0d times from the L2 while dirty way 2 held it", lines[2], counted_reads));
+  phase_end("reissue that finds a new tag error", 1, 1);
+  tag_case_reset();
+endtask
+
+// The cases with timed INJ_CTRL writes run at clk 40 ns and pclk 10 ns, and
+// the clocks and the watchdog are restored afterwards
 task automatic reread_at_slow_clk();
   real clk_ns;
   real pclk_ns;
@@ -781,6 +968,8 @@ task automatic reread_at_slow_clk();
   change_clocks(40.0, 10.0);
   start_watchdog(ratio_watchdog_us(5000, 4000));
   victim_fails_on_reread();
+  start_watchdog(ratio_watchdog_us(5000, 4000));
+  upset_on_reissue();
   change_clocks(clk_ns, pclk_ns);
   start_watchdog(remaining_us);
 endtask
