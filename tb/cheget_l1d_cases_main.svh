@@ -954,6 +954,157 @@ task automatic upset_on_reissue();
   tag_case_reset();
 endtask
 
+// Way 3 of set 36 is left stored with a bad parity bit, as in the tag-clear
+// case above, and ways 0 to 2 hold clean lines. A load of a new line is
+// cancelled for way 3, whose tag clear makes it the lowest invalid way, so
+// the reissue misses with way 3 as victim. Two INJ_CTRL writes make a stuck
+// bit in way 3's half that covers the victim reread and neither the reissue
+// nor the second reissue. The request then ignores way 3 as well as its
+// earlier record, so the second reissue evicts way 0, where pseudo-LRU
+// points, and the line is read once and held there alone.
+task automatic reread_after_parity_cancel();
+  bit [6:0] set;
+  bit [39:0] lines [2];
+  bit [39:0] first;
+  bit [39:0] incoming;
+  bit [39:0] word;
+  bit [63:0] value;
+  bit [2:0] plru_before;
+  bit excluded [4];
+  int victim;
+  int bit_index;
+  realtime clk_rise;
+  realtime request_rise;
+  realtime first_clk;
+  realtime enable_edge;
+  realtime accept_edge;
+  realtime start_edge;
+  int tries;
+  int accepted_before;
+  int lead;
+
+  faults_allowed = 1;
+  phase_start();
+  set = 7'd36;
+  foreach (lines[i]) lines[i] = make_addr(27'h0ED_0000 + 27'(i), set, 3'd0, 3'd0);
+  first = make_addr(27'h0ED_0010, set, 3'd0, 3'd0);
+  incoming = make_addr(27'h0ED_0011, set, 3'd0, 3'd0);
+  foreach (lines[i]) load(lines[i], 8'hFF, 0);
+  wait_quiet(10);
+  foreach (lines[i]) begin
+    if (model.way_of(lines[i]) != i) fail($sformatf("line %h filled way %0d, not %0d", lines[i], model.way_of(lines[i]), i));
+  end
+
+  // The fill of way 2 copies way 3 with its parity bit flipped
+  stick_tag_bit(set, 3, 31);
+  lone_load(first | 40'h8, 8'hFF, 0);
+  if (model.way_of(first) != 2) fail("model: way 2 was expected to take the first line");
+  release_stuck_bit();
+  if (!model.parity_fails(set, 3)) fail("model: way 3 was expected to be stored with bad parity");
+  excluded = '{0, 0, 0, 1};
+  victim = model.choose_victim(set, excluded);
+  if (victim != 0) fail($sformatf("model: pseudo-LRU bits %b point at way %0d, not 0", model.plru[set], victim));
+  reg_write(REG_INJ_READ, read_target(2, 2, 0, set, 39));
+
+  // A pclk edge whose request stays 0.1 ns away from the clk edges
+  wait_quiet(10);
+  wait (apb_served == apb_posted && !u_apb.busy);
+  @(posedge clk);
+  clk_rise = $realtime;
+  repeat (u_apb.lone_idle_edges()) @(posedge pclk);
+  tries = 0;
+  forever begin
+    @(posedge pclk);
+    request_rise = $realtime + 4.0 * pclk_half_ns;
+    first_clk = clk_rise + period_ns * $ceil((request_rise - clk_rise) / period_ns);
+    if (first_clk - request_rise > 0.1 && first_clk - request_rise < period_ns - 0.1) break;
+    tries++;
+    if (tries == 8) begin
+      fail("reread after a parity cancel: pclk and clk edges meet, so the INJ_CTRL writes cannot be timed");
+      return;
+    end
+  end
+
+  // The load is accepted at edge 0 and reads its tags at edge 1, the tag
+  // clear at edge 5, the reissue at edge 10, the victim reread at edge 16
+  // and the second reissue at edge 24. With read_enable set at edge 12 and
+  // cleared at edge 20 the window may slip by two edges either way.
+  lead = 12;
+  start_edge = $realtime + 2.0 * pclk_half_ns;
+  request_rise = start_edge + 4.0 * pclk_half_ns;
+  first_clk = clk_rise + period_ns * $ceil((request_rise - clk_rise) / period_ns);
+  enable_edge = first_clk + 3.0 * period_ns;
+  accept_edge = enable_edge - lead * period_ns;
+  while (accept_edge - 1.5 * period_ns < $realtime + 0.5) begin
+    start_edge += 8.0 * pclk_half_ns;
+    enable_edge += period_ns;
+    accept_edge += period_ns;
+  end
+
+  // The model reads no stuck bit on this load and fills way 3, so the fill
+  // of way 0 and the reread's event are set by hand afterwards
+  plru_before = model.plru[set];
+  count_reads(incoming);
+  corrected_times.delete();
+  read_times.delete();
+  edges_watched = 1;
+  accepted_before = loads_accepted;
+  fork
+    begin
+      #(start_edge + 0.5 - $realtime);
+      reg_write(REG_INJ_CTRL, 32'h2);
+      reg_write(REG_INJ_CTRL, 32'h0);
+    end
+    begin
+      #(accept_edge - 1.5 * period_ns - $realtime);
+      load(incoming | 40'h8, 8'hFF, 0);
+      #(period_ns);
+      if (loads_accepted != accepted_before) fail("reread after a parity cancel: the load was accepted early");
+      #(period_ns);
+      if (loads_accepted != accepted_before + 1) fail("reread after a parity cancel: the load was not accepted at the planned edge");
+    end
+  join
+  wait_quiet(20);
+  edges_watched = 0;
+  if (model.way_of(incoming) != 3) fail("model: way 3 was expected to take the line before the fix");
+  model.valid[set][3] = 0;
+  model.valid[set][victim] = 1;
+  model.tag[set][victim] = incoming[39:13];
+  model.dirty[set][victim] = 0;
+  model.plru[set] = plru_before;
+  model.plru_touch(set, victim);
+  model.tag_event(0, 3, incoming);
+  model.end_of_cycle();
+
+  // Edges from the acceptance of the load
+  $display("%0d: reread after a parity cancel: read_enable planned from edge %0d to %0d, fault_corrected at edge%s, l2_rd at edge%s",
+           cycle, lead, lead + 8, edges_after(corrected_times, accept_edge), edges_after(read_times, accept_edge));
+  if (corrected_times.size() != 2 || int'((corrected_times[0] - accept_edge) / period_ns) != 5 ||
+      corrected_times[1] - accept_edge < 10.5 * period_ns)
+    fail($sformatf("reread after a parity cancel: fault_corrected at edge%s of the load, not at edge 5 for the lookup and once after edge 10 for the victim reread",
+                   edges_after(corrected_times, accept_edge)));
+  if (counted_reads != 1) fail($sformatf("line %h read %0d times from the L2 for one miss", incoming, counted_reads));
+
+  // The old line of way 0 is gone, and it fills way 3 again
+  count_reads(lines[0]);
+  lone_load(lines[0] | 40'h20, 8'hFF, 0);
+  if (counted_reads != 1)
+    fail($sformatf("reread after a parity cancel: line %h read %0d times from the L2, so way 0 was not the victim once way 3 failed its reread",
+                   lines[0], counted_reads));
+  if (model.way_of(lines[0]) != 3) fail("model: way 3 was expected to take the old line of way 0");
+
+  // Way 0 alone holds the incoming line
+  word = incoming | 40'h18;
+  value = model.word_value(word[39:3]);
+  bit_index = 0;
+  while (bit_index < 63 && !value[bit_index]) bit_index++;
+  stick_data_bit(word, bit_index);
+  lone_load(word, 8'hFF, 1);
+  release_stuck_bit();
+  phase_end("victim reread that fails after a parity cancel", 4, 0);
+  tag_case_reset();
+endtask
+
 // The cases with timed INJ_CTRL writes run at clk 40 ns and pclk 10 ns, and
 // the clocks and the watchdog are restored afterwards
 task automatic reread_at_slow_clk();
@@ -970,6 +1121,8 @@ task automatic reread_at_slow_clk();
   victim_fails_on_reread();
   start_watchdog(ratio_watchdog_us(5000, 4000));
   upset_on_reissue();
+  start_watchdog(ratio_watchdog_us(5000, 4000));
+  reread_after_parity_cancel();
   change_clocks(clk_ns, pclk_ns);
   start_watchdog(remaining_us);
 endtask
