@@ -377,3 +377,66 @@ to DR-16 are what that review found.
        ``runs/release13.rst``.
      - Closed: 45,731 and 46,316 cells synthesized, 53,680 and 55,040
        placed, at 850 and 1000 MHz.
+
+
+Release 1.3.1
+=============
+
+The plan's changes for release 1.3.1 (tag parity in the read stage, the
+ignore mask of a reissued request, the victim choice over ignored ways, the
+lowest-way select, and the bridge's registered reset copies) were reviewed
+in the same way, after the release run, with the reissue and victim
+sequences, the read-cycle budget, the lockstep copies and the APB handshake
+at both resets worked through. DR-17 to DR-20 are what that review found.
+The APB bounds of 8 and 12 cycles were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 28 19 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-17
+     - A load of a dirty line in way 2 is cancelled for a parity error in
+       way 0. A new upset flips way 2's tag half before the reissue reads
+       it. The reissue ignored every failing way, so way 2 was passed over
+       with no event, the load missed, and a stale copy of the line came
+       from the L2 into way 0.
+     - serious
+     - The recovery keeps the ways that failed at each parity cancel, and
+       the reissue ignores only those that fail again. A first failure on
+       the reissue is reported and cancels the request again (commit
+       11b581f).
+     - ``upset_on_reissue`` in ``test=tag`` and ``test=recovery``, which
+       fails on the RTL of release 1.3.1.
+     - Closed in the RTL; the layouts of that RTL are not signed off
+       (``runs/release131.rst``).
+   * - DR-18
+     - The read-cycle budget kept 450 ps of logic and 400 ps of margin,
+       while the placed 850 MHz layout's worst read path takes about 755 ps
+       (read-injection XOR, parity and compare, select and muxes), leaving
+       about 90 ps.
+     - moderate
+     - The plan's table takes the measured logic of both grades.
+     - The macro read reports of the placement stage.
+     - Closed.
+   * - DR-19
+     - The interface excluded from the victim only ways that fail parity and
+       are not invalidated, so a clean way invalidated and ignored on the
+       reissue was still the lowest invalid way.
+     - minor
+     - The victim choice names the ways that the missing request ignores,
+       and the example of four failing ways holds when all four fail again.
+     - ``victim_after_tag_clear`` and ``reread_at_slow_clk``.
+     - Closed.
+   * - DR-20
+     - The plan said register data is zero without its acknowledge, which
+       no longer holds once only the acknowledge is reset.
+     - minor
+     - The plan says zero outside the cycle after its request.
+     - ``make reset-proof``.
+     - Closed.

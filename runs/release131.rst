@@ -424,8 +424,76 @@ seconds, beside the hand-off builds. Its function step (sign-off's lock,
 design, bench, coverage and mutants) compared the lock. Commit a7cebc8 changes
 nothing that CI runs.
 
+After the release: a first failure on the reissue
+--------------------------------------------------
+
+A review of the plan's changes after the release runs (design review DR-17
+to DR-20) found a fault in the tag-parity mend. The reissue after a parity
+cancel ignored every way that failed parity on its own read, also one that
+had not failed at the cancel. A dirty way hit by a new upset between the two
+reads was then passed over with no event, the load missed, and a stale copy
+of the line came from the L2. Release 1.3 had reported such a way, because
+its reissue ignored only the ways of the cancel. Commit 11b581f keeps the
+ways that failed at each parity cancel of the request, and the reissue
+ignores only those that fail again; a first failure on the reissue is
+reported and cancels the request again. The case ``upset_on_reissue``
+(commit f438389, clk 40 ns and pclk 10 ns, read injection timed over APB to
+flip only the reissue's read of way 2) fails on the RTL of release 1.3.1:
+
+.. code-block:: text
+
+   upset on the reissue: line 1d80004800 offered on l2_rd at edge 19 of the load while dirty way 2 holds it, after fault_uncorrected at edge none
+
+and passes after the mend (``fault_corrected`` at edge 5, ``fault_uncorrected``
+at edge 14, the stored word returned at edge 18, no L2 read). Every other run
+passes in both simulators. The plan's read-cycle table and the interface's
+victim choice were corrected in commit aded9f7 (DR-18, DR-19, DR-20).
+
+Trials on the RTL of 11b581f, each judged by sign-off ``--only
+slack,electrical`` and the own clock report:
+
+.. code-block:: text
+
+   trial            setup SS   hold FF   skew SS / FF    hold buffers   SLVT
+   trial131f        +80.9      +8.3      59.3 / 49.3     2.76%          5.15% of 55,109
+   trial131f_1000   +40.4      +8.1      84.3 / 54.6     2.95%          8.36% of 56,388
+
+The 1000 MHz layout misses the skew limit of 80 ps at SS: its latest checker
+flops sit 318.6 ps after the ``clk`` pin and the earliest 234.3 ps. The
+1000 MHz layouts of 5fd3c7e had 62.4 ps, so the tree moves by some 20 ps
+with a small netlist change, and there was no time left in this work for a
+change of the tree's settings with its own trial. The miss stands in
+``signoff/pending``.
+
+The whole run signoff13 (``make signoff`` from a clean checkout of a2cbe68,
+where sign-off finds the locked files, 39 minutes) gave the same layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS cheget_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-targets: 5 passed, 0 failed
+   SIGNOFF PASS cheget_l1d_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   clock_report: FAIL at SS, skew 84.3 ps, insertion 318.6 ps
+   check-targets: 4 passed, 1 failed
+
+At 850 / 1000 MHz: 46,028 / 46,610 synthesized and 55,109 / 56,388 placed
+cells, cell area 9,059.3 / 9,112.7 um2, standard-cell power 16.80 / 19.82 mW
+(goals 18.0 / 21.2), setup +80.9 / +40.4 ps, hold +8.3 / +8.1 ps. Its mutant
+check caught 29 of 30 in the full draw; the survivor (bit 3 of the mask that
+a failing victim reread adds to a request that already has an ignore record,
+stuck at 0) is answered by ``reread_after_parity_cancel`` (commit a2ccf99),
+which fails on that mutant with "response to the missing load 1da0000920
+before its fill". ``signoff run --only mutants`` at a2ccf99 then caught 30 of
+30 and 20 of 20. CI (``.ci/run``, fresh clone of a2ccf99, empty HOME) passed
+14 of 14 steps in 10 minutes 46 seconds. No release run or hand-off set was
+made of the head.
+
 Not run, not met, open
 ----------------------
+
+- The head (11b581f onward) is not signed off: its 1000 MHz layout misses
+  the skew limit (above), and no release run or hand-off set was made of
+  it. Release 1.3.1 (a7cebc8) carries the fault of DR-17.
 
 - Both resets close together: ``make reset-together-proof`` fails on this
   RTL and on that of release 1.3. The ``pclk`` side clears its request when

@@ -73,3 +73,8 @@ signoff12,2026-12-23,"clean checkout at 6927d71 (release 1.3.1, 850 MHz; own che
 signoff12,2026-12-23,"clean checkout at 6927d71 (release 1.3.1, 1000 MHz; own checks 5 of 5)",signoff (SIGNOFF PASS),27.4,0,8.1,0,0,22444,release131.rst
 release131,2026-12-23,"the build of signoff12, clone at a7cebc8 (850 MHz)",signoff --release (SIGNOFF PASS),48.4,0,7.3,0,0,22367,release131.rst
 release131_1000,2026-12-23,"the build of signoff12, clone at a7cebc8 (1000 MHz)",signoff --release (SIGNOFF PASS),27.4,0,8.1,0,0,22444,release131.rst
+trial131f,2026-12-23,RTL of 11b581f (850 MHz),"signoff --only slack,electrical (PASS; skew at SS 59.3 ps)",80.9,0,8.3,0,,,release131.rst
+trial131f_1000,2026-12-23,RTL of 11b581f (1000 MHz),"signoff --only slack,electrical (PASS; own clock report FAIL, skew at SS 84.3 ps)",40.4,0,8.1,0,,,release131.rst
+signoff13,2026-12-23,"clean checkout at a2cbe68 (850 MHz; own checks 5 of 5; mutants 29 of 30, survivor 13)",signoff (SIGNOFF PASS),80.9,0,8.3,0,0,22422,release131.rst
+signoff13,2026-12-23,"clean checkout at a2cbe68 (1000 MHz; own checks 4 of 5, clock report FAIL: skew 84.3 ps at SS)",signoff (SIGNOFF PASS; own check failed),40.4,0,8.1,0,0,22475,release131.rst
+mutants13,2026-12-23,a2ccf99 (850 MHz),"signoff --only mutants (PASS; 30 of 30, 20 of 20)",,,,,,,release131.rst

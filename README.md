@@ -9,8 +9,12 @@ raise a fault. A checker copy of the whole cache logic runs two cycles behind
 the main copy and is compared with it. The block is built in ASAP7 with 22
 SRAM macros in two speed grades from one RTL, in the same outline and with the
 same pins: `cheget_l1d` at 850 MHz and `cheget_l1d_1000` at 1000 MHz. Both
-are signed off. Both layouts carry spare cells for metal-only fixes and have
-hold repaired a last time on the extracted routes.
+grades of release 1.3.1 (commit a7cebc8) are signed off. The RTL at the head
+of the tree adds one mend that a review found after that release; its
+1000 MHz layout misses the clock skew target, so the head is not signed off
+(see What is closed and what is open). Both layouts carry spare cells for
+metal-only fixes and have hold repaired a last time on the extracted
+routes.
 
 ![Routed Cheget-L1D: macros in the east, main region north, checker region south](doc/images/routed.png)
 
@@ -84,7 +88,8 @@ RTL freeze: the RTL was frozen at commit ef0ce72 with `SB_DEPTH` = 4, and
 its area fixed the outline. An RTL change needs a reason from a report, a
 review or a failing test. Release 1.2 made three, release 1.3 none, and
 release 1.3.1 one, which mends three defects against the interface
-specification (`runs/release131.rst`). The core width and the channel between
+specification (`runs/release131.rst`). A fourth, at the head, mends a fault
+that the review of 1.3.1 found in that change (design review DR-17). The core width and the channel between
 the regions stay as frozen.
 
 Closed: the specification (`doc/`), the two protocol models (`make model`),
@@ -102,6 +107,19 @@ review is closed, those of the reviews of 1.2 and of the 1000 MHz plan too
 
 Open:
 
+* The head is not signed off. Commit 11b581f makes a way that fails parity
+  for the first time on a reissue a new error, reported and cancelled, where
+  release 1.3.1 ignored it without an event (design review DR-17, case
+  `upset_on_reissue`). The whole run signoff13 from a clean checkout of
+  a2cbe68 gave SIGNOFF PASS for both grades, and the own checks passed at
+  850 MHz (setup +80.9 ps, hold +8.3 ps, skew 59.3 ps), but at 1000 MHz
+  (setup +40.4 ps, hold +8.1 ps) `make clock-report` fails with 84.3 ps of
+  skew at SS against 80, which stands in `signoff/pending`. No release run
+  or hand-off set was made of the head; the hand-off sets are those of
+  release 1.3.1, which has the fault of DR-17. The same run's mutant check
+  left one survivor, answered by the case `reread_after_parity_cancel`
+  (commit a2ccf99; 30 of 30 and 20 of 20 by `signoff run --only mutants`
+  after it). CI passed 14 of 14 at a2ccf99.
 * Both resets close together: `make reset-together-proof` fails. When
   `presetn` and `rst_n` assert within a few cycles of each other, the APB
   side can clear its request while it still sees the `clk` domain in reset,
