@@ -28,8 +28,11 @@ global_route -start_incremental
 # clock-tree stage could only guess, so the far column came out early, and leaves in the
 # crowded east of the checker region came out late. At SS on the routes, every leaf whose
 # earliest register lies more than clock_trim_window below the latest register, and every
-# macro earlier than the clock-tree stage's aim, gets delay buffers ahead of its own buffer
-# until it reaches that floor or aim.
+# macro earlier than the clock-tree stage's aim, gets delay until it reaches that floor or aim.
+# A leaf behind a clock buffer gets delay buffers ahead of that buffer. A leaf behind a clock
+# gate first steps its gate down clock_gate_ladder, in place: a delay buffer ahead of a gate
+# in the packed store-buffer rows was legalized up to 49 um away, which made that leaf 20 ps
+# later than this estimate and the latest of the 1000 MHz layout.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -47,9 +50,20 @@ proc delay_ahead {input name} {
   $input connect $net
 }
 
+# The next slower master of a clock gate on the ladder, or {} at its end
+proc slower_gate {inst} {
+  global clock_gate_ladder
+  set at [lsearch -exact $clock_gate_ladder [[$inst getMaster] getName]]
+  if {$at < 0 || $at == [llength $clock_gate_ladder] - 1} {
+    return {}
+  }
+  return [lindex $clock_gate_ladder [expr {$at + 1}]]
+}
+
 set trimmed_leaves 0
 set trimmed_macros 0
-for {set round 0} {$round < 12} {incr round} {
+set slowed_gates 0
+for {set round 0} {$round < $clock_trim_rounds} {incr round} {
   estimate_parasitics -global_routing
   set leaf_first {}
   set register_arrivals {}
@@ -77,12 +91,18 @@ for {set round 0} {$round < 12} {incr round} {
         set driver [$iterm getInst]
       }
     }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
+    set slower [slower_gate $driver]
+    if {$slower ne {}} {
+      $driver swapMaster [$db findMaster $slower]
+      incr slowed_gates
+    } else {
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      delay_ahead $input clock_leaf_trim$trimmed_leaves
+      incr trimmed_leaves
     }
-    delay_ahead $input clock_leaf_trim$trimmed_leaves
-    incr trimmed_leaves
     set changed 1
   }
   foreach inst [$block getInsts] {
@@ -101,8 +121,11 @@ for {set round 0} {$round < 12} {incr round} {
     break
   }
 }
-puts [format "route: clock floor %.1f ps and macro aim %.1f ps at SS, %d leaf and %d macro delay buffers" \
-  $floor $macro_aim $trimmed_leaves $trimmed_macros]
+puts [format "route: clock floor %.1f ps and macro aim %.1f ps at SS, %d clock gate steps, %d leaf and %d macro delay buffers in %d rounds" \
+  $floor $macro_aim $slowed_gates $trimmed_leaves $trimmed_macros $round]
+if {$round == $clock_trim_rounds} {
+  error "route: clock trim still changing after $clock_trim_rounds rounds"
+}
 
 repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -max_buffer_percent 25

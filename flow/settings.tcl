@@ -172,6 +172,14 @@ set macro_trunk_buffer BUFx16f_ASAP7_75t_SL
 # latest register, and how far a macro may stay under its aim
 set clock_trim_window 62
 set clock_trim_tolerance 4
+set clock_trim_rounds 20
+# Masters of a clock gate, each slower than the one before (SS tables at a 45 ps input slew
+# and 15 fF, a leaf's load: 36.7, 37.4, 40.3, 48.1, 77.5, 93.3 and 120.5 ps), all within the
+# footprint of the first (the tree's size), so that a step keeps the gate where it stands
+set clock_gate_ladder {
+  ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL
+  ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_R
+}
 
 # Timing repair after the tree (ps)
 set hold_uncertainty 10
