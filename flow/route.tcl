@@ -32,7 +32,11 @@ global_route -start_incremental
 # A leaf behind a clock buffer gets delay buffers ahead of that buffer. A leaf behind a clock
 # gate first steps its gate down clock_gate_ladder, in place: a delay buffer ahead of a gate
 # in the packed store-buffer rows was legalized up to 49 um away, which made that leaf 20 ps
-# later than this estimate and the latest of the 1000 MHz layout.
+# later than this estimate and the latest of the 1000 MHz layout. A step that takes the slew
+# at any of the gate's loads over clock_trim_max_slew at SS is taken back in the next round,
+# and that gate steps no further: sign-off holds register clock pins to 60 ps at TT, and gates
+# of the smallest sizes gave up to 110 ps there. A gate at the ladder's end, or held back by
+# the slew, gets delay buffers ahead of it, as a clock buffer does.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -60,11 +64,44 @@ proc slower_gate {inst} {
   return [lindex $clock_gate_ladder [expr {$at + 1}]]
 }
 
+# Worst slew at SS over the loads of a clock gate, in ps
+proc gate_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [iterm_name $iterm]]
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, 1e12 * [sta::time_ui_sta [get_property $pin slew_max_$edge]])}]
+    }
+  }
+  return $worst
+}
+
 set trimmed_leaves 0
 set trimmed_macros 0
 set slowed_gates 0
+set slew_backs 0
+# Gates stepped in the last round, with the master they had before, and gates that step no further
+set stepped {}
+set ladder_end {}
 for {set round 0} {$round < $clock_trim_rounds} {incr round} {
   estimate_parasitics -global_routing
+  set backs 0
+  dict for {gate before} $stepped {
+    if {[gate_load_slew $gate] > $clock_trim_max_slew} {
+      $gate swapMaster [$db findMaster $before]
+      dict set ladder_end $gate 1
+      incr slowed_gates -1
+      incr slew_backs
+      incr backs
+    }
+  }
+  set stepped {}
+  if {$backs > 0} {
+    continue
+  }
   set leaf_first {}
   set register_arrivals {}
   dict for {pin time} [dict get [::clock_arrival::sinks clk] ss] {
@@ -91,8 +128,12 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
         set driver [$iterm getInst]
       }
     }
-    set slower [slower_gate $driver]
+    set slower {}
+    if {![dict exists $ladder_end $driver]} {
+      set slower [slower_gate $driver]
+    }
     if {$slower ne {}} {
+      dict set stepped $driver [[$driver getMaster] getName]
       $driver swapMaster [$db findMaster $slower]
       incr slowed_gates
     } else {
@@ -121,8 +162,8 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
     break
   }
 }
-puts [format "route: clock floor %.1f ps and macro aim %.1f ps at SS, %d clock gate steps, %d leaf and %d macro delay buffers in %d rounds" \
-  $floor $macro_aim $slowed_gates $trimmed_leaves $trimmed_macros $round]
+puts [format "route: clock floor %.1f ps and macro aim %.1f ps at SS, %d clock gate steps (%d taken back for slew), %d leaf and %d macro delay buffers in %d rounds" \
+  $floor $macro_aim $slowed_gates $slew_backs $trimmed_leaves $trimmed_macros $round]
 if {$round == $clock_trim_rounds} {
   error "route: clock trim still changing after $clock_trim_rounds rounds"
 }

@@ -174,12 +174,17 @@ set clock_trim_window 62
 set clock_trim_tolerance 4
 set clock_trim_rounds 20
 # Masters of a clock gate, each slower than the one before (SS tables at a 45 ps input slew
-# and 15 fF, a leaf's load: 36.7, 37.4, 40.3, 48.1, 77.5, 93.3 and 120.5 ps), all within the
-# footprint of the first (the tree's size), so that a step keeps the gate where it stands
+# and 15 fF, a leaf's load: 36.7, 45.4, 59.7, 60.8, 65.4, 77.0 and 120.5 ps), all within the
+# footprint of the first (the tree's size), so that a step keeps the gate where it stands.
+# Threshold before size, because a smaller gate's slew grows faster than its delay: at TT
+# and 15 fF the transitions are 26.0, 28.6, 33.1, 38.2, 48.3, 68.9 and 133.4 ps.
 set clock_gate_ladder {
-  ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL
-  ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_R
+  ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx3_ASAP7_75t_R
+  ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_R
 }
+# Slew at SS (ps) that a gate step may give its loads. The tables' transitions at SS are about
+# 1.5 times those at TT, so this keeps the loads near 50 ps at TT, under sign-off's 60.
+set clock_trim_max_slew 75
 
 # Timing repair after the tree (ps)
 set hold_uncertainty 10
