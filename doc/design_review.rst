@@ -413,8 +413,8 @@ The APB bounds of 8 and 12 cycles were found to hold.
        11b581f).
      - ``upset_on_reissue`` in ``test=tag`` and ``test=recovery``, which
        fails on the RTL of release 1.3.1.
-     - Closed in the RTL; the layouts of that RTL are not signed off
-       (``runs/release131.rst``).
+     - Closed. Release 1.3.2 is laid out and signed off with the mend
+       (``runs/release132.rst``).
    * - DR-18
      - The read-cycle budget kept 450 ps of logic and 400 ps of margin,
        while the placed 850 MHz layout's worst read path takes about 755 ps

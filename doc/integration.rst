@@ -135,7 +135,7 @@ divided at the boundary, and either may be stopped for any time.
 ===========  ======================  ==============  ========================================================
 Pin          Functional mode         Shift mode      Sinks
 ===========  ======================  ==============  ========================================================
-``clk``      1.176 ns (850 MHz),     10 ns           12,936 flops and the clock pins of the 22 macros
+``clk``      1.176 ns (850 MHz),     10 ns           12,960 flops and the clock pins of the 22 macros
              1.0 ns in the 1000 MHz
              grade
 ``pclk``     10 ns (100 MHz)         10 ns           89 flops (the APB side of the bridge and its reset
@@ -152,22 +152,22 @@ parasitics and the 5% late derate, in ps.
 ===============================================  ==========  ==========  ==========  ==========
 ``clk`` arrival (ps)                             850 SS      850 FF      1000 SS     1000 FF
 ===============================================  ==========  ==========  ==========  ==========
-insertion (latest flop or macro)                 301.9       201.8       297.3       197.4
-mean over the flops                              266.2       171.0       261.9       166.7
-earliest flop                                    236.2       152.3       234.9       146.4
-macro clock pins                                 239.1 to    152.5 to    237.9 to    156.1 to
-                                                 266.1       175.5       263.4       177.5
-skew over the flops and the macro clock pins     65.7        49.5        62.4        51.0
+insertion (latest flop or macro)                 287.0       193.9       295.3       203.5
+mean over the flops                              257.5       168.7       262.1       173.4
+earliest flop                                    223.9       142.8       237.3       153.9
+macro clock pins                                 235.8 to    147.4 to    246.7 to    166.3 to
+                                                 258.0       168.0       273.0       187.2
+skew over the flops and the macro clock pins     63.1        51.1        58.0        49.6
 ===============================================  ==========  ==========  ==========  ==========
 
 SS is 0.63 V and 100 C. The port budgets count from the flop nearest the
 mean arrival taken midway between the early and the late derate. Sign-off
-puts that reference at 246.5 ps at SS and 159.0 ps at FF in the 850 MHz
-grade, and at 242.2 ps and 154.7 ps in the 1000 MHz grade, and the chip's own
+puts that reference at 238.2 ps at SS and 156.6 ps at FF in the 850 MHz
+grade, and at 242.1 ps and 160.7 ps in the 1000 MHz grade, and the chip's own
 interface flops should be balanced against it. The block's limits are 350 ps
 of insertion and 80 ps of skew. The ``pclk`` registers are reached between
-71.6 and 80.8 ps at SS and between 42.3 and 52.4 ps at FF (850 MHz grade),
-and between 61.4 and 84.0 ps and 37.3 and 55.3 ps (1000 MHz grade).
+61.8 and 70.5 ps at SS and between 38.4 and 43.4 ps at FF (850 MHz grade),
+and between 59.6 and 64.6 ps and 36.8 and 39.5 ps (1000 MHz grade).
 
 
 Port budgets
@@ -188,9 +188,9 @@ for the request inputs, 45% for the request, response and fault outputs and
 that their side of each interface shrinks with ours. A chip whose side keeps
 the 850 MHz figures as absolute times does not close: outside and inside
 together would exceed 1,000 ps by 70 to 96 ps on every core-clock channel.
-Against those held figures the 1000 MHz layout of release 1.3.1 meets the
+Against those held figures the 1000 MHz layout of release 1.3.2 meets the
 request, response, L2 input and fault budgets and misses the L2 outputs by
-33.4 ps at 13 endpoints (``runs/release131.rst``). APB and every shift-mode
+7.4 ps at 3 endpoints (``runs/release132.rst``). APB and every shift-mode
 budget are the same in both grades.
 
 .. list-table::
@@ -456,15 +456,15 @@ macro. In the functional mode ``scan_en`` must be low.
 ==========  ========  ===========================================================  ====================
 Chains      Clock     Flops                                                        Length
 ==========  ========  ===========================================================  ====================
-0 to 7      ``clk``   main region (``u_main`` and a few read-injection flops)      419 or 420
-8 to 15     ``clk``   checker region (``u_checker``, ``u_lag``, ``u_compare``,     1,197 or 1,198
+0 to 7      ``clk``   main region (``u_main`` and a few read-injection flops)      420 or 421
+8 to 15     ``clk``   checker region (``u_checker``, ``u_lag``, ``u_compare``,     1,199 or 1,200
                       the ``clk`` side of the bridge and a few read-injection
                       flops)
 16          ``pclk``  the APB side of the bridge                                   87
-all                                                                                13,021
+all                                                                                13,045
 ==========  ========  ===========================================================  ====================
 
-The longest chain needs 1,198 shift cycles, or 12.0 us at 100 MHz. The
+The longest chain needs 1,200 shift cycles, or 12.0 us at 100 MHz. The
 chains are stitched by placement and ordered again by leaf of the clock tree,
 and the scan chain list of the layout gives the flops of each chain in order
 from ``scan_in`` to ``scan_out``.
@@ -525,14 +525,14 @@ with the chip's own feed points.
      - three on each fed strap, at the bump's y and 5.33 um above and below
        it where the strap reaches, 143 on ``VDD`` and 108 on ``VSS``
    * - power
-     - 71.29 mW at 850 MHz with the activity of the sustained workload, every
+     - 71.54 mW at 850 MHz with the activity of the sustained workload, every
        256x64 macro counted at 2.5 mW or more and every other macro at
-       1.5 mW or more, and 83.80 mW at 1000 MHz with the macros at 2.94 and
+       1.5 mW or more, and 83.89 mW at 1000 MHz with the macros at 2.94 and
        1.76 mW or more
 
-With these feed points the drop is 1.58% (11.1 mV) on ``VDD`` and 1.75%
-(12.2 mV) on ``VSS`` in the 850 MHz grade, and 1.89% (13.2 mV) and 2.40%
-(16.8 mV) in the 1000 MHz grade (sign-off run signoff12), all within 3%. The
+With these feed points the drop is 1.58% (11.1 mV) on ``VDD`` and 2.01%
+(14.1 mV) on ``VSS`` in the 850 MHz grade, and 1.75% (12.2 mV) and 2.04%
+(14.3 mV) in the 1000 MHz grade (sign-off run signoff15), all within 3%. The
 worst points are at clusters of clock leaf buffers in the logic, where the
 rails reach a stack every 5.4 um. The macro power comes from typical-only
 views, so the power and the drop are estimates.
@@ -570,8 +570,8 @@ spare cell list        every spare cell with its cell, lower-left corner,
 Each Liberty view was written in a session that loaded only its own
 corner's libraries, and from the functional constraints without the port
 driving cells, so no arc carries the other corner's delays or a driver's
-delay. Inside the block, hold has 7.3 ps of slack at FF in the 850 MHz grade
-and 8.1 ps in the 1000 MHz grade (sign-off run signoff12), after the hold
+delay. Inside the block, hold has 6.5 ps of slack at FF in the 850 MHz grade
+and 9.8 ps in the 1000 MHz grade (sign-off run signoff15), after the hold
 repair on the extracted routes. Chip-level flat timing
 should be used to confirm hold across the boundary, since the block's
 models do not see the chip's clock tree or its coupling.
@@ -612,16 +612,16 @@ The constraints come as four files, one for each mode at SS and at FF. Each
 reads no other file. Its port budgets count from the clock pin of the
 register that sign-off found nearest the mean clock arrival at that corner
 (``-reference_pin``), and its clocks are propagated, because the block is
-timed with its own clock tree. In the build of release 1.3.1 these registers
+timed with its own clock tree. In the build of release 1.3.2 these registers
 were the following.
 
 =====  ======  ==========================================================  =============================
 Grade  Corner  ``clk`` reference register                                  ``pclk`` reference register
 =====  ======  ==========================================================  =============================
-850    SS      ``u_main/u_lookup.d_tag_rows[116]``                         ``u_bridge/hold_wdata[5]``
-850    FF      ``u_compare/main_delay_one[371]``                           ``u_bridge/hold_wdata[5]``
-1000   SS      ``u_main/u_lookup.d_tag_rows[75]``                          ``u_bridge/hold_wdata[16]``
-1000   FF      ``u_main/u_replay.g_entry[2].addr[32]``                     ``u_bridge/hold_wdata[4]``
+850    SS      ``u_compare/difference_held[713]``                          ``u_bridge/hold_wdata[23]``
+850    FF      ``u_main/u_control.op_set[1]``                              ``u_rst_sync_pclk/stage``
+1000   SS      ``u_checker/u_check.c_addr[3]``                             ``u_bridge/hold_addr[3]``
+1000   FF      ``u_checker/u_fill.g_half[0].check[0][7]``                  ``u_bridge/hold_wdata[25]``
 =====  ======  ==========================================================  =============================
 
 A fresh OpenSTA session that reads only the hand-off netlist, SPEF and SDC
@@ -633,14 +633,16 @@ of ports. The comparison is in the release record in ``runs/``.
 Status
 ======
 
-The block is handed off at release 1.3.1 in two grades, 850 MHz
+The block is handed off at release 1.3.2 in two grades, 850 MHz
 (``cheget_l1d``) and 1000 MHz (``cheget_l1d_1000``), from one RTL. The
 outline, the pins, the pin sides and the port budgets are those of release
 1.3. Both layouts carry spare cells for metal-only fixes (the spare cell list
 of each set), and both had hold repaired on their extracted routes. The
-whole ``make signoff`` of run signoff12 ended SIGNOFF PASS for both grades,
+whole ``make signoff`` of run signoff15 ended SIGNOFF PASS for both grades,
 and so did ``signoff run --release`` of each grade on the same build (runs
-release131 and release131_1000, ``runs/release131.rst``). Every figure above
+release132 and release132_1000, ``runs/release132.rst``). Every figure above
 is that of these layouts. Each grade's hand-off set was built from
-signoff12's folder and timed alone, and both sets' pin files equal the pin
-file of release 1.2.
+signoff15's folder and timed alone, and both sets' pin files equal the pin
+file of release 1.2. Release 1.3.1 ignores a way that fails tag parity for
+the first time on a reissue (design review DR-17); its hand-off sets are
+replaced by these.

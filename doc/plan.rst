@@ -727,22 +727,22 @@ covers the south of that region. The fill clusters cover the east of each
 region, next to the lag in the checker. The places differ between the grades
 because each is placed for its own timing. The table gives the mean place of
 each cluster's cells (lower-left corners, as the spare cell list gives them)
-in um, in release 1.3.1.
+in um, in release 1.3.2.
 
 ==============  =======  ==============================  ============  ============
 Cluster         Region   Registers                       850 MHz       1000 MHz
 ==============  =======  ==============================  ============  ============
-main_lookup     main     ``u_main/u_lookup.*``           47.3, 149.0   49.1, 151.5
-main_check      main     ``u_main/u_check.*``            23.1, 138.0   22.2, 137.1
-main_store      main     ``u_main/u_store_buffer.*``     28.7, 144.3   28.8, 143.2
-main_fill       main     ``u_main/u_fill.*``             75.1, 147.1   76.4, 147.7
-main_regs       main     ``u_main/u_regs.*``             44.2, 138.6   43.8, 133.3
-checker_lookup  checker  ``u_checker/u_lookup.*``        54.7, 57.4    56.5, 61.2
-checker_check   checker  ``u_checker/u_check.*``         20.5, 58.7    20.8, 51.5
-checker_store   checker  ``u_checker/u_store_buffer.*``  28.9, 47.5    28.6, 42.4
-checker_fill    checker  ``u_checker/u_fill.*``          80.5, 58.8    79.3, 58.4
-checker_regs    checker  ``u_checker/u_regs.*``          30.1, 38.9    31.1, 40.1
-compare         checker  ``u_compare/*``                 54.9, 68.3    54.7, 69.2
+main_lookup     main     ``u_main/u_lookup.*``           52.8, 144.8   41.9, 135.7
+main_check      main     ``u_main/u_check.*``            34.3, 139.3   42.4, 152.4
+main_store      main     ``u_main/u_store_buffer.*``     36.4, 142.6   47.2, 155.8
+main_fill       main     ``u_main/u_fill.*``             78.0, 151.1   76.3, 148.7
+main_regs       main     ``u_main/u_regs.*``             56.2, 146.5   52.2, 136.3
+checker_lookup  checker  ``u_checker/u_lookup.*``        45.7, 69.9    44.1, 68.2
+checker_check   checker  ``u_checker/u_check.*``         19.6, 59.1    20.7, 53.4
+checker_store   checker  ``u_checker/u_store_buffer.*``  22.2, 52.7    24.7, 47.2
+checker_fill    checker  ``u_checker/u_fill.*``          83.2, 57.1    82.1, 59.3
+checker_regs    checker  ``u_checker/u_regs.*``          49.1, 42.2    53.2, 37.5
+compare         checker  ``u_compare/*``                 60.0, 63.8    59.5, 65.4
 ==============  =======  ==============================  ============  ============
 
 The spare stage runs between the legal placement and timing repair. It puts
@@ -908,7 +908,7 @@ Read cycle
 
 The read cycle (R) launches at the macro clock pins and captures in the R
 registers. The logic figure is the worst such path of the placed 850 MHz
-layout of release 1.3.1, with ideal clocks. The estimate before any layout
+layout of releases 1.3.1 and 1.3.2, with ideal clocks. The estimate before any layout
 was 450 ps, without the read-injection XOR and the parity, both of which lie
 in series with the way select.
 
@@ -924,7 +924,7 @@ macro clock offset at SS (see below)               +30
 left for logic and wire                            846
 read injection, 27-bit compare and 32-bit parity,  -755
 lowest-way select, select fan-out, two 4:1 muxes,
-wire (placed layout of release 1.3.1)
+wire (placed layouts of releases 1.3.1 and 1.3.2)
 margin                                             about 90
 =================================================  ==========
 
@@ -998,11 +998,27 @@ checker region came out late. The skew at SS was then 85 ps before any change
 of 1.2 and 114 ps with the gated lag. So the routing stage trims the tree on
 the global routes, before it repairs setup and hold: every leaf whose earliest
 register lies more than 62 ps below the latest register, and every macro that
-comes earlier than the clock-tree stage's aim, gets delay buffers
-(``BUFx2_ASAP7_75t_R``, about 12 ps each at SS) ahead of its own buffer. In
-the first such layout this took 74 leaf and 28 macro delay buffers and
-brought the skew at SS on the routes from 104.5 to 57.7 ps by the flow's own
-extraction (``runs/release12.rst``).
+comes earlier than the clock-tree stage's aim, gets delay, round by round
+until none is left below. A macro, or a leaf behind a clock buffer, gets delay
+buffers (``BUFx2_ASAP7_75t_R``, about 40 ps each at SS by its Liberty table
+with a buffer's load) ahead of its own buffer. A leaf behind a clock gate
+first steps its gate to a slower master, in place: ``ICGx5`` in SLVT, LVT and
+RVT, then ``ICGx4`` down to ``ICGx1`` in RVT, from 36.7 to 120.5 ps at SS with
+a leaf's load, each within the footprint of ``ICGx5``. Threshold comes before
+size because a smaller gate's slew grows faster than its delay, and sign-off
+holds register clock pins to 60 ps at TT: a step that takes any of the gate's
+loads over 75 ps at SS (about 50 ps at TT) is taken back, and the gate then
+steps no further. Only a gate that can step no further gets delay buffers
+ahead of it. A delay buffer ahead of a gate would stand on the gate, and in
+the packed store-buffer rows legalization moved such buffers up to 49 um
+away, which made their leaves up to 38 ps later than the trim's estimate and
+set the skew at 84.3 ps in a 1000 MHz layout. In the first trimmed layout
+this took 74 leaf and 28 macro delay buffers and brought the skew at SS on
+the routes from 104.5 to 57.7 ps by the flow's own extraction
+(``runs/release12.rst``). The layouts of release 1.3.2 take 7 gate steps, 14
+leaf and 23 macro buffers at 850 MHz and 21 gate steps, 136 leaf and 26 macro
+buffers at 1000 MHz, and in their final DEFs every delay buffer stands
+within 1.2 um of the cell it drives.
 
 Hold buffers and threshold voltage
 ----------------------------------
@@ -1180,7 +1196,7 @@ grade's own.
 At 1.0 ns the read cycle keeps about 645 ps for wire and logic once the
 35 ps uncertainty, the 240 ps macro access, 35 ps of flop setup and about
 45 ps of variation are taken off, and the macro clock offset adds about
-30 ps. The placed 1000 MHz layout of release 1.3.1 takes about 640 ps on its
+30 ps. The placed 1000 MHz layouts of releases 1.3.1 and 1.3.2 take about 640 ps on their
 worst read path, sized faster than the 850 MHz layout's 755 ps. The drain's write cycle (`Drain stage`_) keeps about 120 ps. The
 layout of release 1.2, timed at 1.0 ns, missed by up to 119.5 ps, mostly on
 the drain's write data into the macros and on the compare
@@ -1267,14 +1283,14 @@ Measured figures
 ================
 
 The estimates above were made before the first layout. The sign-off run
-signoff12 of release 1.3.1 replaces them with measured figures for both
-grades, 850 MHz first: setup +48.4 and +27.4 ps at SS, hold +7.3 and +8.1 ps
-at FF, skew 65.7 and 62.4 ps at SS and 49.5 and 51.0 ps at FF, insertion
-301.9 and 297.3 ps at SS, hold buffers 2.24% and 2.22% of the cell area, SLVT
-2.93% and 7.45% of the cells, 54,796 and 56,159 placed cells, 16.53 and
-19.64 mW of standard-cell power and 9,004.6 and 9,081.2 um2 of cell area on
-the workload, and a static drop of 1.58% and 1.89% on ``VDD`` and 1.75% and
-2.40% on ``VSS``. Hold is repaired a last time on the extracted routes, so
+signoff15 of release 1.3.2 replaces them with measured figures for both
+grades, 850 MHz first: setup +62.1 and +38.9 ps at SS, hold +6.5 and +9.8 ps
+at FF, skew 63.1 and 58.0 ps at SS and 51.1 and 49.6 ps at FF, insertion
+287.0 and 295.3 ps at SS, hold buffers 2.74% and 2.84% of the cell area, SLVT
+4.71% and 8.44% of the cells, 55,144 and 56,162 placed cells, 16.76 and
+19.73 mW of standard-cell power and 9,050.6 and 9,087.1 um2 of cell area on
+the workload, and a static drop of 1.58% and 1.75% on ``VDD`` and 2.01% and
+2.04% on ``VSS``. Hold is repaired a last time on the extracted routes, so
 the FF figures no longer rest on the estimates of the global routes. The
 README's tables give all of them with their sources.
 Power, drop and every path through a macro rest on the macros' typical-only

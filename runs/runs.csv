@@ -78,3 +78,14 @@ trial131f_1000,2026-12-23,RTL of 11b581f (1000 MHz),"signoff --only slack,electr
 signoff13,2026-12-23,"clean checkout at a2cbe68 (850 MHz; own checks 5 of 5; mutants 29 of 30, survivor 13)",signoff (SIGNOFF PASS),80.9,0,8.3,0,0,22422,release131.rst
 signoff13,2026-12-23,"clean checkout at a2cbe68 (1000 MHz; own checks 4 of 5, clock report FAIL: skew 84.3 ps at SS)",signoff (SIGNOFF PASS; own check failed),40.4,0,8.1,0,0,22475,release131.rst
 mutants13,2026-12-23,a2ccf99 (850 MHz),"signoff --only mutants (PASS; 30 of 30, 20 of 20)",,,,,,,release131.rst
+trial132g_1000,2026-12-23,844363e (1000 MHz),"signoff --only slack,electrical (PASS; skew at SS 61.4 ps)",15.7,0,8.8,0,,,release132.rst
+trial132g,2026-12-23,844363e (850 MHz),"signoff --only slack,electrical (PASS; skew at SS 59.2 ps)",61.4,0,7.9,0,,,release132.rst
+signoff14,2026-12-23,clean checkout at 0d01dfe (850 MHz; own checks 5 of 5),signoff (SIGNOFF PASS),61.4,0,7.9,0,0,22413,release132.rst
+signoff14,2026-12-23,"clean checkout at 0d01dfe (1000 MHz; own checks 5 of 5; clocks FAIL, 157 clock pins over 60 ps at TT)",signoff (SIGNOFF FAIL),15.7,0,8.8,0,0,22458,release132.rst
+trial132h_1000,2026-12-23,48da229 (1000 MHz),"signoff --only slack,electrical,clocks (PASS; skew at SS 58.0 ps)",38.9,0,9.8,0,,,release132.rst
+trial132h,2026-12-23,48da229 (850 MHz),"signoff --only slack,electrical,clocks (PASS; skew at SS 63.1 ps)",62.1,0,6.5,0,,,release132.rst
+signoff15,2026-12-23,"clean checkout at 48da229 (release 1.3.2, 850 MHz; own checks 5 of 5)",signoff (SIGNOFF PASS),62.1,0,6.5,0,0,22413,release132.rst
+signoff15,2026-12-23,"clean checkout at 48da229 (release 1.3.2, 1000 MHz; own checks 5 of 5)",signoff (SIGNOFF PASS),38.9,0,9.8,0,0,22450,release132.rst
+speed132,2026-12-23,the layout of signoff15 (1000 MHz),timing at SS on sign-off's parasitics (setup only; held 850 MHz budgets: L2 outputs -7.4 ps),38.9,0,,,,22450,release132.rst
+release132,2026-12-23,"the build of signoff15, clone at eccd718 (850 MHz)",signoff --release (SIGNOFF PASS),62.1,0,6.5,0,0,22413,release132.rst
+release132_1000,2026-12-23,"the build of signoff15, clone at eccd718 (1000 MHz)",signoff --release (SIGNOFF PASS),38.9,0,9.8,0,0,22450,release132.rst

@@ -9,17 +9,14 @@ raise a fault. A checker copy of the whole cache logic runs two cycles behind
 the main copy and is compared with it. The block is built in ASAP7 with 22
 SRAM macros in two speed grades from one RTL, in the same outline and with the
 same pins: `cheget_l1d` at 850 MHz and `cheget_l1d_1000` at 1000 MHz. Both
-grades of release 1.3.1 (commit a7cebc8) are signed off. The RTL at the head
-of the tree adds one mend that a review found after that release; its
-1000 MHz layout misses the clock skew target, so the head is not signed off
-(see What is closed and what is open). Both layouts carry spare cells for
-metal-only fixes and have hold repaired a last time on the extracted
-routes.
+grades of release 1.3.2 (commit eccd718) are signed off. Both layouts carry
+spare cells for metal-only fixes and have hold repaired a last time on the
+extracted routes.
 
 ![Routed Cheget-L1D: macros in the east, main region north, checker region south](doc/images/routed.png)
 
-The picture is the routed layout of the 850 MHz grade of release 1.3.1 (sign-off
-run signoff12, built at commit 6927d71, `make picture`); the 1000 MHz grade's is
+The picture is the routed layout of the 850 MHz grade of release 1.3.2 (sign-off
+run signoff15, built at commit 48da229, `make picture`); the 1000 MHz grade's is
 `doc/images/routed_1000.png`. The data macros stand in four columns by way,
 with the check column and the two tag macros nearest the logic. The main copy
 is placed in the north region and the checker copy, with the lag and the
@@ -27,40 +24,40 @@ compare, in the south region.
 
 ## Targets and results
 
-Figures are those of release 1.3.1 (commit a7cebc8): the whole sign-off run
-signoff12 of a `make signoff` from a clean checkout at commit 6927d71, whose
-stage inputs a7cebc8 leaves unchanged, which ended SIGNOFF PASS for both
+Figures are those of release 1.3.2 (commit eccd718): the whole sign-off run
+signoff15 of a `make signoff` from a clean checkout at commit 48da229, whose
+stage inputs eccd718 leaves unchanged, which ended SIGNOFF PASS for both
 grades with an empty pending list, and the project's own checks that the
-same make ran, which all passed for both (`runs/release131.rst`). Each grade
+same make ran, which all passed for both (`runs/release132.rst`). Each grade
 is timed at its own clock, with the port budgets of its own limits.
 
 | Target | Limit | 850 MHz (`cheget_l1d`) | 1000 MHz (`cheget_l1d_1000`) | Source |
 |---|---|---|---|---|
-| Setup at SS, func | slack >= 0 at the grade's period | +48.4 ps (TT +200.5, FF +271.5) | +27.4 ps (TT +171.9, FF +228.3) | sign-off `slack` |
-| Hold at FF (and SS, TT) | slack >= 0 | +7.3 ps (+16.3, +13.5) | +8.1 ps (+16.6, +15.1) | sign-off `slack` |
-| Shift mode at 100 MHz | slack >= 0 | setup +5.49 ns, hold +7.3 ps | setup +5.54 ns, hold +8.1 ps | sign-off `slack` |
-| Clock skew, flops and the 22 macro clock pins | <= 80 ps | 65.7 ps at SS, 49.5 ps at FF | 62.4 ps at SS, 51.0 ps at FF | `make clock-report` |
-| Clock insertion delay | <= 350 ps | 301.9 ps at SS, 201.8 ps at FF | 297.3 ps at SS, 197.4 ps at FF | `make clock-report` |
-| Hold buffers | < 10% of cell area | 2.24% (2,484 cells) | 2.22% (2,482 cells) | `make cell-mix` |
-| SLVT cells | <= 25% of cells | 2.93% of 54,796 | 7.45% of 56,159 | `make cell-mix` |
-| Standard-cell power, workload | <= 18.0 mW / <= 21.2 mW | 16.53 mW (of 71.29 mW with the macros) | 19.64 mW (of 83.80 mW) | sign-off `goals` |
-| Standard-cell area | <= 9,300 um2 / <= 9,800 um2 | 9,004.6 um2 | 9,081.2 um2 | sign-off `goals` |
-| Static IR drop | <= 3% per rail | VDD 1.58%, VSS 1.75% | VDD 1.89%, VSS 2.40% | sign-off `ir`, at the assumed bumps |
+| Setup at SS, func | slack >= 0 at the grade's period | +62.1 ps (TT +213.1, FF +282.2) | +38.9 ps (TT +179.5, FF +231.2) | sign-off `slack` |
+| Hold at FF (and SS, TT) | slack >= 0 | +6.6 ps (+27.7, +16.2) | +9.8 ps (+18.7, +15.4) | sign-off `slack` |
+| Shift mode at 100 MHz | slack >= 0 | setup +5.42 ns, hold +6.5 ps | setup +5.53 ns, hold +9.8 ps | sign-off `slack` |
+| Clock skew, flops and the 22 macro clock pins | <= 80 ps | 63.1 ps at SS, 51.1 ps at FF | 58.0 ps at SS, 49.6 ps at FF | `make clock-report` |
+| Clock insertion delay | <= 350 ps | 287.0 ps at SS, 193.9 ps at FF | 295.3 ps at SS, 203.5 ps at FF | `make clock-report` |
+| Hold buffers | < 10% of cell area | 2.74% (2,973 cells) | 2.84% (3,166 cells) | `make cell-mix` |
+| SLVT cells | <= 25% of cells | 4.71% of 55,144 | 8.44% of 56,162 | `make cell-mix` |
+| Standard-cell power, workload | <= 18.0 mW / <= 21.2 mW | 16.76 mW (of 71.54 mW with the macros) | 19.73 mW (of 83.89 mW) | sign-off `goals` |
+| Standard-cell area | <= 9,300 um2 / <= 9,800 um2 | 9,050.6 um2 | 9,087.1 um2 | sign-off `goals` |
+| Static IR drop | <= 3% per rail | VDD 1.58%, VSS 2.01% | VDD 1.75%, VSS 2.04% | sign-off `ir`, at the assumed bumps |
 | Outline | frozen at RTL freeze | die 224.856 x 181.17 um, 40,737 um2 (at most 40,740) | the same | sign-off `goals` |
 | Starting utilization | 56% | 55.4%, core 220.536 x 176.85 um | 55.5% | floorplan check |
 | Aspect ratio | <= 1.5 | 1.25 | 1.25 | floorplan check |
 | Region spacing | >= 10 um | 10.8 um | 10.8 um | floorplan check |
-| Pins | those of release 1.2 | the hand-off pin file equals 1.2's | the same | `runs/release131.rst` |
+| Pins | those of release 1.2 | the hand-off pin file equals 1.2's | the same | `runs/release132.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply mesh on M8 and M9 | the same | sign-off `routing`, floorplan check |
-| Cells, estimate | about 48,000 | 46,157 synthesized, 54,796 placed | 46,817 synthesized, 56,159 placed | sign-off `size`, `placement` |
+| Cells, estimate | about 48,000 | 46,028 synthesized, 55,144 placed | 46,610 synthesized, 56,162 placed | sign-off `size`, `placement` |
 | Lookups per 1,000 cycles | >= 1,000 | 1,000 | 1,000 | sign-off `goals` |
 | Hit, replay flag, corrected word latency | <= 5, 6, 10 cycles | 4, 5, 9 | 4, 5, 9 | sign-off `goals` |
 | DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off `drc`, `lvs`, `routing` |
-| Coverage | 90% | lines 99.2%, branches 98.0% | the same | sign-off `coverage` |
+| Coverage | 90% | lines 99.2%, branches 98.3% | the same | sign-off `coverage` |
 | Mutants | 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | Scan shift, 17 chains | no mismatch | passes | passes | `make scan-shift` |
 | Reset, four states | no control output unknown | passes | passes | `make reset-check` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and at `--release` | SIGNOFF PASS, and at `--release` | signoff12, release131, release131_1000 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and at `--release` | SIGNOFF PASS, and at `--release` | signoff15, release132, release132_1000 |
 
 The cell count is an estimate, not a sign-off target. Each layout holds 781
 spare cells (53.1 um2), counted in the cell area and power above. Power, the
@@ -69,10 +66,10 @@ and are estimates.
 
 ## Speed grades
 
-| Grade | Level and configuration | Build | Clock | Core-clock budgets (request in, outputs, L2) | Runs of release 1.3.1 |
+| Grade | Level and configuration | Build | Clock | Core-clock budgets (request in, outputs, L2) | Runs of release 1.3.2 |
 |---|---|---|---|---|---|
-| 850 MHz | `cheget_l1d`, `signoff/cheget_l1d.toml` | `make final`, `build/layout` | 1.176 ns | 470, 530, 640 ps | signoff12, release131 |
-| 1000 MHz | `cheget_l1d_1000`, `signoff/cheget_l1d_1000.toml` | `make GRADE=1000 final`, `build/layout_1000` | 1.0 ns | 400, 451, 544 ps | signoff12, release131_1000 |
+| 850 MHz | `cheget_l1d`, `signoff/cheget_l1d.toml` | `make final`, `build/layout` | 1.176 ns | 470, 530, 640 ps | signoff15, release132 |
+| 1000 MHz | `cheget_l1d_1000`, `signoff/cheget_l1d_1000.toml` | `make GRADE=1000 final`, `build/layout_1000` | 1.0 ns | 400, 451, 544 ps | signoff15, release132_1000 |
 
 The 1000 MHz grade keeps each budget's share of the period, on the
 assumption that the SoC's side of each interface runs on the same faster
@@ -86,16 +83,17 @@ own clock closed it with no RTL change.
 
 RTL freeze: the RTL was frozen at commit ef0ce72 with `SB_DEPTH` = 4, and
 its area fixed the outline. An RTL change needs a reason from a report, a
-review or a failing test. Release 1.2 made three, release 1.3 none, and
+review or a failing test. Release 1.2 made three, release 1.3 none,
 release 1.3.1 one, which mends three defects against the interface
-specification (`runs/release131.rst`). A fourth, at the head, mends a fault
-that the review of 1.3.1 found in that change (design review DR-17). The core width and the channel between
-the regions stay as frozen.
+specification (`runs/release131.rst`), and release 1.3.2 one, which mends a
+fault that the review of 1.3.1 found in that change (design review DR-17,
+`runs/release132.rst`). The core width and the channel between the regions
+stay as frozen.
 
 Closed: the specification (`doc/`), the two protocol models (`make model`),
 the RTL at full size, the testbench (in Verilator for sign-off and in the
 four-state simulator), the layouts and the whole sign-off of both grades of
-release 1.3.1 (signoff12), with all four goals met. Hold is repaired on the
+release 1.3.2 (signoff15), with all four goals met. Hold is repaired on the
 extracted routes of both grades, and both carry spare cells. `make lag-proof`
 proves the gated lag equal to a plain delay line wherever that line holds
 valid read data, and sees a broken variant fail. `make reset-proof` proves
@@ -107,26 +105,19 @@ review is closed, those of the reviews of 1.2 and of the 1000 MHz plan too
 
 Open:
 
-* The head is not signed off. Commit 11b581f makes a way that fails parity
-  for the first time on a reissue a new error, reported and cancelled, where
-  release 1.3.1 ignored it without an event (design review DR-17, case
-  `upset_on_reissue`). The whole run signoff13 from a clean checkout of
-  a2cbe68 gave SIGNOFF PASS for both grades, and the own checks passed at
-  850 MHz (setup +80.9 ps, hold +8.3 ps, skew 59.3 ps), but at 1000 MHz
-  (setup +40.4 ps, hold +8.1 ps) `make clock-report` fails with 84.3 ps of
-  skew at SS against 80, which stands in `signoff/pending`. No release run
-  or hand-off set was made of the head; the hand-off sets are those of
-  release 1.3.1, which has the fault of DR-17. The same run's mutant check
-  left one survivor, answered by the case `reread_after_parity_cancel`
-  (commit a2ccf99; 30 of 30 and 20 of 20 by `signoff run --only mutants`
-  after it). CI passed 14 of 14 at a2ccf99.
+* Release 1.3.1 (a7cebc8), which was handed off, ignores a way that fails
+  tag parity for the first time on the reissue after a parity cancel,
+  without an event, and can return a stale copy of a dirty line (design
+  review DR-17). Release 1.3.2 mends it; a chip that took the hand-off sets
+  of 1.3.1 should take those of 1.3.2.
 * Both resets close together: `make reset-together-proof` fails. When
   `presetn` and `rst_n` assert within a few cycles of each other, the APB
   side can clear its request while it still sees the `clk` domain in reset,
   two `pclk` edges late, and the `clk` domain, already out of reset, then
   carries out the withdrawn transfer (`runs/release131.rst`). The interface
-  specification says that each domain resets as it does alone. Release 1.3
-  has the same clear condition, and this release does not change it.
+  specification says that each domain resets as it does alone. Releases 1.3
+  and 1.3.1 have the same clear condition, and this release does not change
+  it.
 * The power-up rule of the interface specification (both resets low across 3
   rising edges of `pclk`) does not say that `clk` must toggle meanwhile, and
   the reset proof needed edges of both clocks, in turn, before the first
@@ -134,17 +125,27 @@ Open:
 * The drop figures hold only for the assumed bump array (50 um per rail,
   16 um pads, `doc/integration.rst`), which chip integration has yet to
   confirm.
-* Hold at FF closes with 7.3 and 8.1 ps. The hold stage aims at 10 ps with
+* Hold at FF closes with 6.5 and 9.8 ps. The hold stage aims at 10 ps with
   its own extraction, which reads within 3.7 ps of sign-off's per endpoint;
-  in the 850 MHz grade it stopped at 8.2 ps by its own reading.
+  in the 850 MHz grade it reached 9.9 ps by its own reading and sign-off read
+  3.4 ps less.
+* The 1000 MHz grade's worst setup path, checker data into the compare, has
+  38.9 ps; the trials of this release read 15.7 to 40.4 ps on that group
+  with small changes of the clock trim, from repairs coming out differently
+  (`runs/release132.rst`). Against the 850 MHz budgets held as absolute
+  times, the case of a chip whose side of each interface keeps its 850 MHz
+  figures, the 1000 MHz layout misses the L2 outputs by 7.4 ps at 3
+  endpoints (`doc/integration.rst`, Port budgets).
 * DRC: sign-off's deck judges 88 of the die's 437 windows a draw, and on the
-  layouts of release 1.3.1 only the default draw of each run was judged. The
+  layouts of releases 1.3.1 and 1.3.2 only the default draw of each run was
+  judged. The
   seeded draws on the layouts of release 1.3 (41 and 23 draws, every one
   PASS) judged 241 of 243 and 237 of 242 logic windows (`runs/release13.rst`),
   but the layouts have changed since.
 * Mutants: the default draw of each grade catches 30 of 30 and 20 of 20,
-  after one new case for the survivor of the first whole run of this release
-  (`runs/release131.rst`). No seeded draw was run on release 1.3 or 1.3.1. The
+  after a new case for the survivor of a whole run in each of releases 1.3.1
+  and 1.3.2 (`runs/release131.rst`). No seeded draw was run on release 1.3,
+  1.3.1 or 1.3.2. The
   ten survivors of the seeded draws on 1.2 (seeds 41 and 42) were not
   analyzed, the survivors of the seeded draws on 1.1.1 and 1.0.1 rest on
   argument without a formal proof, and the pseudo-LRU case covers six of the
@@ -155,8 +156,10 @@ Open:
   hand, which adds a sink that the tree did not balance.
 * Six scan outputs were unknown in functional mode in the gate-level run of
   release 1.0.1, because their chains end on data flops without reset
-  (`runs/gate01.rst`). `make gate-sim` was not run on 1.2, 1.3 or 1.3.1 (sign-off's
-  gatesim ran, 24 of 24 in each grade).
+  (`runs/gate01.rst`). `make gate-sim` was not run on 1.2, 1.3, 1.3.1 or
+  1.3.2 (sign-off's gatesim ran, 24 of 24 in each grade); nor were `make
+  model` and `make lag-proof` on 1.3.1 or 1.3.2, whose lag and protocol
+  models are unchanged.
 * The starting utilization is 55.4% and 55.5%, within a point of the
   floorplan check's 56%, and the frozen outline leaves it there whatever the
   RTL.
@@ -183,6 +186,24 @@ figures rest on the SRAMs' typical-only views and are estimates.
 | 1.2 | eea2034 | `make signoff`, `make handoff` | signoff08, and release12 for `--release` | SIGNOFF PASS, SIGNOFF PASS | `runs/release12.rst` |
 | 1.3 | 8e84998 (hand-off and `--release` at 7a795a7) | `make signoff` (both grades), `make handoff` and `make handoff GRADE=1000` | signoff10 (`cheget_l1d` and `cheget_l1d_1000`), release13 and release13_1000 for `--release` | SIGNOFF PASS for both grades, SIGNOFF PASS for both | `runs/release13.rst` |
 | 1.3.1 | 6927d71 (hand-off and `--release` at a7cebc8) | `make signoff` (both grades), `make handoff` and `make handoff GRADE=1000` | signoff12 (`cheget_l1d` and `cheget_l1d_1000`), release131 and release131_1000 for `--release` | SIGNOFF PASS for both grades, SIGNOFF PASS for both | `runs/release131.rst` |
+| 1.3.2 | 48da229 (hand-off and `--release` at eccd718) | `make signoff` (both grades), `make handoff` and `make handoff GRADE=1000` | signoff15 (`cheget_l1d` and `cheget_l1d_1000`), release132 and release132_1000 for `--release` | SIGNOFF PASS for both grades, SIGNOFF PASS for both | `runs/release132.rst` |
+
+Release 1.3.2 completes the mends of 1.3.1: the reissue after a tag parity
+cancel ignores only the ways that fail again, and a first failure on the
+reissue is reported (design review DR-17), with two testbench cases. One
+flow script changed: the routing stage's clock trim slows a clock gate's
+leaf by slower masters of the gate in place, within a slew bound, instead of
+a delay buffer ahead of the gate, which legalization had moved up to 49 um
+away and which set the 1000 MHz skew at 84.3 ps. Both grades are laid out
+anew in the same outline and pins; no ECO or metal-only change was made. From
+a clean checkout of 48da229, `make signoff` built and signed off both grades
+in 37 minutes. Commit eccd718 adds only the figures that this run recorded in
+`runs/signoff.csv`; the hand-off sets of both grades and both `--release`
+runs were made at that commit on the same build, which its stamps leave
+unchanged. Each hand-off set, timed alone, gives every slack of sign-off (0
+of 88 figures differ in each grade), and both pin files equal 1.2's. CI from a fresh clone of eccd718 with an empty
+HOME passed 14 of 14 steps in 12 minutes. Later commits add the records and
+documents.
 
 Release 1.3.1 mends three defects of the RTL of 1.3 against the interface
 specification, with a testbench case for each of the first two and a formal
@@ -229,7 +250,7 @@ that a timer reads alone.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks (run by `.ci/run`): sign-off's function checks, the flow through global placement with its gates, equivalence of the placed netlist, the early sign-off, the reset check and the scan shift, then the 1000 MHz grade's bench at its clock and its flow steps through the early sign-off |
-| `make bench` | the 12 testbench runs and the 9 extra runs (other clock ratios, directed cases) in the four-state simulator |
+| `make bench` | the 12 testbench runs and the 10 extra runs (other clock ratios, directed cases) in the four-state simulator |
 | `make bench-verilator`, `make bench-one TEST=ecc` | the same runs in Verilator, as sign-off runs them, or one of them |
 | `make gate-sim` | the workload from reset on the routed netlist, in four states, with a watch on every control output |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
@@ -239,7 +260,7 @@ that a timer reads alone.
 | `make lag-proof` | the proof that the gated lag holds what a plain delay line holds, and the broken variant that must fail |
 | `make reset-proof`, `make reset-together-proof` | the proof that a reset asserting inside a clock edge's window tears no APB transfer or register answer, with release 1.3's bridge as the variant that must fail; the second asserts both resets at any time and fails (see Open) |
 | `make check-targets` | the project's own checks of the targets that sign-off does not measure: scan shift, clock arrivals, skew and insertion at SS and FF, hold-buffer area and SLVT share, the floorplan check and the four-state reset check |
-| `make handoff HANDOFF_RUN=signoff12` | the hand-off set in `build/handoff/` (`build/handoff_1000/` with `GRADE=1000`), after a whole sign-off run on the same build: GDS, LEF, Liberty and SPEF at SS and FF, the logical and the physical netlist, an SDC for each mode at SS and FF, pin order, clock arrivals, scan chains, the spare cell list and a manifest |
+| `make handoff HANDOFF_RUN=signoff15` | the hand-off set in `build/handoff/` (`build/handoff_1000/` with `GRADE=1000`), after a whole sign-off run on the same build: GDS, LEF, Liberty and SPEF at SS and FF, the logical and the physical netlist, an SDC for each mode at SS and FF, pin order, clock arrivals, scan chains, the spare cell list and a manifest |
 | `make handoff-timing` | times the hand-off set alone in OpenSTA and compares every mode, corner and port group with the sign-off run |
 | `make cell-budget` | where the cells go, at synthesis and in the routed design |
 
