@@ -130,7 +130,7 @@ Open:
   in the 850 MHz grade it reached 9.9 ps by its own reading and sign-off read
   3.4 ps less.
 * The 1000 MHz grade's worst setup path, checker data into the compare, has
-  38.9 ps; the trials of this release read 15.7 to 40.4 ps on that group
+  38.9 ps; the layouts from 11b581f on read 15.7 to 40.4 ps on that group
   with small changes of the clock trim, from repairs coming out differently
   (`runs/release132.rst`). Against the 850 MHz budgets held as absolute
   times, the case of a chip whose side of each interface keeps its 850 MHz
@@ -201,9 +201,9 @@ in 37 minutes. Commit eccd718 adds only the figures that this run recorded in
 `runs/signoff.csv`; the hand-off sets of both grades and both `--release`
 runs were made at that commit on the same build, which its stamps leave
 unchanged. Each hand-off set, timed alone, gives every slack of sign-off (0
-of 88 figures differ in each grade), and both pin files equal 1.2's. CI from a fresh clone of eccd718 with an empty
-HOME passed 14 of 14 steps in 12 minutes. Later commits add the records and
-documents.
+of 88 figures differ in each grade), and both pin files equal 1.2's. CI
+from a fresh clone of eccd718 with an empty HOME passed 14 of 14 steps in 12
+minutes. Later commits add the records, documents and an analysis script.
 
 Release 1.3.1 mends three defects of the RTL of 1.3 against the interface
 specification, with a testbench case for each of the first two and a formal
