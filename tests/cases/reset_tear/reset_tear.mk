@@ -3,7 +3,10 @@
 # reset-proof: a reset that asserts inside a clock edge's window, each reset
 # while the other domain runs. The bridge and registers of release 1.3 must
 # fail it and every cover must be reached, or the proof shows nothing.
-# reset-together-proof: the same with both resets asserted at any time.
+# reset-together-proof: the same with the resets spaced as the interface
+# specification asks while an APB handshake can be open, with its covers;
+# with the least counts that hold, and one edge fewer on each, which must
+# fail; and with both resets asserted at any time, which must fail.
 RESET_PROOF_DIR = $(or $(BUILD),build)/reset_proof
 RESET_PROOF = tests/cases/reset_tear/reset_tear.sby
 RESET_PROOF_RELEASE = 96ae71e
@@ -44,4 +47,4 @@ reset-proof:
 	$(call reset_proof_run,mended:0:PASS release:2:FAIL reach:0:PASS,the bridge and registers hold with a tearing reset and the resets apart$(comma) release 1.3 tears$(comma) and every cover is reached)
 
 reset-together-proof:
-	$(call reset_proof_run,close:0:PASS,the bridge and registers hold with both resets asserted at any time)
+	$(call reset_proof_run,spaced:0:PASS spaced_reach:0:PASS least:0:PASS fewer_rst_rise_clk:2:FAIL fewer_rst_rise_pclk:2:FAIL fewer_preset_rise:2:FAIL fewer_overlap_pclk:2:FAIL fewer_overlap_clk:2:FAIL close:2:FAIL,the bridge and registers hold with the resets spaced and with the least counts$(comma) every cover is reached$(comma) and one edge fewer or resets at any time fail)

@@ -111,6 +111,11 @@ module reset_tear_proof #(
   logic [11:0] observed_hold_addr;
   logic [31:0] observed_hold_wdata;
   logic [31:0] observed_read_value;
+`ifdef RESETS_SPACED
+  logic        observed_preset_clocked_n;
+  logic        observed_clk_running;
+  logic        observed_ack_pclk;
+`endif
 
   // Clock edges
   logic started = 1'b0;
@@ -222,6 +227,79 @@ module reset_tear_proof #(
 `endif
   end
 
+  // Resets spaced as the interface specification asks while an APB handshake
+  // can be open: presetn falls only 3 clk edges and then 3 pclk edges after
+  // rst_n rises, rst_n falls only 3 pclk edges after presetn rises, and once
+  // both are low neither rises before 4 pclk edges and then 8 clk edges. A
+  // handshake counts as open from the setup phase until the bridge's request
+  // has fallen, which lies inside the window that the specification names.
+
+  // Edge counts of the specification, lowered by some tasks
+`ifndef RST_RISE_CLK
+`define RST_RISE_CLK 3
+`endif
+`ifndef RST_RISE_PCLK
+`define RST_RISE_PCLK 3
+`endif
+`ifndef PRESET_RISE_PCLK
+`define PRESET_RISE_PCLK 3
+`endif
+`ifndef OVERLAP_PCLK
+`define OVERLAP_PCLK 4
+`endif
+`ifndef OVERLAP_CLK
+`define OVERLAP_CLK 8
+`endif
+
+  logic       handshake_open;
+  logic [1:0] rst_rise_clk_edges = 2'd0;
+  logic [1:0] rst_rise_pclk_edges = 2'd0;
+  logic [1:0] preset_rise_pclk_edges = 2'd0;
+  logic [2:0] overlap_pclk_edges = 3'd0;
+  logic [3:0] overlap_clk_edges = 4'd0;
+  logic       overlap_open = 1'b0;
+  logic       both_low;
+  logic       last_both_low;
+
+  assign handshake_open = apb_psel || observed_loaded || observed_request;
+  assign both_low = !presetn && !rst_n;
+  assign last_both_low = !last_presetn && !last_rst_n;
+
+  always @($global_clock) begin
+    if (!last_rst_n && rst_n) begin
+      rst_rise_clk_edges <= 2'd0;
+      rst_rise_pclk_edges <= 2'd0;
+    end else begin
+      if (clk_rise && rst_rise_clk_edges != 2'd`RST_RISE_CLK) rst_rise_clk_edges <= rst_rise_clk_edges + 2'd1;
+      if (pclk_rise && rst_rise_clk_edges == 2'd`RST_RISE_CLK && rst_rise_pclk_edges != 2'd`RST_RISE_PCLK) rst_rise_pclk_edges <= rst_rise_pclk_edges + 2'd1;
+    end
+    if (!last_presetn && presetn) begin
+      preset_rise_pclk_edges <= 2'd0;
+    end else if (pclk_rise && preset_rise_pclk_edges != 2'd`PRESET_RISE_PCLK) begin
+      preset_rise_pclk_edges <= preset_rise_pclk_edges + 2'd1;
+    end
+    if (both_low && !last_both_low) begin
+      overlap_pclk_edges <= 3'd0;
+      overlap_clk_edges <= 4'd0;
+    end else begin
+      if (pclk_rise && overlap_pclk_edges != 3'd`OVERLAP_PCLK) overlap_pclk_edges <= overlap_pclk_edges + 3'd1;
+      if (clk_rise && overlap_pclk_edges == 3'd`OVERLAP_PCLK && overlap_clk_edges != 4'd`OVERLAP_CLK) overlap_clk_edges <= overlap_clk_edges + 4'd1;
+    end
+    overlap_open <= both_low && (overlap_open || (powered && handshake_open));
+
+`ifdef RESETS_SPACED
+    if (powered && handshake_open && last_presetn && !presetn && rst_n) begin
+      assume (last_rst_n && rst_rise_pclk_edges == 2'd`RST_RISE_PCLK);
+    end
+    if (powered && handshake_open && last_rst_n && !rst_n && presetn) begin
+      assume (last_presetn && preset_rise_pclk_edges == 2'd`PRESET_RISE_PCLK);
+    end
+    if (last_both_low && !both_low && overlap_open) begin
+      assume (overlap_clk_edges == 4'd`OVERLAP_CLK);
+    end
+`endif
+  end
+
   // APB master
   // Its outputs change only at rising edges of pclk. It is idle after an edge
   // that sampled presetn low, may drop to idle after presetn has been low
@@ -305,13 +383,55 @@ module reset_tear_proof #(
     end
   end
 
-  // Register access against the held transfer
+  // Register access against the held transfer. With the resets apart the
+  // clk side acts only on a request that is still raised. With both low, it
+  // may carry out one that the clear has just withdrawn, as a transfer cut by
+  // presetn may take effect.
   always @($global_clock) begin
     if (powered && reg_req) begin
+`ifdef RESETS_APART
       assert (observed_request);
+`endif
       assert (reg_write == observed_hold_write);
       assert (reg_addr == observed_hold_addr);
       assert (reg_wdata == observed_hold_wdata);
+    end
+  end
+
+  // At most one access for each loaded transfer, none after its PSLVERR, and
+  // one before a normal end. A PSLVERR may follow an access that the
+  // registers refused or that a core reset then cleared.
+  logic last_reg_req = 1'b0;
+  logic ever_loaded = 1'b0;
+  logic accessed = 1'b0;
+  logic refused = 1'b0;
+  logic access_start;
+  logic response;
+
+  assign access_start = reg_req && !last_reg_req;
+  assign response = pclk_rise && apb_psel && apb_penable && apb_pready;
+
+  always @($global_clock) begin
+    last_reg_req <= reg_req;
+    if (loading) begin
+      ever_loaded <= 1'b1;
+      accessed <= 1'b0;
+      refused <= 1'b0;
+    end else begin
+      if (access_start) accessed <= 1'b1;
+      if (response && apb_pslverr) refused <= 1'b1;
+    end
+
+    if (powered && access_start) begin
+      assert (ever_loaded && !loading);
+      assert (!accessed);
+      assert (!refused);
+    end
+    if (powered && response) begin
+      assert (ever_loaded);
+      if (!apb_pslverr) begin
+        assert (accessed);
+      end
     end
   end
 
@@ -343,7 +463,18 @@ module reset_tear_proof #(
     end
   end
 
-  // Reachability, for the cover task
+  // Reachability, for the cover tasks
+`ifdef RESETS_SPACED
+  // Both resets have cleared a request that had no acknowledge yet
+  logic withdrawn = 1'b0;
+
+  always @($global_clock) begin
+    if (powered && pclk_rise && !observed_preset_clocked_n && !observed_clk_running && observed_request && !observed_ack_pclk) begin
+      withdrawn <= 1'b1;
+    end
+  end
+`endif
+
   logic last_preset_window_pclk;
   logic last_rst_window_clk;
 
@@ -357,6 +488,10 @@ module reset_tear_proof #(
       cover (reg_req && reg_write);
       cover (answered && answered_read && !answered_error && answered_rdata != 32'd0);
       cover (answered && answered_read && answered_error);
+`ifdef RESETS_SPACED
+      cover (withdrawn && response && !apb_pslverr);
+      cover (withdrawn && response && apb_pslverr);
+`endif
     end
   end
 
