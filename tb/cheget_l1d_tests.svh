@@ -867,6 +867,565 @@ task automatic test_apb_cut();
 endtask
 
 //----------------------------------------------------------------------------
+// Both resets close together around an APB write
+//----------------------------------------------------------------------------
+
+// Last rising edges of both clocks, from which reset edges are placed
+realtime clk_rise_time = 0;
+realtime pclk_rise_time = 0;
+
+always @(posedge clk) clk_rise_time = $realtime;
+
+always @(posedge pclk) pclk_rise_time = $realtime;
+
+function automatic realtime clear_of_clock(realtime moment, realtime origin, real period);
+  realtime nearest;
+  nearest = origin + period * $floor((moment - origin) / period + 0.5);
+  if (moment - nearest > -0.2999 && moment - nearest < 0.2999) return nearest + 0.3;
+  return moment;
+endfunction
+
+// The first moment from the given one that is at least 0.3 ns away from
+// every rising edge of either clock. Both periods must stay fixed. The
+// moment is rounded to the picosecond first, as a delay would round it.
+function automatic realtime off_clock_edges(realtime moment);
+  realtime previous;
+  moment = $ceil(moment * 1000.0 - 0.001) / 1000.0;
+  do begin
+    previous = moment;
+    moment = clear_of_clock(moment, clk_rise_time, period_ns);
+    moment = clear_of_clock(moment, pclk_rise_time, 2.0 * pclk_half_ns);
+  end while (moment != previous);
+  return moment;
+endfunction
+
+// The APB master drives its bus idle for a while after each pclk edge in
+// reset, so presetn must rise later than that, or the drive would overwrite
+// the first setup phase.
+function automatic realtime presetn_release(realtime moment);
+  real tp;
+  realtime last_edge;
+  tp = 2.0 * pclk_half_ns;
+  moment = off_clock_edges(moment);
+  last_edge = pclk_rise_time + tp * $floor((moment - pclk_rise_time) / tp);
+  if (moment - last_edge < u_apb.hold_ns + 0.1) moment = off_clock_edges(last_edge + u_apb.hold_ns + 0.1);
+  return moment;
+endfunction
+
+// Reset spacing while a transfer is open. Rule 1 counts 3 clk edges and
+// then 3 pclk edges from the rise of rst_n to the fall of presetn, rule 2
+// counts 3 pclk edges from the rise of presetn to the fall of rst_n, and
+// rule 3 counts 4 pclk edges and then 8 clk edges with both low before
+// either rises.
+
+// +together_spacing=0 places the edges inside these windows, only to show
+// that the checks catch what follows
+bit together_spacing = 1;
+bit together_open = 0;
+int spacing_breaks = 0;
+
+// The count-th rising edge of a clock after a moment. An edge within a
+// picosecond of the moment does not count, nor does one at the same time
+// as the previous counted edge of the other clock.
+function automatic realtime edge_after(realtime moment, realtime origin, real period, int count);
+  if (count <= 0) return moment;
+  return origin + period * ($floor((moment - origin + 0.001) / period) + real'(count));
+endfunction
+
+function automatic realtime clk_edge_after(realtime moment, int count);
+  return edge_after(moment, clk_rise_time, period_ns, count);
+endfunction
+
+function automatic realtime pclk_edge_after(realtime moment, int count);
+  return edge_after(moment, pclk_rise_time, 2.0 * pclk_half_ns, count);
+endfunction
+
+// Last edge that a rule counts from its trigger, with extra edges of the
+// clock counted last
+function automatic realtime rule_edge(int rule, realtime trigger, int extra);
+  case (rule)
+    1: return pclk_edge_after(clk_edge_after(trigger, 3), 3 + extra);
+    2: return pclk_edge_after(trigger, 3 + extra);
+    default: return clk_edge_after(pclk_edge_after(trigger, 4), 8 + extra);
+  endcase
+endfunction
+
+function automatic real rule_period(int rule);
+  return rule == 3 ? period_ns : 2.0 * pclk_half_ns;
+endfunction
+
+// A reset edge held back by a rule. With no extra edges it comes at the
+// first moment clear of both clocks after the last counted edge, otherwise
+// at a random point of the cycle after the extra edges. Without spacing it
+// comes at a random point inside the forbidden window.
+function automatic realtime spaced_moment(int rule, realtime trigger, int extra, real fraction);
+  realtime last;
+  if (!together_spacing) begin
+    last = rule_edge(rule, trigger, 0);
+    return off_clock_edges(trigger + 0.3 + (last - trigger - 0.6) * fraction);
+  end
+  last = rule_edge(rule, trigger, extra);
+  if (extra == 0) return off_clock_edges(last + 0.3);
+  return off_clock_edges(last + 0.3 + (rule_period(rule) - 0.6) * fraction);
+endfunction
+
+// True when a reset edge comes after the rule's last counted edge and
+// before the next edge of that clock
+function automatic bit at_minimum(int rule, realtime trigger, realtime moment);
+  realtime last;
+  last = rule_edge(rule, trigger, 0);
+  return moment > last && moment < rule_edge(rule, trigger, 1);
+endfunction
+
+// Spacing watch, from the edges seen in the run
+int rise_clk_edges = 3;
+int rise_pclk_edges = 3;
+int release_pclk_edges = 3;
+int overlap_pclk_edges = 4;
+int overlap_clk_edges = 8;
+realtime rise_third_clk = 0;
+realtime overlap_fourth_pclk = 0;
+realtime reset_change_time = -1.0;
+
+task automatic spacing_break(string reason);
+  spacing_breaks++;
+  if (together_spacing) fail(reason);
+endtask
+
+task automatic reset_changed(string name);
+  if ($realtime - clk_rise_time < 0.2995 || $realtime - pclk_rise_time < 0.2995)
+    fail($sformatf("%s changed %0.3f ns after a clk edge and %0.3f ns after a pclk edge", name,
+                   $realtime - clk_rise_time, $realtime - pclk_rise_time));
+  reset_change_time = $realtime;
+endtask
+
+always @(posedge clk) begin
+  if (together_open && $realtime - reset_change_time < 0.2995)
+    fail($sformatf("clk rose %0.3f ns after a reset changed", $realtime - reset_change_time));
+  if (rise_clk_edges < 3) begin
+    rise_clk_edges++;
+    rise_third_clk = $realtime;
+  end
+  if (overlap_pclk_edges == 4 && overlap_fourth_pclk < $realtime && overlap_clk_edges < 8) overlap_clk_edges++;
+end
+
+always @(posedge pclk) begin
+  if (together_open && $realtime - reset_change_time < 0.2995)
+    fail($sformatf("pclk rose %0.3f ns after a reset changed", $realtime - reset_change_time));
+  if (rise_clk_edges == 3 && rise_third_clk < $realtime && rise_pclk_edges < 3) rise_pclk_edges++;
+  if (release_pclk_edges < 3) release_pclk_edges++;
+  if (overlap_pclk_edges < 4) begin
+    overlap_pclk_edges++;
+    overlap_fourth_pclk = $realtime;
+  end
+end
+
+always @(negedge presetn) begin
+  if (together_open) begin
+    reset_changed("presetn");
+    if (rst_n === 1'b1 && rise_pclk_edges < 3)
+      spacing_break($sformatf("presetn fell after %0d clk and then %0d pclk edges from the rise of rst_n", rise_clk_edges,
+                              rise_pclk_edges));
+  end
+  if (rst_n === 1'b0) begin
+    overlap_pclk_edges = 0;
+    overlap_clk_edges = 0;
+  end
+end
+
+always @(negedge rst_n) begin
+  if (together_open) begin
+    reset_changed("rst_n");
+    if (presetn === 1'b1 && release_pclk_edges < 3)
+      spacing_break($sformatf("rst_n fell %0d pclk edges after the rise of presetn", release_pclk_edges));
+  end
+  if (presetn === 1'b0) begin
+    overlap_pclk_edges = 0;
+    overlap_clk_edges = 0;
+  end
+end
+
+always @(posedge rst_n) begin
+  if (together_open) begin
+    reset_changed("rst_n");
+    if (presetn === 1'b0 && overlap_clk_edges < 8)
+      spacing_break($sformatf("rst_n rose after %0d pclk and then %0d clk edges with both resets low", overlap_pclk_edges,
+                              overlap_clk_edges));
+  end
+  rise_clk_edges = 0;
+  rise_pclk_edges = 0;
+end
+
+always @(posedge presetn) begin
+  if (together_open) begin
+    reset_changed("presetn");
+    if (rst_n === 1'b0 && overlap_clk_edges < 8)
+      spacing_break($sformatf("presetn rose after %0d pclk and then %0d clk edges with both resets low", overlap_pclk_edges,
+                              overlap_clk_edges));
+  end
+  release_pclk_edges = 0;
+end
+
+// A core reset taken at the moment rst_n falls. A pulse between two clk
+// edges is never sampled by the monitor, yet it resets the whole domain.
+task automatic take_core_reset();
+  if (!in_reset) begin
+    in_reset = 1;
+    dut_ready = 0;
+    model.core_reset();
+    u_l2.export_lines(model);
+    tentative_valid = 0;
+    fill_beats_seen = 0;
+    evict_beats_seen = 0;
+    fills_completed = 0;
+    fault_due.delete();
+  end
+  lockstep_allowed = 0;
+  lockstep_seen = 0;
+  u_apb.core_running = 0;
+  u_apb.core_in_reset = 1;
+  u_apb.core_reset_edges++;
+endtask
+
+// One rst_n pulse at planned times
+realtime together_fall;
+realtime together_rise;
+bit together_pulse_done = 0;
+
+task automatic pulse_rst_n();
+  if (together_fall > $realtime) #(together_fall - $realtime);
+  rst_n = 0;
+  take_core_reset();
+  #(0.1);
+  if (req_ready !== 1'b0 || resp_valid !== 1'b0 || resp_replay !== 1'b0 || l2_rd_valid !== 1'b0 ||
+      l2_fill_ready !== 1'b0 || l2_evict_valid !== 1'b0 || fault_corrected !== 1'b0 || fault_uncorrected !== 1'b0 ||
+      fault_lockstep !== 1'b0)
+    fail("a ready, valid or fault output is high just after rst_n fell");
+  if (together_rise > $realtime) #(together_rise - $realtime);
+  rst_n = 1;
+  together_pulse_done = 1;
+endtask
+
+// What a register reads once written with data, by the model's field masks
+function automatic bit [31:0] value_if_written(bit [11:0] register, bit [31:0] data);
+  bit [31:0] kept;
+  bit [31:0] value;
+  bit error;
+  model.register_read(register, dut_ready, kept, error);
+  void'(model.register_write(register, data));
+  model.register_read(register, dut_ready, value, error);
+  void'(model.register_write(register, kept));
+  return value;
+endfunction
+
+// Values that a completed write may leave after the one core reset of its
+// case, as {written, zero}. The reset clears what came before it. PSLVERR
+// means no effect. A normal end after the reset fell must have its effect,
+// and one while it fell may have had it and lost it.
+function automatic bit [1:0] write_outcomes(bit error, realtime start, realtime finish);
+  if (error || together_fall > finish) return 2'b01;
+  if (together_fall < start) return 2'b10;
+  return 2'b11;
+endfunction
+
+function automatic string outcome_text(bit [1:0] outcomes, bit [31:0] written);
+  if (outcomes == 2'b01) return "expected 0";
+  if (outcomes == 2'b10) return $sformatf("expected %h", written);
+  return $sformatf("expected 0 or %h", written);
+endfunction
+
+function automatic real unit_random();
+  return real'($urandom % 1000) / 1000.0;
+endfunction
+
+// A write cut by a short presetn and a short rst_n pulse spaced from it, in
+// one of six orders of the four reset edges, then a write of another
+// register in the first cycle after presetn, then reads of both. presetn
+// falls from the setup phase to just after the slowest lone end, mostly in
+// the first cycles. In every other round of six the spaced edges sit at
+// their minimum, otherwise a few random edges later.
+task automatic reset_together_cases(int cases);
+  string names [4] = '{"INJ_DATA_LO", "INJ_DATA_HI", "INJ_CHECK", "INJ_READ"};
+  string orders [6] = '{"rst_n pulse before presetn", "rst_n pulse after presetn",
+                        "rst_n falls first and rises first", "rst_n falls first and presetn rises first",
+                        "rst_n pulse inside presetn", "presetn falls first and rises first"};
+  real tp;
+  real tc;
+  int lead;
+  int span;
+  int order_counts [6];
+  int minimum_cases;
+  int spaced_edges;
+  int minimum_edges;
+  int between_edges;
+  int cut_effects;
+  int next_errors;
+  int next_effects;
+  bit [31:0] value;
+
+  tp = 2.0 * pclk_half_ns;
+  tc = period_ns;
+  lead = int'($ceil((8.0 * tc + 11.0 * tp) / tp)) + 2;
+  if (lead <= u_apb.lone_idle_edges()) lead = u_apb.lone_idle_edges() + 1;
+  span = u_apb.lone_last() + 2;
+  foreach (order_counts[i]) order_counts[i] = 0;
+  minimum_cases = 0;
+  spaced_edges = 0;
+  minimum_edges = 0;
+  between_edges = 0;
+  cut_effects = 0;
+  next_errors = 0;
+  next_effects = 0;
+  l2_smooth();
+  wait_quiet(10);
+
+  for (int k = 0; k < cases; k++) begin
+    int target;
+    int other;
+    int order;
+    int cut_edge;
+    int low_edges;
+    int extra;
+    int errors_before;
+    int at_minimum_count;
+    int spaced_count;
+    bit minimum;
+    real width;
+    real gap;
+    bit [31:0] cut_data;
+    bit [31:0] next_data;
+    bit [31:0] cut_written;
+    bit [31:0] next_written;
+    bit [31:0] cut_seen;
+    bit [31:0] next_seen;
+    bit [31:0] read_data;
+    bit [1:0] cut_outcomes;
+    bit [1:0] next_outcomes;
+    bit cut_error;
+    bit cut_aborted;
+    bit cut_done;
+    bit next_error;
+    bit next_aborted;
+    bit next_judged;
+    int master_errors;
+    realtime setup_edge;
+    realtime anchor;
+    realtime presetn_fall;
+    realtime presetn_rise;
+    realtime both_low;
+    realtime cut_start;
+    realtime cut_end;
+    realtime next_start;
+    realtime next_end;
+    realtime reset_end;
+    string plan;
+    string cut_end_text;
+    string next_end_text;
+
+    // Fresh values, which the core reset must clear
+    foreach (injection_registers[i]) reg_write(injection_registers[i], $urandom | 32'h1);
+    wait (apb_served == apb_posted && !u_apb.busy);
+    errors_before = bench_errors();
+
+    target = int'($urandom % 4);
+    other = (target + 1 + int'($urandom % 3)) % 4;
+    cut_data = $urandom | 32'h1;
+    next_data = $urandom | 32'h1;
+    cut_written = value_if_written(injection_registers[target], cut_data);
+    next_written = value_if_written(injection_registers[other], next_data);
+
+    // Shape of the case
+    order = k % 6;
+    minimum = (k / 6) % 2 == 0;
+    extra = minimum ? 0 : 1 + int'($urandom % 3);
+    cut_edge = ($urandom % 4 < 3) ? int'($urandom % 4) - 1 : int'($urandom % span);
+    low_edges = 1 + int'($urandom % 2);
+    case ($urandom % 5)
+      0, 1: width = 0.3;
+      2: width = 0.3 + tc * unit_random();
+      3: width = tc * (1.0 + unit_random());
+      default: width = tc * (2.0 + 2.0 * unit_random());
+    endcase
+    gap = minimum ? 0.3 : 0.3 + 3.0 * tp * unit_random();
+
+    // Times, from the edge that samples the cut write's setup phase. The
+    // spaced edges come last in each order, so they are placed forwards.
+    @(posedge pclk);
+    setup_edge = $realtime + real'(lead + 1) * tp;
+    anchor = off_clock_edges(setup_edge + real'(cut_edge) * tp + 0.3 + (tp - 0.6) * unit_random());
+    case (order)
+      0: begin
+        // The first pulse from which presetn falls no earlier than the anchor
+        together_fall = off_clock_edges(anchor - width - 4.0 * tc - real'(7 + extra) * tp);
+        forever begin
+          together_rise = off_clock_edges(together_fall + width);
+          presetn_fall = spaced_moment(1, together_rise, extra, unit_random());
+          if (presetn_fall >= anchor) break;
+          together_fall = off_clock_edges(together_fall + (tc < tp ? tc : tp) / 3.0);
+        end
+        presetn_rise = presetn_release(pclk_edge_after(presetn_fall, low_edges) + (tp - 0.6) * unit_random());
+      end
+      1: begin
+        presetn_fall = anchor;
+        presetn_rise = presetn_release(pclk_edge_after(presetn_fall, low_edges) + (tp - 0.6) * unit_random());
+        together_fall = spaced_moment(2, presetn_rise, extra, unit_random());
+        together_rise = off_clock_edges(together_fall + width);
+      end
+      2, 3: begin
+        together_fall = off_clock_edges(anchor - 0.3 - 3.0 * tp * unit_random());
+        presetn_fall = anchor;
+        if (presetn_fall <= together_fall) presetn_fall = off_clock_edges(together_fall + 0.3);
+        if (order == 2) begin
+          together_rise = spaced_moment(3, presetn_fall, extra, unit_random());
+          presetn_rise = presetn_release(together_rise + gap);
+        end else begin
+          presetn_rise = presetn_release(spaced_moment(3, presetn_fall, extra, unit_random()));
+          together_rise = off_clock_edges(presetn_rise + gap);
+        end
+      end
+      default: begin
+        presetn_fall = anchor;
+        together_fall = off_clock_edges(presetn_fall + 0.3 + 3.0 * tp * unit_random());
+        if (order == 4) begin
+          together_rise = spaced_moment(3, together_fall, extra, unit_random());
+          presetn_rise = presetn_release(together_rise + gap);
+        end else begin
+          presetn_rise = presetn_release(spaced_moment(3, together_fall, extra, unit_random()));
+          together_rise = off_clock_edges(presetn_rise + gap);
+        end
+      end
+    endcase
+
+    // The master sees presetn only at a pclk edge
+    if (pclk_edge_after(presetn_fall, 1) >= presetn_rise) presetn_rise = presetn_release(presetn_rise + tp);
+
+    // Spaced edges at their minimum
+    spaced_count = 0;
+    at_minimum_count = 0;
+    both_low = presetn_fall > together_fall ? presetn_fall : together_fall;
+    if (order == 0) begin
+      spaced_count = 1;
+      at_minimum_count = at_minimum(1, together_rise, presetn_fall);
+    end else if (order == 1) begin
+      spaced_count = 1;
+      at_minimum_count = at_minimum(2, presetn_rise, together_fall);
+    end else begin
+      spaced_count = 2;
+      at_minimum_count = at_minimum(3, both_low, together_rise) + at_minimum(3, both_low, presetn_rise);
+    end
+    spaced_edges += spaced_count;
+    minimum_edges += at_minimum_count;
+    if (at_minimum_count == spaced_count) minimum_cases++;
+    order_counts[order]++;
+    if ($floor((together_fall - clk_rise_time) / tc) == $floor((together_rise - clk_rise_time) / tc)) between_edges++;
+    plan = $sformatf("clk %0.3f ns, pclk %0.3f ns, %s, write of %s cut by presetn low from %0.2f to %0.2f ns, rst_n low from %0.2f to %0.2f ns, both after the setup edge, %0d of %0d spaced edges at their minimum, then a write of %s",
+                     tc, tp, orders[order], names[target], presetn_fall - setup_edge, presetn_rise - setup_edge,
+                     together_fall - setup_edge, together_rise - setup_edge, at_minimum_count, spaced_count,
+                     names[other]);
+    if (together_fall < $realtime + 0.5 || presetn_fall < setup_edge - tp + 0.3)
+      fail($sformatf("reset_together case %0d planned too early: %s", k, plan));
+    together_pulse_done = 0;
+    together_open = 1;
+    fork
+      pulse_rst_n();
+    join_none
+
+    // Cut write, set up in the cycle before setup_edge
+    repeat (lead) @(posedge pclk);
+    cut_start = $realtime;
+    cut_done = 0;
+    fork
+      begin
+        u_apb.transfer(1, injection_registers[target], cut_data, read_data, cut_error, cut_aborted);
+        cut_end = u_apb.ready_time;
+        cut_done = 1;
+      end
+    join_none
+    #(presetn_fall - $realtime);
+    presetn = 0;
+
+    // A presetn soon after a transfer's end also cuts its handshake
+    if (u_apb.ready_time > cut_start && u_apb.idle_edges <= u_apb.lone_idle_edges()) u_apb.handshake_cut = 1;
+    #(presetn_rise - $realtime);
+    presetn = 1;
+    wait (cut_done);
+
+    // Next write, in the first cycle after presetn
+    master_errors = u_apb.errors;
+    next_start = $realtime;
+    u_apb.transfer(1, injection_registers[other], next_data, read_data, next_error, next_aborted);
+    next_end = u_apb.ready_time;
+    if (next_aborted) fail($sformatf("write of %s after presetn was cut", names[other]));
+    next_judged = u_apb.errors == master_errors && !next_aborted;
+
+    // Reads once the clk domain has left reset
+    wait (together_pulse_done);
+    together_open = 0;
+    reset_end = together_rise + 4.0 * tc;
+    if (reset_end > $realtime) #(reset_end - $realtime);
+    wait (u_apb.core_running);
+    if (next_judged && next_error && !(together_fall < next_end && reset_end > next_start))
+      fail($sformatf("write of %s after presetn ended with PSLVERR, with no core reset around it", names[other]));
+    if (!cut_aborted && cut_error && !(together_fall < cut_end && reset_end > cut_start))
+      fail($sformatf("write of %s ended with PSLVERR, with no core reset around it", names[target]));
+    apb_call(0, injection_registers[target], '0, 1, cut_seen);
+    if (apb_result_error) fail($sformatf("read of %s after both resets ended with PSLVERR", names[target]));
+    apb_call(0, injection_registers[other], '0, 1, next_seen);
+    if (apb_result_error) fail($sformatf("read of %s after both resets ended with PSLVERR", names[other]));
+
+    // The cut write is whole or absent, and gone if the reset came after the
+    // next write's end, by which the cut handshake has finished. A next write
+    // that the master gave up on has no known end, so only the model checks
+    // follow it.
+    if (cut_aborted) cut_outcomes = together_fall > next_end ? 2'b01 : 2'b11;
+    else cut_outcomes = write_outcomes(cut_error, cut_start, cut_end);
+    if (cut_aborted) cut_end_text = "was cut by presetn";
+    else if (cut_error) cut_end_text = "ended with PSLVERR";
+    else cut_end_text = "ended normally";
+    if (next_judged && !(cut_seen == 0 && cut_outcomes[0]) && !(cut_seen == cut_written && cut_outcomes[1]))
+      fail($sformatf("%s reads %h after its write of %h %s, %s", names[target], cut_seen, cut_data, cut_end_text,
+                     outcome_text(cut_outcomes, cut_written)));
+    next_outcomes = write_outcomes(next_error, next_start, next_end);
+    if (next_error) next_end_text = "with PSLVERR";
+    else next_end_text = "normally";
+    if (next_judged && !(next_seen == 0 && next_outcomes[0]) && !(next_seen == next_written && next_outcomes[1]))
+      fail($sformatf("%s reads %h after its write of %h after presetn ended %s, %s", names[other], next_seen, next_data,
+                     next_end_text, outcome_text(next_outcomes, next_written)));
+    if (cut_seen != 0 && cut_seen == cut_written) cut_effects++;
+    if (next_error) next_errors++;
+    if (next_seen != 0 && next_seen == next_written) next_effects++;
+
+    // All four against the model, which takes the values seen
+    void'(model.register_write(injection_registers[target], cut_seen));
+    void'(model.register_write(injection_registers[other], next_seen));
+    foreach (injection_registers[i]) reg_read(injection_registers[i], value);
+    wait (apb_served == apb_posted);
+    if (bench_errors() != errors_before) $display("reset_together case %0d failed: %s", k, plan);
+  end
+
+  wait_ready();
+  reg_read(REG_STATUS, value);
+  $display("reset_together: %0d cases, by order %0d, %0d, %0d, %0d, %0d and %0d, %0d with every spaced edge at its minimum, %0d of %0d spaced edges at their minimum, %0d pulses between clk edges; %0d cut writes took effect, %0d next writes ended with PSLVERR, %0d took effect",
+           cases, order_counts[0], order_counts[1], order_counts[2], order_counts[3], order_counts[4], order_counts[5],
+           minimum_cases, minimum_edges, spaced_edges, between_edges, cut_effects, next_errors, next_effects);
+  if (!together_spacing) $display("reset_together: %0d reset edges inside the forbidden windows", spacing_breaks);
+endtask
+
+task automatic test_reset_together();
+  int cases;
+  int spacing;
+  cases = 128;
+  spacing = 1;
+  void'($value$plusargs("together_cases=%d", cases));
+  void'($value$plusargs("together_spacing=%d", spacing));
+  together_spacing = spacing != 0;
+  start_watchdog(ratio_watchdog_us(3000 + 300 * cases, 1200 * cases));
+  power_on_reset();
+  reset_together_cases(cases);
+  finish_run();
+endtask
+
+//----------------------------------------------------------------------------
 // Lockstep injection
 //----------------------------------------------------------------------------
 
@@ -2328,7 +2887,8 @@ end
 initial begin
   wait (test_started);
   if (!(test_name inside {"workload", "random", "collide", "ecc", "tag", "lockstep", "core_reset", "apb_reset", "apb",
-                          "apb_registers", "apb_cut", "replay", "victim", "inject_targets", "recovery", "err_hold"})) begin
+                          "apb_registers", "apb_cut", "replay", "victim", "inject_targets", "recovery", "err_hold",
+                          "reset_together"})) begin
     fail($sformatf("unknown test %s", test_name));
     $finish;
   end
@@ -2380,4 +2940,9 @@ initial begin
   wait (record_cases_wanted);
   run_record_cases();
   record_cases_done = 1;
+end
+
+initial begin
+  wait (test_started);
+  if (test_name == "reset_together") test_reset_together();
 end
