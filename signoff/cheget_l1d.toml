@@ -43,5 +43,11 @@ plusargs = [
   "+test=lockstep +clk_period_ns=7 +pclk_period_ns=10",
   "+test=recovery",
   "+test=inject_targets",
-  "+test=err_hold"
+  "+test=err_hold",
+  "+test=reset_together",
+  "+test=reset_together +clk_period_ns=3.1 +pclk_period_ns=10",
+  "+test=reset_together +clk_period_ns=5.3 +pclk_period_ns=10",
+  "+test=reset_together +clk_period_ns=10.3 +pclk_period_ns=10",
+  "+test=reset_together +clk_period_ns=40 +pclk_period_ns=10",
+  "+test=reset_together +clk_period_ns=41.9 +pclk_period_ns=10"
 ]
