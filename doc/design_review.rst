@@ -440,3 +440,55 @@ The APB bounds of 8 and 12 cycles were found to hold.
      - The plan says zero outside the cycle after its request.
      - ``make reset-proof``.
      - Closed.
+
+
+Release 1.3.2
+=============
+
+After release 1.3.2 the bridge's clear with both resets close together was
+worked through at slow ``clk``, and a mend that made the APB side wait for
+the ``clk`` side after each clear was reviewed in the same way before it was
+dropped. DR-21 and DR-22 are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 28 19 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-21
+     - ``clk`` at 41.9 ns, ``pclk`` at 10 ns. A write is cut by a ``presetn``
+       of two cycles, with a 0.3 ns pulse of ``rst_n`` just before it. The
+       bridge clears its request while it sees both domains in reset, and
+       the ``clk`` side acknowledges that request, with an error, after the
+       next write has loaded. That write ends with PSLVERR and is then
+       carried out. With ``rst_n`` rising just before ``presetn`` falls, the
+       ``clk`` side, already out of reset, carries out a request that the
+       clear withdrew.
+     - serious
+     - The RTL is kept. The interface specification (section Resets) and
+       the integration notes space the two resets in edges of both clocks
+       while an APB transfer is open, which makes the case above input that
+       the block does not accept. The same holds for releases 1.3 to 1.3.2.
+     - ``make reset-together-proof``, which proves the bridge and registers
+       with the spacing and fails without it, and ``test=reset_together``
+       at six clock ratios, which fails with ``+together_spacing=0``.
+     - Closed by the rule.
+   * - DR-22
+     - The mend tried for DR-21 raised a notice after each clear and loaded
+       no transfer until the ``clk`` side had reported and the report had
+       fallen again. The first transfer after a joint reset, power-up
+       included, then ended in cycle 10 to 13 at the specified clocks,
+       against the 8 and 12 of the interface specification, and later still
+       at slower ``clk``. Raising the notice only after a clear that
+       withdrew a request left it unknown from power-up in four-state
+       simulation. A joint reset during the notice's fall also let a later
+       clear take a stale report.
+     - serious
+     - The mend was dropped for the spacing rule of DR-21.
+     - The proof and bench runs on the mend (``runs/reset_spacing.rst``).
+     - Closed.

@@ -344,8 +344,28 @@ raised after the reset has ended                normal end with its effect
 
 With both resets low, each domain resets as it does alone, and they may be
 released in either order. At power-up the chip must hold ``rst_n`` and
-``presetn`` low together across at least 3 rising edges of ``pclk``. The
-details are in the interface specification, section Resets.
+``presetn`` low together across at least 3 rising edges of ``pclk``.
+
+While an APB transfer to the block is open, the chip must space the two
+resets. A transfer is open from its setup phase until it ends, and one cut
+by ``presetn`` stays open until the first transfer after that ``presetn``
+has ended.
+
+========================================  ================================================
+While a transfer is open                  Wait at least
+========================================  ================================================
+``presetn`` falling after ``rst_n`` rose  3 rising edges of ``clk``, then 3 of ``pclk``
+``rst_n`` falling after ``presetn`` rose  3 rising edges of ``pclk``
+either rising while both are low          4 rising edges of ``pclk``, then 8 of ``clk``
+========================================  ================================================
+
+The simplest way to meet this is a reset controller that holds both resets
+for the counts of the last row whenever it asserts both, and that waits the
+first two rows' counts before asserting one after releasing the other.
+Closer resets, with a ``clk`` period longer than about a quarter of
+``pclk``'s, can end a later transfer on the acknowledge of one that both
+resets withdrew. The details are in the interface specification, section
+Resets.
 
 
 L2 ordering

@@ -33,7 +33,9 @@ In the shift mode both clocks run at 10 ns and ``scan_en`` is high. Everything
 below describes the functional mode, with ``scan_en`` low.
 
 The periods above are the fastest that the block is built for. Either clock
-may run slower, at any ratio to the other, and the function stays the same.
+may run slower, at any ratio to the other, and the function stays the same,
+provided that the two resets keep the spacing that `Resets`_ gives while an
+APB transfer is open.
 Only the APB transfers take longer when ``clk`` is slow, as the APB section
 gives. Either clock may also stop for any time. An APB transfer completes
 once both run again. This covers, for example, ``clk`` on a reference clock
@@ -1034,6 +1036,30 @@ than the gate delay. A testbench changes the resets away from the clock
 edges, for example at a falling edge. At power-up, ``rst_n`` and ``presetn``
 must be held low together across at least 3 rising edges of ``pclk``.
 
+While an APB transfer is open, the two resets must either keep apart or
+overlap for long enough. A transfer is open from its setup phase until it
+ends, and one cut by ``presetn`` stays open until the first transfer after
+that ``presetn`` has ended. While a transfer is open:
+
+* ``presetn`` must not fall from the rise of ``rst_n`` until ``clk`` has made
+  3 rising edges and then ``pclk`` 3;
+* ``rst_n`` must not fall from the rise of ``presetn`` until ``pclk`` has
+  made 3 rising edges;
+* once both are low, neither may rise until ``pclk`` has made 4 rising edges
+  and then ``clk`` 8.
+
+Outside an open transfer the resets may change at any time, as at power-up.
+The rule is needed because the bridge, once it sees both domains in reset,
+withdraws its request without waiting for the acknowledge. The spacing lets
+the ``clk`` side settle a withdrawn request while it is still in reset. With
+the resets closer and a ``clk`` period longer than about a quarter of
+``pclk``'s, the ``clk`` side can acknowledge the withdrawn request after the
+next transfer has started, which then ends on that acknowledge with the
+wrong outcome, and its own request may be carried out afterwards. A reset
+controller meets the rule if, once it has asserted both resets, it holds
+both for these edge counts, and if it lets either reset fall only once the
+counts above have passed since the other rose.
+
 Core reset
 ----------
 
@@ -1199,8 +1225,9 @@ Where the outcome is "free", the testbench must accept either order.
        its fill. On the same line it then hits, on another line it misses in
        turn.
    * - ``rst_n`` and ``presetn`` together
-     - Each domain resets as it does alone. The order of their releases is
-       free.
+     - Each domain resets as it does alone, provided that the resets keep the
+       spacing that `Resets`_ gives while an APB transfer is open. The order
+       of their releases is free.
    * - Counter at 0xFFFF and a new event
      - The counter stays at 0xFFFF. The fault line and ERR_INFO still
        report the event.

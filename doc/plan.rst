@@ -494,6 +494,30 @@ follows.
   waits on a domain held in reset. The handshake itself is cleared only when
   both domains are in reset. A request cut by ``presetn`` alone is therefore
   still answered, and the answer only ends the handshake.
+* The clear withdraws a request without its acknowledge, and the ``clk``
+  side may still see that request and answer it. It is safe because the
+  interface specification spaces the two resets while an APB transfer is
+  open (Cheget-L1D interface, section Resets).
+
+The spacing is derived from the synchronizers. A clear comes at the first
+``pclk`` edge at which both the registered ``presetn`` copy and
+``clk_running`` read low, at most 3 edges after the later reset fell. From
+there the withdrawn request takes 2 ``clk`` edges to leave its synchronizer,
+and the acknowledge that follows it in reset one more, so 3 ``clk`` edges
+settle the ``clk`` side. The fall of that acknowledge takes 2 ``pclk`` edges
+to reach the APB side, which the 3 edges of the ``presetn`` release cover
+before a new transfer loads. The specification asks both resets to stay
+low for 4 ``pclk`` edges and then 8 ``clk`` edges, above these counts.
+``clk_running`` stays low for 2 ``clk``
+edges of the reset synchronizer and 2 ``pclk`` edges of its own after
+``rst_n`` rises, and a clear in that time would find the ``clk`` side out
+of reset, so ``presetn`` waits 3 ``clk`` edges and then 3 ``pclk`` edges.
+The registered ``presetn`` copy stays low for 3 ``pclk`` edges after
+``presetn`` rises, so ``rst_n`` waits 3. ``make reset-together-proof``
+proves the bridge and registers with these counts, and with 2 then 1, 1, and
+2 then 3, but not with one edge fewer on any of them, and it fails with the
+resets at any time. The proof has no model of a synchronizer that resolves
+late, which is what the margin of at least one edge on each count is for.
 
 A lone transfer completes in the fifth cycle of its access phase. One that
 follows another at once first waits for the previous acknowledge to fall and

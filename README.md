@@ -99,9 +99,12 @@ proves the gated lag equal to a plain delay line wherever that line holds
 valid read data, and sees a broken variant fail. `make reset-proof` proves
 that a reset asserting inside a clock edge's window tears no APB transfer or
 register answer, with each reset applied while the other domain runs, and
-sees the bridge of release 1.3 fail. Every finding of the design
-review is closed, those of the reviews of 1.2 and of the 1000 MHz plan too
-(`doc/design_review.rst`).
+sees the bridge of release 1.3 fail. `make reset-together-proof` proves the
+same with both resets spaced as the interface specification asks while an
+APB transfer is open, and with the least edge counts that hold, and sees one
+edge fewer on any count, and resets at any time, fail. Every finding of the
+design review is closed, those of the reviews of 1.2 and of the 1000 MHz plan
+too (`doc/design_review.rst`).
 
 Open:
 
@@ -110,14 +113,20 @@ Open:
   without an event, and can return a stale copy of a dirty line (design
   review DR-17). Release 1.3.2 mends it; a chip that took the hand-off sets
   of 1.3.1 should take those of 1.3.2.
-* Both resets close together: `make reset-together-proof` fails. When
-  `presetn` and `rst_n` assert within a few cycles of each other, the APB
-  side can clear its request while it still sees the `clk` domain in reset,
-  two `pclk` edges late, and the `clk` domain, already out of reset, then
-  carries out the withdrawn transfer (`runs/release131.rst`). The interface
-  specification says that each domain resets as it does alone. Releases 1.3
-  and 1.3.1 have the same clear condition, and this release does not change
-  it.
+* Both resets close together: the bridge needs the two resets spaced while
+  an APB transfer is open, as the interface specification gives in section
+  Resets and the integration notes repeat. `presetn` may fall only 3 rising
+  edges of `clk` and then 3 of `pclk` after `rst_n` rises, `rst_n` only 3
+  rising edges of `pclk` after `presetn` rises, and once both are low
+  neither may rise before 4 rising edges of `pclk` and then 8 of `clk`. With
+  the resets closer and a `clk` period longer than about a quarter of
+  `pclk`'s, the bridge can withdraw a request that the `clk` side still
+  answers, and the next transfer then ends on that answer (design review
+  DR-21). Every release from 1.3 on has this bridge. A mend that made the APB
+  side wait for the `clk` side after each withdrawal broke the interface's
+  APB cycle counts and was dropped (DR-22, `runs/reset_spacing.rst`). The
+  proof of the rule has no model of a synchronizer that resolves late; each
+  count keeps at least one edge over the least that the proof needs.
 * The power-up rule of the interface specification (both resets low across 3
   rising edges of `pclk`) does not say that `clk` must toggle meanwhile, and
   the reset proof needed edges of both clocks, in turn, before the first
@@ -188,6 +197,13 @@ figures rest on the SRAMs' typical-only views and are estimates.
 | 1.3.1 | 6927d71 (hand-off and `--release` at a7cebc8) | `make signoff` (both grades), `make handoff` and `make handoff GRADE=1000` | signoff12 (`cheget_l1d` and `cheget_l1d_1000`), release131 and release131_1000 for `--release` | SIGNOFF PASS for both grades, SIGNOFF PASS for both | `runs/release131.rst` |
 | 1.3.2 | 48da229 (hand-off and `--release` at eccd718) | `make signoff` (both grades), `make handoff` and `make handoff GRADE=1000` | signoff15 (`cheget_l1d` and `cheget_l1d_1000`), release132 and release132_1000 for `--release` | SIGNOFF PASS for both grades, SIGNOFF PASS for both | `runs/release132.rst` |
 
+After release 1.3.2 the interface specification gained a rule for both
+resets close together (section Resets, design review DR-21), which the
+integration notes repeat and which every release from 1.3 on needs. The
+RTL, the layouts and the hand-off sets are those of 1.3.2: the bridge is
+kept, the reset proof proves it under the rule, and the testbench adds
+`test=reset_together` at six clock ratios (`runs/reset_spacing.rst`).
+
 Release 1.3.2 completes the mends of 1.3.1: the reissue after a tag parity
 cancel ignores only the ways that fail again, and a first failure on the
 reissue is reported (design review DR-17), with two testbench cases. One
@@ -250,7 +266,7 @@ that a timer reads alone.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks (run by `.ci/run`): sign-off's function checks, the flow through global placement with its gates, equivalence of the placed netlist, the early sign-off, the reset check and the scan shift, then the 1000 MHz grade's bench at its clock and its flow steps through the early sign-off |
-| `make bench` | the 12 testbench runs and the 10 extra runs (other clock ratios, directed cases) in the four-state simulator |
+| `make bench` | the 12 testbench runs and the 16 extra runs (other clock ratios, directed cases) in the four-state simulator |
 | `make bench-verilator`, `make bench-one TEST=ecc` | the same runs in Verilator, as sign-off runs them, or one of them |
 | `make gate-sim` | the workload from reset on the routed netlist, in four states, with a watch on every control output |
 | `make model` | the protocol models (outside CI, about 5 minutes) |
@@ -258,7 +274,7 @@ that a timer reads alone.
 | `make views` | LEF, Liberty and SPEF at SS and FF, netlist, SDC and pin list of the routed layout |
 | `make signoff` | the whole sign-off of both grades, each followed by its own checks (`make check-targets`) |
 | `make lag-proof` | the proof that the gated lag holds what a plain delay line holds, and the broken variant that must fail |
-| `make reset-proof`, `make reset-together-proof` | the proof that a reset asserting inside a clock edge's window tears no APB transfer or register answer, with release 1.3's bridge as the variant that must fail; the second asserts both resets at any time and fails (see Open) |
+| `make reset-proof`, `make reset-together-proof` | the proof that a reset asserting inside a clock edge's window tears no APB transfer or register answer, with release 1.3's bridge as the variant that must fail; the second proves it with both resets spaced as the interface specification asks, and sees one edge fewer and resets at any time fail |
 | `make check-targets` | the project's own checks of the targets that sign-off does not measure: scan shift, clock arrivals, skew and insertion at SS and FF, hold-buffer area and SLVT share, the floorplan check and the four-state reset check |
 | `make handoff HANDOFF_RUN=signoff15` | the hand-off set in `build/handoff/` (`build/handoff_1000/` with `GRADE=1000`), after a whole sign-off run on the same build: GDS, LEF, Liberty and SPEF at SS and FF, the logical and the physical netlist, an SDC for each mode at SS and FF, pin order, clock arrivals, scan chains, the spare cell list and a manifest |
 | `make handoff-timing` | times the hand-off set alone in OpenSTA and compares every mode, corner and port group with the sign-off run |
