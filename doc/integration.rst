@@ -665,4 +665,6 @@ is that of these layouts. Each grade's hand-off set was built from
 signoff15's folder and timed alone, and both sets' pin files equal the pin
 file of release 1.2. Release 1.3.1 ignores a way that fails tag parity for
 the first time on a reissue (design review DR-17); its hand-off sets are
-replaced by these.
+replaced by these. The spacing of the two resets in section Resets applies
+to every release from 1.3 on, whose bridges clear the handshake in the same
+way (design review DR-21).

@@ -122,11 +122,14 @@ Open:
   the resets closer and a `clk` period longer than about a quarter of
   `pclk`'s, the bridge can withdraw a request that the `clk` side still
   answers, and the next transfer then ends on that answer (design review
-  DR-21). Every release from 1.3 on has this bridge. A mend that made the APB
-  side wait for the `clk` side after each withdrawal broke the interface's
-  APB cycle counts and was dropped (DR-22, `runs/reset_spacing.rst`). The
-  proof of the rule has no model of a synchronizer that resolves late; each
-  count keeps at least one edge over the least that the proof needs.
+  DR-21). Every release from 1.3 on clears the handshake this way. A mend
+  that made the APB side wait for the `clk` side after each withdrawal
+  broke the interface's APB cycle counts and was dropped (DR-22,
+  `runs/reset_spacing.rst`). The proof of the rule has no model of a
+  synchronizer that resolves late; each count keeps at least one edge over
+  the least that the proof needs. The bench places both resets within the
+  rule only around a cut write, not in the idle cycles after a transfer
+  that ended normally, where the rule lets them change at any time.
 * The power-up rule of the interface specification (both resets low across 3
   rising edges of `pclk`) does not say that `clk` must toggle meanwhile, and
   the reset proof needed edges of both clocks, in turn, before the first
