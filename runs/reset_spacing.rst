@@ -150,3 +150,38 @@ ends normally and by one that ends with PSLVERR. ``make reset-proof`` still
 passes (resets apart, with release 1.3's bridge failing). The proof has no
 model of a synchronizer that resolves an edge late; the specification's
 counts leave at least one edge over the least on each.
+
+The bench
+---------
+
+``test=reset_together`` places every reset edge that the rule holds back by
+counting clock edges as the rule does, at the minimum in about half of its
+128 cases, in six orders of the two resets around a cut write, and a watch
+fails the run on any break of the rule. Its six runs (the specified clocks
+and ``clk`` 3.1, 5.3, 10.3, 40 and 41.9 ns with ``pclk`` 10 ns) pass in
+Verilator and in the four-state simulator, and so do seeds 1 to 16 at each
+ratio. With ``+together_spacing=0`` the runs at 40, 41.9 and 10.3 ns fail as
+shown above. The bench does not place both resets close together in the
+idle cycles after a transfer that ended normally, where the rule lets them
+change at any time; the proof covers that region.
+
+Sign-off at the head
+--------------------
+
+From a clean checkout of 92b085c, whose configurations take the six runs
+into each grade's extra bench, ``make signoff`` took 33 minutes (run
+signoff17). Both grades were rebuilt to the routed DEF of release 1.3.2
+(equal hashes), and both ended as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS cheget_l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  coverage     3 of 3 items passed   lines 99.2%, branches 98.3%
+   PASS  mutants      2 of 2 items passed   all 100.0%, control 100.0%
+   check-targets: 5 passed, 0 failed
+   SIGNOFF PASS cheget_l1d_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-targets: 5 passed, 0 failed
+
+The figures recorded in ``runs/signoff.csv`` are those of signoff15. No
+hand-off set or ``--release`` run was made, since the design data is that of
+release 1.3.2.

@@ -89,3 +89,5 @@ signoff15,2026-12-23,"clean checkout at 48da229 (release 1.3.2, 1000 MHz; own ch
 speed132,2026-12-23,the layout of signoff15 (1000 MHz),timing at SS on sign-off's parasitics (setup only; held 850 MHz budgets: L2 outputs -7.4 ps),38.9,0,,,,22450,release132.rst
 release132,2026-12-23,"the build of signoff15, clone at eccd718 (850 MHz)",signoff --release (SIGNOFF PASS),62.1,0,6.5,0,0,22413,release132.rst
 release132_1000,2026-12-23,"the build of signoff15, clone at eccd718 (1000 MHz)",signoff --release (SIGNOFF PASS),38.9,0,9.8,0,0,22450,release132.rst
+signoff17,2026-12-23,clean checkout at 92b085c (after release 1.3.2: reset_together in the extra bench; 850 MHz; own checks 5 of 5),signoff (SIGNOFF PASS),62.1,0,6.5,0,0,22413,reset_spacing.rst
+signoff17,2026-12-23,clean checkout at 92b085c (after release 1.3.2: reset_together in the extra bench; 1000 MHz; own checks 5 of 5),signoff (SIGNOFF PASS),38.9,0,9.8,0,0,22450,reset_spacing.rst

@@ -205,7 +205,11 @@ resets close together (section Resets, design review DR-21), which the
 integration notes repeat and which every release from 1.3 on needs. The
 RTL, the layouts and the hand-off sets are those of 1.3.2: the bridge is
 kept, the reset proof proves it under the rule, and the testbench adds
-`test=reset_together` at six clock ratios (`runs/reset_spacing.rst`).
+`test=reset_together` at six clock ratios (`runs/reset_spacing.rst`). From a
+clean checkout of 92b085c, which has the new runs in each grade's extra
+bench, `make signoff` rebuilt both grades to the routed DEF of 1.3.2 (equal
+hashes) and signed both off (run signoff17, 33 minutes), with every figure
+that signoff15 recorded and the project's own checks 5 of 5 in each grade.
 
 Release 1.3.2 completes the mends of 1.3.1: the reissue after a tag parity
 cancel ignores only the ways that fail again, and a first failure on the
