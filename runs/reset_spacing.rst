@@ -184,4 +184,5 @@ signoff17). Both grades were rebuilt to the routed DEF of release 1.3.2
 
 The figures recorded in ``runs/signoff.csv`` are those of signoff15. No
 hand-off set or ``--release`` run was made, since the design data is that of
-release 1.3.2.
+release 1.3.2. CI (``.ci/run``) from a fresh clone of 3a43006 with an empty
+HOME passed 14 of 14 steps in 609 s.

@@ -210,6 +210,8 @@ clean checkout of 92b085c, which has the new runs in each grade's extra
 bench, `make signoff` rebuilt both grades to the routed DEF of 1.3.2 (equal
 hashes) and signed both off (run signoff17, 33 minutes), with every figure
 that signoff15 recorded and the project's own checks 5 of 5 in each grade.
+CI from a fresh clone of 3a43006 with an empty HOME passed 14 of 14 steps in
+10 minutes.
 
 Release 1.3.2 completes the mends of 1.3.1: the reissue after a tag parity
 cancel ignores only the ways that fail again, and a first failure on the
