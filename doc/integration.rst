@@ -351,13 +351,14 @@ resets. A transfer is open from its setup phase until it ends, and one cut
 by ``presetn`` stays open until the first transfer after that ``presetn``
 has ended.
 
-========================================  ================================================
+========================================  ==========================================================
 While a transfer is open                  Wait at least
-========================================  ================================================
+========================================  ==========================================================
 ``presetn`` falling after ``rst_n`` rose  3 rising edges of ``clk``, then 3 of ``pclk``
 ``rst_n`` falling after ``presetn`` rose  3 rising edges of ``pclk``
-either rising while both are low          4 rising edges of ``pclk``, then 8 of ``clk``
-========================================  ================================================
+either rising once both are low           4 rising edges of ``pclk`` after the later fall, then 8 of
+                                          ``clk``
+========================================  ==========================================================
 
 The simplest way to meet this is a reset controller that holds both resets
 for the counts of the last row whenever it asserts both, and that waits the
